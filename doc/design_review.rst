@@ -1,0 +1,234 @@
+==========================
+Melitaea-ICS design review
+==========================
+
+The plan was reviewed against the requirements before design work started. Each
+finding was shown with a concrete failing case, and the plan was then fixed. The
+table keeps the result. The tests named are the testbench runs (``+test=...``),
+the model tests (``test_...`` in ``tests/test_model.py``) and the flow and
+sign-off runs recorded in ``runs/``.
+
+First review of the plan
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - After ``rst_n`` the taps read the SRAMs' power-up content. From all
+       ones, ``r`` = (2000, 0) gives (2047, 81), and the error stays in the
+       loop after the first swap
+     - high
+     - Partial sums reset to zero, taps read zero until the first swap, a
+       partial set is discarded, no correction streams before a phase
+       reference, ``tap_late`` is armed at the first swap
+     - ``+test=reset_clk``, ``+test=reset_both``, the gate-level runs from
+       random and all-ones starts, the four-state Icarus run
+   * - R2
+     - Freeze held the swaps while estimates kept streaming, so sets queued
+       up and each set took effect at ``m+5`` for good
+     - high
+     - Freeze streams zero corrections and swaps go on. No set waits past
+       one strobe
+     - ``+test=freeze``, with ``tap_effect_symbols`` = 2 after freeze clears
+   * - R3
+     - (511, 511) rotated by -pi/4 wraps to -302, (-512, 0) at ``P`` = pi
+       wraps to +512, and a floored shift at step 4 never moves up by 15
+     - medium
+     - Each rotation saturates to +/-511, corrections round half up, and
+       ``step`` acts as at most 4
+     - ``+test=carriers``, ``+test=freeze``, ``test_full_scale_carriers`` and
+       ``test_every_step``
+   * - R4
+     - One idle cycle in ``carrier_tvalid`` puts the write of word ``w`` and
+       the read of word ``w+2`` in the same cycle
+     - medium
+     - The write waits one cycle in a holding register, and reads never wait
+     - ``+test=carriers`` (random gaps)
+   * - R5
+     - The null symbol was undefined. Strobed, it is tracked as data.
+       Unstrobed, ``tap_effect_symbols`` reads 2 or 3 at a frame boundary
+     - medium
+     - The null has no strobe, capture counts 2,552 samples from each strobe,
+       and symbols are counted by strobes
+     - ``+test=workload``, ``test_null_across_frame_boundary``
+   * - R6
+     - With a toggle handshake, two CONTROL writes and a pulse of ``rst_n``
+       leave the ``clk`` copy at its default while CONTROL reads
+       ``freeze`` = 1
+     - high
+     - A four-phase loop runs all the time and resends the held word. A
+       second loop returns status, and the sticky flags live in ``hclk``
+     - ``+test=reset_clk``, ``+test=reset_hclk``, each in all cycles of a
+       loop transfer
+   * - R7
+     - A synchronizer on ``hresetn`` drops a write in the first cycle after
+       reset, and the write still completes with OKAY
+     - high
+     - ``hresetn`` drives the ``hclk`` flops directly, released by the fabric
+     - ``+test=reset_hclk``, ``+test=registers``
+   * - R8
+     - The cell ceiling of 66,000 lets synthesis pass at 99,000 cells
+     - medium
+     - Not adopted. The ceiling is twice the estimate on purpose, because
+       synthesis settings alone move the count by half. ``LANES`` steers the
+       size against 33,000 cells
+     - first synthesis count against 33,000 (``runs/``)
+   * - R9
+     - The unit estimates give 26,400 cells at three lanes and 31,400 at four,
+       so "nearest 33,000" picks four lanes, which the floorplan had no room
+       for
+     - high
+     - The first synthesis decides. The outline, lane band and walk-enable
+       load follow the chosen value, and the outline grows, never the density
+     - first synthesis at ``LANES`` 2, 3 and 4 (``runs/``)
+   * - R10
+     - An 80 um channel of 784 um holds 62,800 um2, against 63,000 um2 of
+       capture and 105,000 um2 of carrier logic
+     - medium
+     - The symbol channel is at least 135 um. The carrier channel holds only
+       word registers and the holding register, and the carrier datapath sits
+       in the east column
+     - density and congestion maps of the first placement (``runs/``)
+   * - R11
+     - With 0.5 ns of early SRAM clock and 0.96 to 1.01 ns of slow-corner
+       hold, an input needs 0.51 ns from a flop that gives 0.36 ns
+     - medium
+     - The macros are clocked about 0.7 ns early, with hold buffers as the
+       fallback
+     - sign-off hold at both corners on all SRAM inputs
+   * - R12
+     - 3.4 + 4.8 + 0.25 ns is 8.45 ns, and 5 percent derate and 0.3 ns of
+       port-register skew push it past 8.51 ns
+     - medium
+     - 4.3 ns inside, with each port register next to its pin
+     - sign-off timing of the port paths, both corners, and the port skew
+       script
+   * - R13
+     - A set that completes 1,000 cycles after its strobe swaps one strobe
+       late and holds off the later sets, which all take effect at ``m+3``
+       without a flag
+     - high
+     - A set that misses its due strobe is discarded with ``tap_late``.
+       ``tap_tready`` is low only while a complete set waits
+     - ``+test=late_taps``, ``test_late_case``
+   * - R14
+     - The step-0 sum reaches the head of the shift register at cycle 27,
+       which leaves no slack for a pipeline register on its 1.5 to 2 mm route
+     - medium
+     - A 48-bit estimate register in lane 0 is loaded at step 0, and its route
+       may be pipelined
+     - ``+test=throughput`` against the model, sign-off timing
+
+Second review of the plan
+=========================
+
+A second review worked the functional decisions of the fixed plan through
+concrete cases and found five more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The estimate is measured on the cancelled output and is the residual
+       path. Turned whole into a tap set, it replaces the taps. With taps equal
+       to the echo the residual is zero, the next set is zero, and the loop
+       alternates
+     - high
+     - The block streams a correction scaled by ``step``, and the neighbour
+       returns the taps in use during symbol ``m`` plus the inverse transform
+       of the corrections of symbol ``m``
+     - ``test_closed_loop_echo`` (three frames at each step), ``+test=workload``
+   * - S2
+     - A set that starts loading after strobe ``m+2`` and completes before
+       ``m+3`` is not loading at any strobe and swaps at ``m+3`` without a flag
+     - high
+     - Each correction stream pushes its due strobe ``m+2``. A set swaps only
+       at that strobe, and a set completing at or after it is discarded with
+       ``tap_late``
+     - ``+test=late_taps``, ``test_due_strobes``, ``test_late_case``
+   * - S3
+     - One wrong pi/4-DQPSK decision turns the replica of that carrier by a
+       multiple of pi/2 for the rest of the frame. Its correction is large and
+       wrong until the next phase reference
+     - medium
+     - The replica is aligned to the held estimate by the nearest multiple of
+       pi/2, and the stored phase is corrected by the same amount
+     - ``test_carrier_processor_matches_scalar``, ``+test=workload``
+   * - S4
+     - An overrun readout ended early with ``tlast``. The forward transform
+       of a short packet gives carriers of no symbol, and they were tracked
+       as data
+     - medium
+     - The readout always has 2,048 beats, zero after the overrun. Its tag is
+       invalid, and the estimates hold until the next phase reference symbol
+     - ``+test=overrun``, ``test_overrun_hold``
+   * - S5
+     - With ``freeze`` set before the first phase reference symbol, the held
+       values that stream are the SRAM's power-up content
+     - medium
+     - No correction streams until a phase reference symbol has been
+       processed, in full, with ``freeze`` clear
+     - ``+test=freeze_first``
+
+Found while writing the specification
+=====================================
+
+These cases came up while the specification was written from the plan and
+the functional decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The plan's height stack (30 + 2 x 191.34 + 135 + 60 + 2 x 64.36 + 20)
+       sums to 756.40 um, not 796 um, so at a 1,200 um core the lane band is
+       443.6 um and not 400 um
+     - low
+     - The specification derives the stack again, and the outline script
+       computes it from the macro sizes. The error was on the safe side
+     - outline log of the first floorplan (``runs/``)
+   * - D2
+     - A symbol in the pending slot is not checked for overrun. If a readout
+       is stalled for about 6,100 ``rx`` samples and the pending symbol is the
+       phase reference symbol, it is read out with part of the next symbol and
+       a valid tag, writes its estimates from that data and ends the hold
+     - low
+     - No change in the block, because the neighbour has already broken the
+       readout contract by then. The interface requires each readout within
+       1,024 ``rx`` samples, which excludes both overruns and this case
+     - not covered by a run. The overrun run holds for 3,000 ``rx`` samples,
+       below this case
+   * - D3
+     - A carrier group with no tag waiting gets strobe 0. Once referenced, its
+       zero stream pushes due strobe 2 at any count. The set returned for it
+       waits up to eight strobes, and the sets behind it are late
+     - low
+     - No change. The rule is stated, ``tap_late`` shows the effect, and the
+       interface requires exactly one group for each readout
+     - not covered by a run
+   * - D4
+     - The registers are word accesses only, and other offsets read 0. A byte
+       write to 0x01 can be read either as CONTROL or as an unmapped offset
+     - low
+     - ``haddr[7:2]`` selects the register and ``haddr[1:0]`` is ignored, so
+       0x01 writes CONTROL. Offsets 0x10 to 0xFF are the unmapped ones
+     - not covered by a run

@@ -1,0 +1,826 @@
+==========================
+Melitaea-ICS specification
+==========================
+
+Design
+======
+
+Melitaea-ICS is the on-channel feedback canceller of a DAB gap-filler. Because
+the repeater transmits on the frequency it receives, part of its output returns
+to the receive antenna. You feed the block with the received samples on ``rx_``
+and take the cancelled samples from ``tx_``. A replica of the leakage is
+subtracted from each received sample. The replica comes from a transposed-form
+complex FIR over the block's cancelled output, because the front end between
+``tx_`` and the antenna adds only gain and delay, and the tap set absorbs both.
+
+The block is hardened flat on IHP SG13G2 as one level, ``melitaea``, which is
+also the top module. The compute clock runs at 117.5 MHz and the samples arrive
+at 4.096 MS/s, so one sample is accepted at most every 28 cycles. The FIR is
+split across ``LANES`` parallel MAC lanes of 24 taps each. Each lane takes the
+same broadcast sample and walks its 24 taps in 24 cycles, one per cycle.
+
+The taps are kept up to date by a loop through the neighbouring transform
+block:
+
+.. code-block:: text
+
+   rx_ ----> subtract --+-----------------------------------------> tx_
+                ^       |
+                | S     +--> broadcast x --> MAC lanes (LANES x 24 taps)
+                |       |                        |      ^
+                +-------(------------------------+      | active bank
+                        |                           tap bank <----- tap_
+                        +--> half-band 2:1 --> symbol ring -------> symbol_
+
+   carrier_ --> carrier processor --------------------------------> estimate_
+
+The capture unit decimates the cancelled signal 2:1 and keeps the last symbol
+in a ring. Once symbol ``m`` is complete, its 2,048 useful samples are read out
+on ``symbol_``. The neighbour's forward transform returns them as carriers on
+``carrier_``. The carrier processor measures the residual feedback path on each
+carrier and streams a correction on ``estimate_``. The neighbour adds the
+inverse transform of the corrections to the taps that were in use during symbol
+``m`` and returns the result on ``tap_``. The new set is loaded into a shadow
+bank and swapped in at the strobe that starts symbol ``m+2``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Drives
+   * - ``clk``
+     - 117.5 MHz
+     - 8.51 ns
+     - the SRAMs and the whole datapath
+   * - ``hclk``
+     - 50 MHz
+     - 20 ns
+     - the AHB-Lite registers and their end of both crossing loops
+
+The two clocks are asynchronous. Both enter on the south edge. A register bank
+with an enable sits behind a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``,
+whose test enable is ``test_mode``. The flow replaces all flops with scan flops
+and stitches them into eight chains between ``scan_in[7:0]`` and
+``scan_out[7:0]``, mixing the two clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_enable``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 117.5 MHz, ``hclk`` 50 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - all clock ports at 25 MHz (40 ns)
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and released
+through ``reset_synchronizer``, two flops, which ``test_mode`` bypasses so that
+the tester owns the reset. ``hresetn`` resets the ``hclk`` domain and drives the
+``hclk`` flops directly. The fabric releases it synchronously to ``hclk``, as
+AMBA requires. A synchronizer there would hold the registers in reset through
+the first AHB transfer, which AHB-Lite cannot stall.
+
+Each reset clears only the domain of its clock, and the loops between the
+domains recover the other side within one round trip. No port accepts a
+transfer while the logic behind it is in reset. Note that the output feeds
+the FIR's input, so an undefined tap or partial sum after reset would stay in
+the loop. The reset state is therefore part of this specification and of the
+model. After ``rst_n`` the partial sums and the estimate are zero and all taps
+read as zero until the first swap, which gives ``c = r``.
+
+The minimum reset lengths are 4 ``clk`` cycles for ``rst_n`` and 2 ``hclk``
+cycles for ``hresetn``. Both resets assert asynchronously, so the flops do not
+need these lengths to clear. The lengths keep the request or acknowledge that a
+reset drops low long enough for the synchronizer of the other domain to see it.
+With the two release cycles, ``rst_n`` at its minimum keeps the ``clk`` end of
+both loops idle for 6 x 8.51 = 51 ns, more than two ``hclk`` periods.
+``hresetn`` at its minimum lasts 40 ns, more than four ``clk`` periods. Shorter
+pulses are not verified. What each reset does at the ports, in reset and in the
+first cycle after it, is given in *Melitaea-ICS interface*, section Resets.
+
+Ports
+=====
+
+The wide interfaces are AXI4-Stream on ``clk`` and face the north edge.
+Complex words carry I in the low half and Q in the high half. Field layouts and
+handshakes are in *Melitaea-ICS interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - Payload
+     - Edge
+   * - ``rx_``
+     - in
+     - ``tdata[23:0]``, ``tuser[1:0]``
+     - north
+   * - ``tx_``
+     - out
+     - ``tdata[23:0]``
+     - north
+   * - ``symbol_``
+     - out
+     - ``tdata[23:0]``, ``tlast``
+     - north
+   * - ``carrier_``
+     - in
+     - ``tdata[19:0]``, ``tuser[10:0]``, ``tlast``
+     - north
+   * - ``estimate_``
+     - out
+     - ``tdata[19:0]``, ``tlast``
+     - north
+   * - ``tap_``
+     - in
+     - ``tdata[23:0]``, ``tlast``
+     - north
+   * - ``ahb_``
+     - AHB-Lite subordinate on ``hclk``
+     - 32-bit data, 8-bit address
+     - south
+   * - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - in
+     - one bit each
+     - south
+   * - ``test_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan chains are stitched by the flow, ``scan_out`` is tied low in RTL
+     - south
+
+Each port is registered next to its pin, ``tready`` outputs included. Input data
+and valid pins go straight to flops. Because ``tready`` also comes from a flop,
+each input keeps room for a beat that arrives in the cycle after it lowers
+``tready``, or raises ``tready`` for one cycle at a time (``rx_``). An output's
+``tready`` input may feed one level of enable or multiplexer logic into the
+output register, because AXI needs the transfer decision in the same cycle. No
+combinational path runs from an input port to an output port.
+
+Number formats
+==============
+
+The Python model (``model/canceller.py``) and the RTL must match bit for bit at
+the ports. The rules below, with those of section Carrier processor, fix each
+port value. ``>>>`` is an arithmetic shift and ``floor`` rounds towards minus
+infinity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Format and rule
+   * - sample ``r``, ``c``
+     - 12-bit two's complement, I and Q
+   * - cancelled sample
+     - ``c[n] = sat12(rne((8 * r[n] - S[n]) / 8))`` per component. ``rne``
+       rounds to nearest with ties to even, ``sat12`` clamps to [-2048, 2047].
+       This is the only rounding on the sample path
+   * - estimate ``S``
+     - 24 bits per component, in eighths of a sample LSB. ``S[n+1] = s'[0]`` of
+       the walk of ``x[n]``. ``S = 0`` after ``rst_n``
+   * - broadcast operand ``x``
+     - ``x[n] = min((c[n] + 2) >>> 2, 511)`` per component, 10 bits
+   * - tap ``h``
+     - 12-bit two's complement, value ``H / 2048``. All taps read as zero while
+       ``taps_valid`` is clear
+   * - product
+     - 22-bit product truncated to 16 bits: ``p_rr = floor(Hr * Xr / 64)``,
+       ``p_ii = floor(Hi * Xi / 64)``, ``p_ri = floor(Hr * Xi / 64)``,
+       ``p_ir = floor(Hi * Xr / 64)``
+   * - lane term
+     - real ``p_rr - p_ii``, imaginary ``p_ri + p_ir``, 17 bits, exact
+   * - partial sum ``s[t]``
+     - 24 bits per component, exact (96 terms of 17 bits cannot overflow it).
+       For ``t`` = 0 to ``TAPS-1``, ``s'[t] = term(h[t], x) + s[t+1]`` with
+       ``s[TAPS] = 0``. Zero after ``rst_n``
+   * - half-band output
+     - ``y[n] = -c[n] + 9 c[n-2] + 16 c[n-3] + 9 c[n-4] - c[n-6]``,
+       ``d = sat12((y + 16) >>> 5)`` per component (round half up). History
+       is zero after ``rst_n``
+   * - carrier ``Y``
+     - 10-bit two's complement, I and Q
+   * - estimate ``E``, replica ``T``
+     - 10 bits, saturated to [-511, 511] by ``sat511``
+   * - stored previous carrier
+     - ``Y >>> 1``, 9 bits, with the replica phase in units of pi/4, 3 bits
+   * - rotation ``rot(Y, phi)``
+     - ``Y * exp(-j phi pi/4)``. First ``u = Y * (-j)^(phi >>> 1)``, exact in 11
+       bits, using ``(a + jb)(-j) = b - ja``. For odd ``phi``,
+       ``vr = ((ur + ui) * 181 + 128) >>> 8`` and
+       ``vi = ((ui - ur) * 181 + 128) >>> 8``, else ``v = u``. The result is
+       ``sat511(v)``
+   * - correction ``D(T)``
+     - ``sat511((T + (step > 0 ? 1 << (step - 1) : 0)) >>> step)`` per component
+       (round half up)
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Estimate (cells)
+   * - ``sample_path``
+     - rx port register, subtract with rounding and saturation,
+       tx register, broadcast operand, strobe counter
+     - 600
+   * - ``walk_control``
+     - 28-cycle schedule, registered walk enable (one copy per lane), tap read
+       address
+     - 300
+   * - ``mac_lane`` x ``LANES``
+     - tap register, four 10 x 12 products, lane term, 24-entry partial-sum
+       shift register, boundary register, estimate register in lane 0
+     - 4,000 to 6,000 each
+   * - ``tap_bank``
+     - four 64x64 SRAMs, loader with bit masks, due queue, bank select, swap
+     - 1,500
+   * - ``capture``
+     - half-band decimator, ring in two 512x64 SRAMs, readout, tag queue push
+     - 3,000
+   * - ``carrier_processor``
+     - tag queue, phase reference, differential detection, replica, alignment,
+       correction stream
+     - 5,000
+   * - ``registers``
+     - AHB-Lite registers and both crossing loops
+     - 1,000
+   * - wrappers
+     - ``sram_512x64``, ``sram_64x64``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+     -
+
+These estimates add up to about 26,000 cells at three lanes and 31,000 at four,
+against the block estimate of 33,000. ``LANES`` (2 to 4, default 3) is the only
+sizing parameter and ``TAPS = 24 * LANES``. Three lanes give 72 taps, an echo
+span of 17.6 us. The first synthesis at 2, 3 and 4 lanes fixes ``LANES`` and,
+with it, the outline, the lane band and the load of the walk enable.
+
+FIR walk
+========
+
+Sample ``n`` is accepted in cycle 0, the cycle in which ``r[n]`` is in the input
+register. ``rx_tready`` is raised when 28 cycles have passed since the last
+acceptance and the tx output register is free or being emptied. With ``rx_``
+offered every cycle and ``tx_tready`` high, the interval is exactly 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``r[n]`` in the input register, subtract with ``S[n]``
+   * - 1
+     - ``c[n]`` in the tx output register (sample latency 1)
+   * - 2
+     - ``x[n]`` in each lane's broadcast register, tap word 0 in the tap
+       registers
+   * - 3
+     - products of step 0
+   * - 4 + s
+     - step ``s`` sums and shifts, ``s`` = 0 to 23. Lane 0's step-0 result
+       (``S[n+1]``) is loaded into the estimate register in cycle 4
+   * - 27
+     - last shift
+   * - 28
+     - earliest acceptance of sample ``n+1``
+
+Lane ``j`` holds taps ``24j`` to ``24j+23``, and step ``s`` handles tap
+``24j+s``. At step 23 a lane adds the old first entry of lane ``j+1``, which its
+boundary register captured at step 0. The last lane adds zero. The estimate
+register exists because the step-0 sum would reach the head of the shift
+register only at step 23. Loaded at step 0, it is ready more than 20 cycles
+before the subtract needs it, and its long route to ``sample_path`` can take a
+pipeline register.
+
+All partial-sum entries move at each step. One registered walk enable per lane
+therefore gates all flops of the lane (about 3,500 flops at three lanes). It
+acts in the cycle after it is set, through clock gates of at most about 150
+flops each, and never through a data multiplexer. An assertion in ``mac_lane``
+checks that all entries move in the cycle after the enable is set. Tap reads do
+not depend on data and are issued ahead of their step. The walk of sample
+``n+1`` starts no earlier than cycle 32, after the last shift at cycle 27.
+
+Tap bank and swap
+=================
+
+Bank 0 is ``tap0_west`` with ``tap0_east`` and bank 1 is ``tap1_west`` with
+``tap1_east``. Word ``s`` (0 to 23) holds step ``s`` of all lanes. The east
+macro holds lanes 0 and 1 at bits [23:0] and [47:24], the west macro lanes 2 and
+3 at the same bits. Unused bits are written as zero and masked. Only the active
+bank is read.
+
+``strobe_count`` is a 4-bit counter, reset to 0 and incremented when a sample
+with ``rx_tuser[0]`` set is accepted. The symbol that starts at that strobe has
+number ``m``, the count after the increment (modulo 16). The null symbol has no
+strobe, and symbols are counted by strobes only.
+
+The carrier processor pushes ``due = m + 2`` (modulo 16) into a four-entry due
+queue when it offers the first correction of symbol ``m``. A push into a full
+queue is dropped. The loader accepts taps while no complete set waits. Tap
+``t`` of a set is written to the shadow bank, word ``t mod 24``, lane
+``t div 24``, by a masked write. Taps past ``TAPS-1`` are not written. At the
+tap that carries ``tlast`` the loader decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at ``tlast``
+     - Outcome
+   * - count differs from ``TAPS``
+     - set discarded, ``tap_length`` event, head due entry popped if any
+   * - count is ``TAPS``, queue empty
+     - set discarded, ``tap_late`` event if armed
+   * - count is ``TAPS``, head entry ``d`` already reached, that is
+       ``(strobe_count - d) mod 16 < 8``
+     - entry popped, set discarded, ``tap_late`` event if armed
+   * - count is ``TAPS``, ``d`` not yet reached
+     - entry popped, set waits with due strobe ``d``, ``tap_tready`` low
+
+A strobe accepted in the same cycle as the last tap counts first, so a set
+whose last tap meets its due strobe is late. When the sample whose strobe makes
+``strobe_count`` equal to ``d`` is accepted and a set with due ``d`` waits, the
+walk of that same sample already uses the new set. At the swap the active bank
+toggles, ``taps_valid`` is set, ``swap_count`` (16 bits, wrapping) increments,
+``tap_late`` is armed and ``tap_tready`` may rise again.
+
+In normal operation symbol ``m`` completes just before strobe ``m+1``, its
+corrections stream during symbol ``m+1``, and its set is complete long before
+strobe ``m+2``. A complete set waits for one strobe at most. That wait is
+longest across the null symbol, where the set from symbol 75 waits for the next
+frame's first strobe. The set from symbol 76 arrives meanwhile, and
+``tap_tready`` stays low during the null symbol.
+A late set is accepted to its ``tlast`` and discarded. It never delays the sets
+that follow it.
+
+Capture and readout
+===================
+
+Each cancelled sample passes the half-band filter of section Number formats.
+Decimation keeps ``d[n]`` when ``keep[n]`` is set, with
+``keep[n] = strobe[n] ? 1 : !keep[n-1]`` and ``keep[-1] = 1`` after ``rst_n``.
+A strobed sample is therefore always kept, and the first sample after reset is
+kept only if it is strobed. Kept samples arrive at 2.048 MS/s.
+
+Each kept sample goes to ring position ``wp`` (0 to 2559, reset 0, plus one per
+kept sample, wrapping). Position ``wp`` is word ``wp div 5``, slot ``wp mod 5``,
+bits ``[12 slot + 11 : 12 slot]``, with bits [63:60] zero. I goes to
+``symbol_i`` and Q to ``symbol_q``. A word is written when the sample of its
+slot 4 arrives.
+
+A kept strobed sample opens symbol ``m`` at ``start = wp`` and records
+``rx_tuser[1]`` as its reference flag. The symbol ends with its 2,552nd kept
+sample (position ``start + 2551``), which capture counts instead of waiting for
+the next strobe. A strobe before that abandons the open symbol, with no readout
+and no tag.
+
+The readout of a complete symbol starts once the word that holds its last sample
+is written. It streams positions ``start + 504`` to ``start + 2551`` (modulo
+2560), 2,048 beats with ``tlast`` on the last. Writes have priority on the
+single SRAM port and a blocked read waits. Only one readout runs. A symbol that
+completes meanwhile waits in one pending slot, and a newer complete symbol
+replaces a pending one.
+
+When the readout's 2,048th beat is transferred, a tag
+``{valid, reference, strobe}`` is pushed into the carrier processor's two-entry
+tag queue, with ``valid`` clear after an overrun and ``strobe = m``. A push into
+a full queue is dropped.
+
+The writer overtakes a stalled readout about 1,024 ``rx`` samples after the
+symbol completes, when the next symbol reaches position ``start + 504``. The
+overrun is raised when capture writes the word that holds the next beat not yet
+presented. The beats not yet presented at that moment are then sent as zero, up
+to the 2,048th, which still carries ``tlast``. A beat already presented keeps
+its data. The readout thus always has 2,048 beats, and the invalid tag puts the
+carrier processor on hold until the next phase reference symbol.
+
+Carrier processor
+=================
+
+The active carriers are bins 1 to 768 (positions 0 to 767) and 1,280 to 2,047
+(positions 768 to 1,535), in ascending order. Bin 0 and bins 769 to 1,279 are
+accepted and dropped, and a ``tlast`` on a dropped bin is ignored. Position
+``n`` counts the accepted active carriers, and the carrier at position ``n`` is
+processed as carrier ``n``. A ``carrier_order`` event is raised when the bin is
+not the expected one for ``n``, when ``tlast`` arrives at ``n`` other than
+1,535, or when ``n`` = 1,535 arrives without ``tlast``. A symbol ends at
+``tlast`` on an active bin or at ``n`` = 1,535, whichever comes first.
+
+At a symbol's first active carrier the processor pops a tag and latches ``step``
+and ``freeze`` from CONTROL. An empty queue gives the tag
+``{invalid, not reference, strobe 0}``, and a ``step`` above 4 is used as 4. Two
+flags steer the symbol classes. ``referenced`` is cleared by ``rst_n`` and set
+at the end of a phase reference symbol that was processed with ``freeze`` clear
+and reached ``n`` = 1,535. ``hold`` is set by an invalid tag and cleared by a
+valid phase reference symbol. Both are clear after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Class
+     - Tag and flags
+     - Processing
+   * - 1
+     - tag invalid
+     - ``hold`` set. If ``referenced``, zero corrections stream for all carriers
+       and the due entry is pushed. Nothing is written. Otherwise the symbol is
+       dropped
+   * - 2
+     - phase reference
+     - ``T = sat511(Y * (-j)^P)``, with ``P`` in units of pi/2 from ETSI EN 300
+       401, *Radio broadcasting systems; Digital Audio Broadcasting (DAB) to
+       mobile, portable and fixed receivers*, clause 14.3.2 (mode I), for
+       ``k = bin`` (bins 1 to 768) or ``k = bin - 2048``. ``previous`` gets
+       ``{2P mod 8, Y >>> 1}``, and ``reference`` gets ``E = T`` if ``freeze``
+       is clear. ``hold`` is cleared. If ``referenced`` was set at the
+       symbol's start, ``D(T)`` streams (zero if ``freeze``) and the due entry
+       is pushed
+   * - 3
+     - data, ``referenced``, no ``hold``
+     - differential detection, replica and alignment (below). ``previous``
+       gets ``{phi', Y >>> 1}``. With ``freeze`` clear, ``E = T'`` is written
+       and ``D(T')`` streams, else zero streams. The due entry is pushed
+   * - 4
+     - data, ``referenced``, ``hold``
+     - as class 1, and ``hold`` stays set
+   * - 5
+     - data, not ``referenced``
+     - dropped
+
+In class 3, ``E``, the previous carrier ``p`` and its phase are read first. The
+signs of ``dr = Yr pr + Yi pi`` and ``di = Yi pr - Yr pi`` give the pi/4-DQPSK
+step ``a``: 1 for ``dr >= 0, di >= 0``, 3 for ``dr < 0, di >= 0``, 5 for
+``dr < 0, di < 0`` and 7 for ``dr >= 0, di < 0``. The replica phase is
+``phi = (phase + a) mod 8`` and ``T = rot(Y, phi)``.
+
+A wrong decision slips the replica by a multiple of pi/2, and ``T`` is therefore
+aligned to the held estimate. With ``gr = Tr Er + Ti Ei`` and
+``gi = Ti Er - Tr Ei``, ``q`` is 0 if ``|gr| >= |gi|`` and ``gr >= 0``, 2 if
+``|gr| >= |gi|`` and ``gr < 0``, 3 if ``|gr| < |gi|`` and ``gi > 0``, and 1
+otherwise. Then ``T' = T * j^q``, which is exact, and
+``phi' = (phi - 2q) mod 8``.
+
+``reference`` word ``w`` holds ``E`` of positions ``3w`` to ``3w+2`` at bits
+``[20i+19 : 20i]``. ``previous`` word ``w`` holds
+``{phase[2:0], prevQ[8:0], prevI[8:0]}`` of the same positions at bits
+``[21i+20 : 21i]``. A word is read at its first carrier and written after its
+third, or at the symbol's end. Positions that are not processed keep their old
+content. Each port thus needs two accesses in three cycles. A write that meets
+a read waits one cycle in a holding register, and reads never wait, which holds
+for any pattern of gaps in ``carrier_tvalid``.
+
+One correction beat goes out per processed carrier, in position order, with
+``estimate_tlast`` on the symbol's last carrier. With ``estimate_tready`` high,
+each beat is offered no more than 8 cycles after its carrier was accepted.
+``carrier_tready`` drops while the estimate path could not absorb the carriers
+in flight.
+
+The stream is a correction, not an estimate of the whole path. For symbol ``m``
+the neighbour returns the taps that were in use during symbol ``m`` plus the
+inverse transform of the corrections of symbol ``m``. ``step`` scales the
+correction by ``2^-step`` and so sets the gain of the loop. ``freeze`` streams
+zeros, so the taps stay as they are while sets and swaps keep their rhythm. No
+correction streams until a phase reference symbol has been processed with
+``freeze`` clear.
+
+Registers
+=========
+
+Four registers on the AHB-Lite port hold the step size, freeze, the sticky
+event flags, the swap count and the ID. Their map is in *Melitaea-ICS
+interface*, section Registers.
+
+CONTROL reaches ``clk`` through a four-phase request and acknowledge loop that
+runs all the time and resends the held word. The ``clk`` copy therefore equals
+the read-back value within one round trip after any write or either reset,
+whatever the reset did to the other end. A second loop from ``clk`` to ``hclk``
+carries a snapshot of ``active_bank``, ``swap_count`` and four event flags. The
+``clk`` end collects each event in a flag until the snapshot that carried it is
+acknowledged, and the ``hclk`` end ORs the carried flags into the sticky STATUS
+bits. Both ends of both loops reset to idle, and the ``clk`` copy of CONTROL
+resets to CONTROL's reset value. The word of each loop is held from before its
+request rises until the acknowledge returns, and the request passes two
+synchronizer flops. The word therefore only has to arrive within one ``clk``
+period, which is the reason for the crossing constraints under Timing budgets.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word
+     - Orientation
+   * - ``symbol_i``, ``symbol_q``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - five 12-bit samples, 512 words form the 2,560-sample ring
+     - R0 above, MX below, pins facing
+   * - ``reference``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - three 20-bit estimates, 1,536 carriers
+     - R0, pins down
+   * - ``previous``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - three 21-bit entries, 1,536 carriers
+     - MX, pins up
+   * - ``tap0_west``, ``tap0_east``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - two 24-bit lane fields, words 0 to 23 used
+     - R0, above the lanes
+   * - ``tap1_west``, ``tap1_east``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - two 24-bit lane fields, words 0 to 23 used
+     - MX, below the lanes
+
+Each macro sits behind its wrapper (``sram_512x64``, ``sram_64x64``), with the
+BIST port tied off and ``A_DLY`` tied to 1. A read requested in cycle ``t``
+gives its data in cycle ``t+2``, because the wrapper registers ``A_DOUT`` next
+to the macro. The data holds until the next read. The register is needed because
+the clock to output time at the slow corner is up to 6.6 ns (512x64) and 5.3 ns
+(64x64) of the 8.51 ns period. All signal pins of these macros lie on the lower
+long edge on Metal2. A pair placed R0 above MX therefore faces a common channel.
+SRAM contents are not cleared by either reset.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+    north:  symbol_          carrier_ estimate_        tap_   rx_  tx_
+    +--------------------------------------------------------------------+
+    |  port registers of every north interface                           |
+    |  [symbol_i  R0]        [reference R0]                              |
+    |   capture, readout      memory ports      carrier datapath,        |
+    |  [symbol_q  MX]        [previous  MX]     sample_path, walk_control|
+    |                                 [tap0_west R0]  gap  [tap0_east R0]|
+    |   registers                     lane L-1  ...  lane 1  |  lane 0   |
+    |                                 [tap1_west MX]  gap  [tap1_east MX]|
+    +--------------------------------------------------------------------+
+    south:  ahb_   hclk hresetn        clk rst_n   scan_ test_mode
+
+The outline is a rectangle of about 2:1 with the long edge north. Its area
+follows from the starting utilization of 52 percent, cells and macros over the
+core. With the estimate of 33,000 cells of about 21 um2:
+
+.. code-block:: text
+
+   macros   4 x 784.48 x 191.34 + 4 x 784.48 x 64.36  =   802,366 um2
+   cells    33,000 x 21                               =   693,000 um2
+   core     (802,366 + 693,000) / 0.52                = 2,875,704 um2
+   height   sqrt(core / 2)                            =     1,199 um
+   width    2 x height                                =     2,398 um
+
+The core height must also hold a stack of bands, from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+   * - port registers
+     - 30
+   * - ``symbol_i``, channel, ``symbol_q``
+     - 2 x 191.34 + 135 = 517.68
+   * - channel
+     - 60
+   * - ``tap0_west``, ``tap0_east``
+     - 64.36
+   * - lane band
+     - lane cell area / (0.60 x 1,628.96)
+   * - ``tap1_west``, ``tap1_east``
+     - 64.36
+   * - margin to the south pins
+     - 20
+
+The fixed bands add up to 756.40 um. The lane band is 1,628.96 um wide, two tap
+macros and their 60 um gap, and is sized for 60 percent density. Three lanes of
+about 5,000 cells take about 315,000 um2 and need 322 um. The stack then needs
+1,079 um, and the height of 1,199 um from the area governs. The lane band then
+gets the rest, 1,199 - 756.40 = 443 um, and three lanes fill it to about 44
+percent.
+
+Across the width, the symbol pair and the carrier pair stand side by side with
+a 60 um channel after each, 2 x 784.48 + 2 x 60 = 1,688.96 um. The east column
+gets the rest, 709 um at the estimated width, and must keep at least 200 um for
+``sample_path`` and its ports.
+
+The symbol pair's channel of 135 um holds capture's 3,000 cells at about 60
+percent (135 x 784.48 = 105,900 um2). The carrier pair's channel is 100 um and
+holds only the word registers and the write holding register. The carrier
+datapath, ``sample_path`` and ``walk_control`` sit in the east column. The tap
+banks are placed at the east edge, and each lane sits under the pins that hold
+its field, with lane 0 at the east end below ``sample_path``. The broadcast,
+the walk enable and the estimate pass through the gap between the upper tap
+macros, and the clock enters through the gap between the lower ones.
+``registers`` sits in the lane band west of the tap banks.
+
+The outline and ``LANES`` are fixed from the first synthesis, which the outline
+script measures. To repeat the derivation with a later number, you replace
+693,000 um2 with the synthesized cell area (scan flops in, buffers out) and the
+lane area with that of the ``u_lane`` instances. Where the stack needs more
+height than ``sqrt(core / 2)``, the core becomes taller at the same area, and
+where the width falls short of 1,888.96 um, it becomes wider. The outline
+grows, never the density. Macros are placed by the floorplan script from this
+plan, not by the macro placer, and the pins follow the pin-order file (see
+*Melitaea-ICS integration notes*).
+
+Signals route on Metal2 to Metal5, and the north and south pins are on Metal4.
+
+Power grid
+==========
+
+The grid has Metal1 rails along the standard-cell rows, Metal5 straps and
+TopMetal1 straps. The Metal5 straps run across the SRAMs' Metal4 supply pins
+(``VDD!``, ``VSS!``, ``VDDARRAY!``) and connect to them there. The TopMetal1
+straps are the block's supply pins. TopMetal2 is left to the chip, and the
+block contains no TopMetal2 shape.
+
+Static IR drop must stay within 3 percent on each rail, from the TopMetal1
+pins to each cell and macro pin. This is the block's share only, because the
+drop in the chip's grid above the pins adds to it.
+
+Timing budgets
+==============
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on each clock, with
+5 percent OCV, at the slow corner (1.08 V, 125 C) and the fast corner. Placed
+timing at the slow corner, with scan flops, clock gates, OCV and uncertainty
+in, must be within 5 percent of the period before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - north ports
+     - 3.4 ns outside, 4.3 ns inside, pin to register or register to pin
+   * - AHB-Lite ports
+     - 10 ns outside of the 20 ns period
+   * - SRAM read data to its register
+     - up to 6.6 ns clock to output, 0.33 ns derate and 0.25 ns uncertainty
+       leave 1.33 ns for wire and setup, plus the macro's early clock
+   * - SRAM inputs, hold
+     - about 1.0 ns at the slow corner, covered by the 0.7 ns early macro
+       clock and the launching flop's clock to output
+   * - subtract, input register to output register
+     - one cycle, ``8r - S``, rounding and saturation
+   * - walk enable to clock gates
+     - one cycle, less the clock gate's early clock
+   * - products and lane sum
+     - two stages of about 4 ns
+   * - crossings of both loops
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
+       (8.51 ns), ``set_false_path -hold``
+
+The north budget inside the block is what the period leaves after the outside
+delay, the setup uncertainty and up to 0.3 ns of skew between port registers,
+with 5 percent derate on the rest:
+
+.. code-block:: text
+
+   (8.51 - 3.4 - 0.25 - 0.3) / 1.05 = 4.34 ns, taken as 4.3 ns
+
+The macros' hold time at the slow corner is 0.96 to 1.01 ns at realistic
+slews (0.85 ns only at the sharpest). A flop that launches into a macro input
+gives about 0.36 ns of clock to output, so the macro clock pins must be early
+by
+
+.. code-block:: text
+
+   1.01 + 0.05 - 0.36 = 0.70 ns
+
+The clock tree places the macro clock pins about 0.7 ns ahead of the flops
+around them, which also gives the read path the same margin. Hold buffers on
+the inputs are the fallback if the tree cannot hold that offset.
+
+Verification
+============
+
+The specification and the Python model come first. The model writes the vector
+cases under ``tests/cases/`` (``make cases``). Its tests in
+``tests/test_model.py`` (``make model-test``) include a closed-loop echo test
+over three frames at each step (``test_closed_loop_echo``), the due strobes
+(``test_due_strobes``) and a scalar check of the carrier classes, replica and
+alignment (``test_carrier_processor_matches_scalar``). The self-checking
+testbench ``tb/melitaea_tb.sv`` is written from this specification and
+*Melitaea-ICS interface*, independently of the RTL, and checks all ports against
+the model. You select each run by name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - two shortened frames with the 2,656-sample null symbol, an echo path and
+       the closed loop through a model of the neighbour. Prints
+       ``tap_effect_symbols`` and ``sample_latency_cycles``, and gives the
+       activity for power
+   * - ``+test=throughput``
+     - ``rx_`` offered every cycle with ``tx_tready`` high. Prints
+       ``sample_interval_cycles`` and ``sample_latency_cycles``
+   * - ``+test=backpressure +seed=1``
+     - random gaps in the ``tvalid`` and ``tready`` inputs
+   * - ``+test=late_taps``
+     - one set after its due strobe, one of wrong length, then on time again
+   * - ``+test=freeze``
+     - ``freeze`` set and cleared mid-frame, each ``step`` from 0 to 4 and one
+       above 4
+   * - ``+test=carriers``
+     - full-scale carriers, an order error, a missing ``tlast``, random gaps
+       in ``carrier_tvalid``
+   * - ``+test=overrun``
+     - a readout held after 100 beats until the writer overtakes it
+   * - ``+test=freeze_first``
+     - ``freeze`` set before the first phase reference symbol
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone at 4 ``clk`` cycles, mid-traffic and in each cycle of a
+       loop transfer, with an access in the first cycle after it
+   * - ``+test=reset_hclk``
+     - ``hresetn`` alone at 2 ``hclk`` cycles, mid-traffic and in each cycle
+       of a loop transfer, with an access in the first cycle after it
+   * - ``+test=reset_both``
+     - both resets together at their minimum lengths, from a random start
+       state
+   * - ``+test=registers``
+     - register map, reset values, write 1 to clear, read after write,
+       unmapped offsets, an access in the first cycle after each reset
+
+The runs must take less than 40 seconds together. Sign-off repeats each run
+on the netlists, from three random starts and from all ones. The bench prints
+these figures, which sign-off compares with their limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - FIGURE line
+     - Meaning
+     - Limit
+   * - ``sample_interval_cycles``
+     - longest gap between accepted samples while ``rx_`` offers a sample
+       every cycle and ``tx_tready`` is high
+     - at most 28
+   * - ``sample_latency_cycles``
+     - input register to output register, worst sample
+     - at most 4
+   * - ``tap_effect_symbols``
+     - strobed symbols from the one whose carriers built a tap set to the
+       first one cancelled with it
+     - exactly 2
+
+The bench derives ``tap_effect_symbols`` by polling SWAPS after each strobe and
+comparing the strobe at which each swap was seen with the origin of the set.
+Every run that sees a swap prints it. Sign-off takes the worst value over the
+runs.
+
+``signoff run signoff/melitaea.toml`` is the sign-off. It covers the bench on
+RTL and netlists, coverage, mutants, equivalence, crossings, timing at both
+corners with extracted parasitics, layout, power grid, IR drop, DRC and LVS. The
+project's scripts cover the scan shift simulation through each chain, a
+four-state Icarus run in which no control output is unknown after reset, the
+floorplan and scan targets, skew at the port registers and the absence of
+TopMetal2. This specification states limits only. The measured figures are
+recorded with each run in ``runs/``, and those that rest on the abstract SRAM
+timing models are marked as estimates.
+
+Risks
+=====
+
+#. The walk enable must reach all partial-sum flops within one cycle, through
+   clock gates, with a load of about 3,500 flops at three lanes.
+#. The broadcast operand fans out to all multipliers of all lanes.
+#. Eight macro strips with pins on one edge compete with the north buses for
+   routing channels.
+#. The SRAM read and hold times leave little room at the slow corner, and the
+   early macro clock depends on the clock tree.
+#. The subtract cannot be pipelined away, and the 28-cycle schedule leaves four
+   cycles beyond the walk.
+#. Any unknown tap or partial sum after reset stays in the loop, because the
+   output feeds the FIR's input.
+#. A pending symbol is not checked for overrun. If a readout is stalled for
+   about 6,100 ``rx`` samples, the pending symbol is read out with part of the
+   next one and a valid tag. Only a phase reference symbol does harm there,
+   because the hold after the stalled readout's overrun discards a data
+   symbol. The neighbour's contract excludes the case.
