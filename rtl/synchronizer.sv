@@ -1,0 +1,27 @@
+// Two-flop synchronizer
+
+module synchronizer #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic             reset_n,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] first_stage;
+    logic [WIDTH-1:0] second_stage;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            first_stage <= '0;
+            second_stage <= '0;
+        end else begin
+            first_stage <= d;
+            second_stage <= first_stage;
+        end
+    end
+
+    assign q = second_stage;
+
+endmodule

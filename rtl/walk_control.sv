@@ -1,0 +1,101 @@
+// Walk schedule
+
+module walk_control #(
+    parameter int LANES = 3
+) (
+    input  logic             clk,
+    input  logic             reset_n,
+
+    input  logic             sample_accept,
+    input  logic             strobe,
+
+    output logic             swap_point,
+    output logic             read_enable,
+    output logic [4:0]       read_address,
+
+    output logic [LANES-1:0] broadcast_load,
+    output logic [LANES-1:0] tap_load,
+    output logic [LANES-1:0] product_load,
+    output logic [LANES-1:0] walk_enable,
+    output logic [LANES-1:0] first_step,
+    output logic [LANES-1:0] last_step,
+    output logic             estimate_valid
+);
+
+    logic       launch;
+    logic       read_first;
+    logic       read_last;
+    logic [2:0] read_delay;
+    logic [2:0] first_delay;
+    logic [2:0] last_delay;
+
+    // Start a walk in the cycle after acceptance
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            launch <= 1'b0;
+            broadcast_load <= '0;
+        end else begin
+            launch <= sample_accept;
+            broadcast_load <= {LANES{sample_accept}};
+        end
+    end
+
+    // Take the waiting tap set at a strobed sample
+    // Strobe is aligned with the launch cycle, and the bank change reaches the
+    // first read in the next cycle.
+    assign swap_point = launch && strobe;
+
+    // Issue the tap reads
+    assign read_last = read_enable && read_address == 5'd23;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_enable <= 1'b0;
+            read_first <= 1'b0;
+            read_address <= '0;
+        end else begin
+            read_enable <= launch || (read_enable && !read_last);
+            read_first <= launch;
+            if (launch) begin
+                read_address <= '0;
+            end else if (read_enable && !read_last) begin
+                read_address <= read_address + 5'd1;
+            end
+        end
+    end
+
+    // Delay the read window to the lane stages
+    // Read data arrives two cycles after the request, so the tap registers
+    // load three cycles after it, the products four and the partial sums five.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_delay <= '0;
+            first_delay <= '0;
+            last_delay <= '0;
+        end else begin
+            read_delay <= {read_delay[1:0], read_enable};
+            first_delay <= {first_delay[1:0], read_first};
+            last_delay <= {last_delay[1:0], read_last};
+        end
+    end
+
+    // Drive one copy of each enable per lane
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            tap_load <= '0;
+            product_load <= '0;
+            walk_enable <= '0;
+            first_step <= '0;
+            last_step <= '0;
+            estimate_valid <= 1'b0;
+        end else begin
+            tap_load <= {LANES{read_delay[0]}};
+            product_load <= {LANES{read_delay[1]}};
+            walk_enable <= {LANES{read_delay[2]}};
+            first_step <= {LANES{first_delay[2]}};
+            last_step <= {LANES{last_delay[2]}};
+            estimate_valid <= first_step[0];
+        end
+    end
+
+endmodule
