@@ -47,8 +47,9 @@ Received samples
 
 The block accepts at most one sample every 28 cycles. ``rx_tready`` rises when
 28 cycles have passed since the last accepted sample and the ``tx_`` output
-register is free or is being emptied. It is high for one cycle at a time, so
-while no sample is offered it rises again every second cycle. With a sample
+register is free or is being emptied, and it stays high until a sample is
+transferred. It falls in the cycle after the transfer, because its register
+takes ``rx_tvalid`` from the pin. With a sample
 offered every cycle and ``tx_tready`` high, one sample is accepted every 28
 cycles exactly. The null symbol carries no strobe. Symbols are numbered by a
 4-bit count of accepted strobes, so the symbol that starts at a strobe has the

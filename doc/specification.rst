@@ -163,7 +163,8 @@ handshakes are in *Melitaea-ICS interface*.
 Each port is registered next to its pin, ``tready`` outputs included. Input data
 and valid pins go straight to flops. Because ``tready`` also comes from a flop,
 each input keeps room for a beat that arrives in the cycle after it lowers
-``tready``, or raises ``tready`` for one cycle at a time (``rx_``). An output's
+``tready``. The one exception is ``rx_``, whose ``tready`` register takes
+``rx_tvalid`` from the pin and falls in the cycle after a transfer. An output's
 ``tready`` input may feed one level of enable or multiplexer logic into the
 output register, because AXI needs the transfer decision in the same cycle. No
 combinational path runs from an input port to an output port.

@@ -3,7 +3,7 @@
 module capture (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        test_mode,
+    input  logic        clock_gate_bypass,
     input  logic        cancelled_valid,
     input  logic [23:0] cancelled,
     input  logic        strobe,
@@ -34,7 +34,7 @@ module capture (
     clock_gate u_history_gate (
         .clk(clk),
         .enable(cancelled_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(history_clk)
     );
 
@@ -83,7 +83,7 @@ module capture (
     clock_gate u_filter_gate (
         .clk(clk),
         .enable(|stage_valid[3:1]),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(filter_clk)
     );
 
@@ -140,7 +140,7 @@ module capture (
     clock_gate u_kept_gate (
         .clk(clk),
         .enable(kept_now),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(kept_clk)
     );
 
@@ -231,7 +231,7 @@ module capture (
     clock_gate u_pending_gate (
         .clk(clk),
         .enable(symbol_ready),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(pending_clk)
     );
 
@@ -316,7 +316,7 @@ module capture (
     clock_gate u_issue_gate (
         .clk(clk),
         .enable(readout_start | read_issue),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(issue_clk)
     );
 
@@ -346,7 +346,7 @@ module capture (
     clock_gate u_present_gate (
         .clk(clk),
         .enable(readout_start | output_fill),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(present_clk)
     );
 
@@ -408,7 +408,7 @@ module capture (
         .write_data(symbol_i_data),
         .write_mask({64{1'b1}}),
         .read_data(symbol_i_read),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     sram_512x64 symbol_q (
@@ -419,7 +419,7 @@ module capture (
         .write_data(symbol_q_data),
         .write_mask({64{1'b1}}),
         .read_data(symbol_q_read),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     // Track slots of reads in flight
@@ -459,7 +459,7 @@ module capture (
         clock_gate u_entry_gate (
             .clk(clk),
             .enable(read_valid[2] & (queue_write == 2'(entry))),
-            .test_enable(test_mode),
+            .test_enable(clock_gate_bypass),
             .gated_clk(entry_clk)
         );
 
@@ -501,7 +501,7 @@ module capture (
     clock_gate u_output_gate (
         .clk(clk),
         .enable(output_fill),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(output_clk)
     );
 

@@ -3,7 +3,7 @@
 module carrier_processor (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        test_mode,
+    input  logic        clock_gate_bypass,
     input  logic        carrier_tvalid,
     output logic        carrier_tready,
     input  logic [19:0] carrier_tdata,
@@ -117,7 +117,7 @@ module carrier_processor (
     clock_gate u_count_gate (
         .clk(clk),
         .enable(carrier_active),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(count_clk)
     );
 
@@ -161,7 +161,7 @@ module carrier_processor (
     clock_gate u_stage2_gate (
         .clk(clk),
         .enable(carrier_active),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(stage2_clk)
     );
 
@@ -253,7 +253,7 @@ module carrier_processor (
     clock_gate u_symbol_gate (
         .clk(clk),
         .enable(first_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(symbol_clk)
     );
 
@@ -352,7 +352,7 @@ module carrier_processor (
     clock_gate u_stage3_gate (
         .clk(clk),
         .enable(carrier_keep),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(stage3_clk)
     );
 
@@ -430,7 +430,7 @@ module carrier_processor (
     clock_gate u_stage4_gate (
         .clk(clk),
         .enable(stage3_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(stage4_clk)
     );
 
@@ -492,7 +492,7 @@ module carrier_processor (
     clock_gate u_stage5_gate (
         .clk(clk),
         .enable(stage4_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(stage5_clk)
     );
 
@@ -604,7 +604,7 @@ module carrier_processor (
     clock_gate u_stage6_gate (
         .clk(clk),
         .enable(stage5_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(stage6_clk)
     );
 
@@ -663,7 +663,7 @@ module carrier_processor (
     clock_gate u_stage7_gate (
         .clk(clk),
         .enable(stage6_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(stage7_clk)
     );
 
@@ -796,7 +796,7 @@ module carrier_processor (
         clock_gate u_word_gate (
             .clk(clk),
             .enable(fill),
-            .test_enable(test_mode),
+            .test_enable(clock_gate_bypass),
             .gated_clk(word_clk)
         );
 
@@ -817,7 +817,7 @@ module carrier_processor (
             clock_gate u_field_gate (
                 .clk(clk),
                 .enable(fill & (stage7_control.slot == 2'(field))),
-                .test_enable(test_mode),
+                .test_enable(clock_gate_bypass),
                 .gated_clk(field_clk)
             );
 
@@ -893,7 +893,7 @@ module carrier_processor (
         .write_data(previous_data),
         .write_mask({1'b0, {21{previous_mask[2]}}, {21{previous_mask[1]}}, {21{previous_mask[0]}}}),
         .read_data(previous_read),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     sram_512x64 reference (
@@ -904,7 +904,7 @@ module carrier_processor (
         .write_data(estimate_data),
         .write_mask({4'd0, {20{estimate_mask[2]}}, {20{estimate_mask[1]}}, {20{estimate_mask[0]}}}),
         .read_data(estimate_read),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     // Estimate queue
@@ -934,7 +934,7 @@ module carrier_processor (
         clock_gate u_entry_gate (
             .clk(clk),
             .enable(beat_push & (queue_write == 4'(entry))),
-            .test_enable(test_mode),
+            .test_enable(clock_gate_bypass),
             .gated_clk(entry_clk)
         );
 
@@ -974,7 +974,7 @@ module carrier_processor (
     clock_gate u_output_gate (
         .clk(clk),
         .enable(output_fill),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(output_clk)
     );
 

@@ -6,7 +6,7 @@ module mac_lane #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        test_mode,
+    input  logic        clock_gate_bypass,
 
     input  logic        broadcast_load,
     input  logic        tap_load,
@@ -58,7 +58,7 @@ module mac_lane #(
     clock_gate u_broadcast_gate (
         .clk(clk),
         .enable(broadcast_load),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(broadcast_clk)
     );
 
@@ -70,7 +70,7 @@ module mac_lane #(
     clock_gate u_tap_gate (
         .clk(clk),
         .enable(tap_load),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(tap_clk)
     );
 
@@ -87,7 +87,7 @@ module mac_lane #(
     clock_gate u_product_gate (
         .clk(clk),
         .enable(product_load),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(product_clk)
     );
 
@@ -115,7 +115,7 @@ module mac_lane #(
         clock_gate u_gate (
             .clk(clk),
             .enable(walk_enable),
-            .test_enable(test_mode),
+            .test_enable(clock_gate_bypass),
             .gated_clk(partial_clk[group])
         );
     end
@@ -153,7 +153,7 @@ module mac_lane #(
         clock_gate u_boundary_gate (
             .clk(clk),
             .enable(first_step),
-            .test_enable(test_mode),
+            .test_enable(clock_gate_bypass),
             .gated_clk(boundary_clk)
         );
 
@@ -171,7 +171,7 @@ module mac_lane #(
         clock_gate u_estimate_gate (
             .clk(clk),
             .enable(first_step),
-            .test_enable(test_mode),
+            .test_enable(clock_gate_bypass),
             .gated_clk(estimate_clk)
         );
 

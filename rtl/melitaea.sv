@@ -55,6 +55,7 @@ module melitaea #(
 );
 
     logic                reset_n;
+    logic                clock_gate_bypass;
 
     logic                sample_accept;
     logic                strobe;
@@ -95,6 +96,11 @@ module melitaea #(
     // Tie scan_out low until the flow stitches the chains
     assign scan_out = '0;
 
+    // Open every clk-domain clock gate in test mode and during reset
+    // Gated registers then see clock edges while reset_n is low, so they are
+    // cleared even where a simulator starts with reset already asserted.
+    assign clock_gate_bypass = test_mode | ~reset_n;
+
     reset_synchronizer u_reset_synchronizer (
         .clk(clk),
         .reset_n(rst_n),
@@ -105,7 +111,7 @@ module melitaea #(
     sample_path u_sample_path (
         .clk(clk),
         .reset_n(reset_n),
-        .test_mode(test_mode),
+        .clock_gate_bypass(clock_gate_bypass),
         .rx_tvalid(rx_tvalid),
         .rx_tready(rx_tready),
         .rx_tdata(rx_tdata),
@@ -153,7 +159,7 @@ module melitaea #(
         ) u_mac_lane (
             .clk(clk),
             .reset_n(reset_n),
-            .test_mode(test_mode),
+            .clock_gate_bypass(clock_gate_bypass),
             .broadcast_load(broadcast_load[lane]),
             .tap_load(tap_load[lane]),
             .product_load(product_load[lane]),
@@ -173,7 +179,7 @@ module melitaea #(
     ) u_tap_bank (
         .clk(clk),
         .reset_n(reset_n),
-        .test_mode(test_mode),
+        .clock_gate_bypass(clock_gate_bypass),
         .tap_tvalid(tap_tvalid),
         .tap_tready(tap_tready),
         .tap_tdata(tap_tdata),
@@ -194,7 +200,7 @@ module melitaea #(
     capture u_capture (
         .clk(clk),
         .reset_n(reset_n),
-        .test_mode(test_mode),
+        .clock_gate_bypass(clock_gate_bypass),
         .cancelled_valid(cancelled_valid),
         .cancelled(cancelled),
         .strobe(strobe),
@@ -212,7 +218,7 @@ module melitaea #(
     carrier_processor u_carrier_processor (
         .clk(clk),
         .reset_n(reset_n),
-        .test_mode(test_mode),
+        .clock_gate_bypass(clock_gate_bypass),
         .carrier_tvalid(carrier_tvalid),
         .carrier_tready(carrier_tready),
         .carrier_tdata(carrier_tdata),

@@ -36,6 +36,8 @@ module registers #(
     // Status snapshot hold in clk cycles
     localparam int STATUS_GUARD = 3;
 
+    logic                    hclk_gate_bypass;
+    logic                    clk_gate_bypass;
     logic                    transfer;
     logic                    read_transfer;
     logic                    address_in_range;
@@ -81,6 +83,10 @@ module registers #(
     logic                    status_word_clk;
     logic                    status_capture;
 
+    // Open the clock gates in test mode and during each domain's reset
+    assign hclk_gate_bypass = test_mode | ~hresetn;
+    assign clk_gate_bypass = test_mode | ~reset_n;
+
     // AHB address phase
     assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
     assign read_transfer = transfer & ~ahb_hwrite;
@@ -107,7 +113,7 @@ module registers #(
     clock_gate u_control_gate (
         .clk(hclk),
         .enable(write_control),
-        .test_enable(test_mode),
+        .test_enable(hclk_gate_bypass),
         .gated_clk(control_clk)
     );
 
@@ -128,7 +134,7 @@ module registers #(
     clock_gate u_sticky_gate (
         .clk(hclk),
         .enable(sticky_enable),
-        .test_enable(test_mode),
+        .test_enable(hclk_gate_bypass),
         .gated_clk(sticky_clk)
     );
 
@@ -147,7 +153,7 @@ module registers #(
     clock_gate u_copy_gate (
         .clk(hclk),
         .enable(status_capture),
-        .test_enable(test_mode),
+        .test_enable(hclk_gate_bypass),
         .gated_clk(copy_clk)
     );
 
@@ -177,7 +183,7 @@ module registers #(
     clock_gate u_read_gate (
         .clk(hclk),
         .enable(read_transfer),
-        .test_enable(test_mode),
+        .test_enable(hclk_gate_bypass),
         .gated_clk(read_clk)
     );
 
@@ -215,7 +221,7 @@ module registers #(
     clock_gate u_control_word_gate (
         .clk(hclk),
         .enable(control_reload),
-        .test_enable(test_mode),
+        .test_enable(hclk_gate_bypass),
         .gated_clk(control_word_clk)
     );
 
@@ -245,7 +251,7 @@ module registers #(
     clock_gate u_control_copy_gate (
         .clk(clk),
         .enable(control_capture),
-        .test_enable(test_mode),
+        .test_enable(clk_gate_bypass),
         .gated_clk(control_copy_clk)
     );
 
@@ -266,7 +272,7 @@ module registers #(
     clock_gate u_pending_gate (
         .clk(clk),
         .enable(pending_enable),
-        .test_enable(test_mode),
+        .test_enable(clk_gate_bypass),
         .gated_clk(pending_clk)
     );
 
@@ -306,7 +312,7 @@ module registers #(
     clock_gate u_status_word_gate (
         .clk(clk),
         .enable(status_reload),
-        .test_enable(test_mode),
+        .test_enable(clk_gate_bypass),
         .gated_clk(status_word_clk)
     );
 

@@ -3,7 +3,7 @@
 module sample_path (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        test_mode,
+    input  logic        clock_gate_bypass,
 
     input  logic        rx_tvalid,
     output logic        rx_tready,
@@ -57,7 +57,7 @@ module sample_path (
     clock_gate u_rx_gate (
         .clk(clk),
         .enable(rx_tready),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(rx_clk)
     );
 
@@ -89,11 +89,11 @@ module sample_path (
         end
     end
 
-    // Offer rx_tready for one cycle at a time
-    // The pins go straight to flops, so a transfer is seen one cycle late. A
-    // single-cycle tready pulse keeps a second sample from slipping in meanwhile.
+    // Hold rx_tready until a transfer
+    // The registered copies see a transfer one cycle late, so tready drops on
+    // the pin's own handshake to keep a second sample from slipping in.
     assign tx_free = !tx_tvalid || tx_tready;
-    assign ready_next = wait_count == '0 && !sample_accept && !rx_tready && tx_free;
+    assign ready_next = rx_tready ? !rx_tvalid : (wait_count == '0 && !sample_accept && tx_free);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -113,7 +113,7 @@ module sample_path (
     clock_gate u_correction_gate (
         .clk(clk),
         .enable(estimate_valid),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(correction_clk)
     );
 
@@ -143,7 +143,7 @@ module sample_path (
     clock_gate u_output_gate (
         .clk(clk),
         .enable(sample_accept),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(output_clk)
     );
 

@@ -5,7 +5,7 @@ module tap_bank #(
 ) (
     input  logic                clk,
     input  logic                reset_n,
-    input  logic                test_mode,
+    input  logic                clock_gate_bypass,
 
     input  logic                tap_tvalid,
     output logic                tap_tready,
@@ -86,7 +86,7 @@ module tap_bank #(
     clock_gate u_port_gate (
         .clk(clk),
         .enable(tap_tready),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(port_clk)
     );
 
@@ -213,7 +213,7 @@ module tap_bank #(
     clock_gate u_swap_gate (
         .clk(clk),
         .enable(swap),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(swap_clk)
     );
 
@@ -252,7 +252,7 @@ module tap_bank #(
     clock_gate u_write_gate (
         .clk(clk),
         .enable(accept),
-        .test_enable(test_mode),
+        .test_enable(clock_gate_bypass),
         .gated_clk(write_clk)
     );
 
@@ -289,7 +289,7 @@ module tap_bank #(
         .write_data(write_data),
         .write_mask(west_mask),
         .read_data(bank_read[0][1]),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     sram_64x64 tap0_east (
@@ -300,7 +300,7 @@ module tap_bank #(
         .write_data(write_data),
         .write_mask(east_mask),
         .read_data(bank_read[0][0]),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     sram_64x64 tap1_west (
@@ -311,7 +311,7 @@ module tap_bank #(
         .write_data(write_data),
         .write_mask(west_mask),
         .read_data(bank_read[1][1]),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     sram_64x64 tap1_east (
@@ -322,7 +322,7 @@ module tap_bank #(
         .write_data(write_data),
         .write_mask(east_mask),
         .read_data(bank_read[1][0]),
-        .test_enable(test_mode)
+        .test_enable(clock_gate_bypass)
     );
 
     // Select the lane fields of the active bank
