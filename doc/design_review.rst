@@ -222,9 +222,10 @@ the functional decisions.
        zero stream pushes due strobe 2 at any count. The set returned for it
        waits up to eight strobes, and the sets behind it are late
      - low
-     - No change. The rule is stated, ``tap_late`` shows the effect, and the
-       interface requires exactly one group for each readout
-     - not covered by a run
+     - A group that finds the tag queue empty is dropped with no stream and no
+       due entry, and ``hold`` is set until the next phase reference symbol.
+       The interface still requires exactly one group for each readout
+     - ``test_group_without_tag``
    * - D4
      - The registers are word accesses only, and other offsets read 0. A byte
        write to 0x01 can be read either as CONTROL or as an unmapped offset

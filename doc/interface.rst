@@ -160,12 +160,12 @@ first. ``carrier_tvalid`` may have gaps of any pattern. ``carrier_tready``
 drops while the ``estimate_`` path could not absorb the carriers already
 accepted.
 
-Each group is matched to the oldest tag of a finished readout. A group that
-arrives when no tag is waiting gets the tag
-``{invalid, not reference, strobe 0}``. If a correction stream goes out for it,
-its due strobe is therefore 2, whatever the current count, and the set returned
-for it is either late or waits for strobe 2, while the sets behind it are late.
-You must send exactly one group for each readout to avoid this.
+Each group is matched to the oldest tag of a finished readout. A group whose
+first active carrier arrives when no tag is waiting is accepted and dropped. No
+correction stream and no due entry come from it, and the block holds its
+estimates until the next phase reference symbol, as after an overrun. You must
+send exactly one group for each readout, after that readout's ``tlast``, to
+avoid this.
 
 Corrections
 -----------
@@ -194,7 +194,7 @@ With ``estimate_tready`` high, each beat is offered no more than 8 cycles after
 its carrier was accepted. No stream goes out until a phase reference symbol has
 been processed in full, all 1,536 carriers, with ``freeze`` clear, and none goes
 out for a dropped group. A stream of zeros goes out while ``freeze`` is set and
-while the block holds after an overrun or an invalid tag.
+while the block holds after an overrun or a group that found no tag.
 
 For the corrections of symbol ``m``, you must return on ``tap_`` the taps that
 were in use during symbol ``m`` plus the inverse transform of the corrections.

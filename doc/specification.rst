@@ -62,10 +62,13 @@ Clocks, resets and modes
      - 20 ns
      - the AHB-Lite registers and their end of both crossing loops
 
-The two clocks are asynchronous. Both enter on the south edge. A register bank
-with an enable sits behind a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``,
-whose test enable is ``test_mode``. The flow replaces all flops with scan flops
-and stitches them into eight chains between ``scan_in[7:0]`` and
+The two clocks are asynchronous. Both enter on the south edge. Every register
+bank of four or more bits that has a load enable sits behind a ``clock_gate``
+wrapper around ``sg13g2_slgcp_1``. Single flops and registers that load in every
+cycle use the plain clock. The test enable of each gate is ``test_mode``, and it
+is also held high while the gate's own clock domain is in reset, so that gated
+registers see clock edges during reset. The flow replaces all flops with scan
+flops and stitches them into eight chains between ``scan_in[7:0]`` and
 ``scan_out[7:0]``, mixing the two clock domains.
 
 .. list-table::
@@ -424,12 +427,11 @@ not the expected one for ``n``, when ``tlast`` arrives at ``n`` other than
 ``tlast`` on an active bin or at ``n`` = 1,535, whichever comes first.
 
 At a symbol's first active carrier the processor pops a tag and latches ``step``
-and ``freeze`` from CONTROL. An empty queue gives the tag
-``{invalid, not reference, strobe 0}``, and a ``step`` above 4 is used as 4. Two
-flags steer the symbol classes. ``referenced`` is cleared by ``rst_n`` and set
-at the end of a phase reference symbol that was processed with ``freeze`` clear
-and reached ``n`` = 1,535. ``hold`` is set by an invalid tag and cleared by a
-valid phase reference symbol. Both are clear after ``rst_n``.
+and ``freeze`` from CONTROL. A ``step`` above 4 is used as 4. Two flags steer
+the symbol classes. ``referenced`` is cleared by ``rst_n`` and set at the end of
+a phase reference symbol that was processed with ``freeze`` clear and reached
+``n`` = 1,535. ``hold`` is set by an invalid tag or an empty tag queue and
+cleared by a valid phase reference symbol. Both are clear after ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +440,10 @@ valid phase reference symbol. Both are clear after ``rst_n``.
    * - Class
      - Tag and flags
      - Processing
+   * - 0
+     - no tag waiting
+     - ``hold`` set. The symbol is dropped because its strobe is unknown. No
+       correction streams, no due entry is pushed and nothing is written
    * - 1
      - tag invalid
      - ``hold`` set. If ``referenced``, zero corrections stream for all carriers

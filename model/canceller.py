@@ -395,8 +395,16 @@ class CarrierProcessor:
         return streams, order_errors
 
     def _start(self, control):
-        valid, reference, strobe = self.tags.popleft() if self.tags else (False, False, 0)
         step, freeze = control_fields(control)
+
+        # drop a group that finds no tag
+        if not self.tags:
+            self.hold = True
+            self.symbol = {"kind": 0, "strobe": 0, "step": step, "freeze": freeze,
+                           "streaming": False, "real": [], "imag": []}
+            return
+
+        valid, reference, strobe = self.tags.popleft()
         if not valid:
             kind = 1
             self.hold = True

@@ -170,50 +170,99 @@ module capture (
     always_ff @(posedge kept_clk or negedge reset_n) begin
         if (!reset_n) begin
             packed_samples <= '0;
-            write_word <= 9'd0;
             write_slot <= 3'd0;
-            open_valid <= 1'b0;
-            open_index <= 12'd0;
+            waiting_valid <= 1'b0;
+        end else begin
+            packed_samples <= {packed_samples[2:0], decimated[1], decimated[0]};
+            write_slot <= (write_slot == 3'd4) ? 3'd0 : write_slot + 3'd1;
+            if (symbol_complete & ~write_now)
+                waiting_valid <= 1'b1;
+            else if (write_now)
+                waiting_valid <= 1'b0;
+        end
+    end
+
+    // Step the ring word after its slot 4
+    logic write_word_clk;
+
+    clock_gate u_write_word_gate (
+        .clk(clk),
+        .enable(write_now),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(write_word_clk)
+    );
+
+    always_ff @(posedge write_word_clk or negedge reset_n) begin
+        if (!reset_n)
+            write_word <= 9'd0;
+        else
+            write_word <= write_word + 9'd1;
+    end
+
+    // Open a symbol at a strobe
+    logic open_clk;
+
+    clock_gate u_open_gate (
+        .clk(clk),
+        .enable(kept_now & sample_strobe),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(open_clk)
+    );
+
+    always_ff @(posedge open_clk or negedge reset_n) begin
+        if (!reset_n) begin
             open_start <= 12'd0;
             open_reference <= 1'b0;
             open_symbol <= 4'd0;
-            waiting_valid <= 1'b0;
+        end else begin
+            open_start <= {write_word, write_slot};
+            open_reference <= sample_reference;
+            open_symbol <= sample_symbol;
+        end
+    end
+
+    // Count the samples of the open symbol
+    logic index_clk;
+
+    clock_gate u_index_gate (
+        .clk(clk),
+        .enable(kept_now & (sample_strobe | open_valid)),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            open_valid <= 1'b0;
+            open_index <= 12'd0;
+        end else if (sample_strobe) begin
+            open_valid <= 1'b1;
+            open_index <= 12'd0;
+        end else begin
+            open_valid <= ~symbol_complete;
+            open_index <= open_index + 12'd1;
+        end
+    end
+
+    // Hold a complete symbol until its last word is written
+    logic waiting_clk;
+
+    clock_gate u_waiting_gate (
+        .clk(clk),
+        .enable(kept_now & symbol_complete & ~write_now),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk or negedge reset_n) begin
+        if (!reset_n) begin
             waiting_start <= 12'd0;
             waiting_reference <= 1'b0;
             waiting_symbol <= 4'd0;
         end else begin
-            packed_samples <= {packed_samples[2:0], decimated[1], decimated[0]};
-
-            // Step the ring position
-            if (write_slot == 3'd4) begin
-                write_word <= write_word + 9'd1;
-                write_slot <= 3'd0;
-            end else begin
-                write_slot <= write_slot + 3'd1;
-            end
-
-            // Open a symbol at a strobe, count its samples otherwise
-            if (sample_strobe) begin
-                open_valid <= 1'b1;
-                open_index <= 12'd0;
-                open_start <= {write_word, write_slot};
-                open_reference <= sample_reference;
-                open_symbol <= sample_symbol;
-            end else if (open_valid) begin
-                open_index <= open_index + 12'd1;
-                if (symbol_complete)
-                    open_valid <= 1'b0;
-            end
-
-            // Hold a complete symbol until its last word is written
-            if (symbol_complete & ~write_now) begin
-                waiting_valid <= 1'b1;
-                waiting_start <= open_start;
-                waiting_reference <= open_reference;
-                waiting_symbol <= open_symbol;
-            end else if (write_now) begin
-                waiting_valid <= 1'b0;
-            end
+            waiting_start <= open_start;
+            waiting_reference <= open_reference;
+            waiting_symbol <= open_symbol;
         end
     end
 
@@ -290,16 +339,12 @@ module capture (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             readout_active <= 1'b0;
-            readout_reference <= 1'b0;
-            readout_symbol <= 4'd0;
             overrun <= 1'b0;
             readout_overrun_event <= 1'b0;
         end else begin
             readout_overrun_event <= overrun_now & ~overrun;
             if (readout_start) begin
                 readout_active <= 1'b1;
-                readout_reference <= pending_reference;
-                readout_symbol <= pending_symbol;
                 overrun <= 1'b0;
             end else begin
                 if (last_transfer)
@@ -310,8 +355,29 @@ module capture (
         end
     end
 
+    // Take the tag fields at the readout start
+    logic readout_clk;
+
+    clock_gate u_readout_gate (
+        .clk(clk),
+        .enable(readout_start),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(readout_clk)
+    );
+
+    always_ff @(posedge readout_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            readout_reference <= 1'b0;
+            readout_symbol <= 4'd0;
+        end else begin
+            readout_reference <= pending_reference;
+            readout_symbol <= pending_symbol;
+        end
+    end
+
     // Read pointer
     logic issue_clk;
+    logic issue_word_clk;
 
     clock_gate u_issue_gate (
         .clk(clk),
@@ -322,26 +388,36 @@ module capture (
 
     always_ff @(posedge issue_clk or negedge reset_n) begin
         if (!reset_n) begin
-            issue_word <= 9'd0;
             issue_slot <= 3'd0;
             issue_count <= 12'd0;
         end else if (readout_start) begin
-            issue_word <= first_word;
             issue_slot <= first_slot;
             issue_count <= 12'd0;
         end else begin
             issue_count <= issue_count + 12'd1;
-            if (issue_slot == 3'd4) begin
-                issue_word <= issue_word + 9'd1;
-                issue_slot <= 3'd0;
-            end else begin
-                issue_slot <= issue_slot + 3'd1;
-            end
+            issue_slot <= (issue_slot == 3'd4) ? 3'd0 : issue_slot + 3'd1;
         end
+    end
+
+    clock_gate u_issue_word_gate (
+        .clk(clk),
+        .enable(readout_start | (read_issue & (issue_slot == 3'd4))),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(issue_word_clk)
+    );
+
+    always_ff @(posedge issue_word_clk or negedge reset_n) begin
+        if (!reset_n)
+            issue_word <= 9'd0;
+        else if (readout_start)
+            issue_word <= first_word;
+        else
+            issue_word <= issue_word + 9'd1;
     end
 
     // Presentation pointer
     logic present_clk;
+    logic present_word_clk;
 
     clock_gate u_present_gate (
         .clk(clk),
@@ -352,22 +428,31 @@ module capture (
 
     always_ff @(posedge present_clk or negedge reset_n) begin
         if (!reset_n) begin
-            present_word <= 9'd0;
             present_slot <= 3'd0;
             present_count <= 12'd0;
         end else if (readout_start) begin
-            present_word <= first_word;
             present_slot <= first_slot;
             present_count <= 12'd0;
         end else begin
             present_count <= present_count + 12'd1;
-            if (present_slot == 3'd4) begin
-                present_word <= present_word + 9'd1;
-                present_slot <= 3'd0;
-            end else begin
-                present_slot <= present_slot + 3'd1;
-            end
+            present_slot <= (present_slot == 3'd4) ? 3'd0 : present_slot + 3'd1;
         end
+    end
+
+    clock_gate u_present_word_gate (
+        .clk(clk),
+        .enable(readout_start | (output_fill & (present_slot == 3'd4))),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(present_word_clk)
+    );
+
+    always_ff @(posedge present_word_clk or negedge reset_n) begin
+        if (!reset_n)
+            present_word <= 9'd0;
+        else if (readout_start)
+            present_word <= first_word;
+        else
+            present_word <= present_word + 9'd1;
     end
 
     // Reads in flight and queued

@@ -125,23 +125,35 @@ module carrier_processor (
         if (!reset_n) begin
             position <= 11'd0;
             previous_bin <= 11'd0;
-            word <= 9'd0;
             slot <= 2'd0;
         end else if (symbol_end) begin
             position <= 11'd0;
             previous_bin <= 11'd0;
-            word <= 9'd0;
             slot <= 2'd0;
         end else begin
             position <= position + 11'd1;
             previous_bin <= (position == 11'd767) ? 11'd1279 : previous_bin + 11'd1;
-            if (slot == 2'd2) begin
-                word <= word + 9'd1;
-                slot <= 2'd0;
-            end else begin
-                slot <= slot + 2'd1;
-            end
+            slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
         end
+    end
+
+    // Step the word address after each third carrier
+    logic word_address_clk;
+
+    clock_gate u_word_address_gate (
+        .clk(clk),
+        .enable(carrier_active & (symbol_end | (slot == 2'd2))),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(word_address_clk)
+    );
+
+    always_ff @(posedge word_address_clk or negedge reset_n) begin
+        if (!reset_n)
+            word <= 9'd0;
+        else if (symbol_end)
+            word <= 9'd0;
+        else
+            word <= word + 9'd1;
     end
 
     // Stage 2 registers
@@ -199,37 +211,70 @@ module carrier_processor (
     end
 
     // Tag queue
-    logic [1:0][5:0] tag_queue;
-    logic [1:0]      tag_count;
-    logic [1:0]      tag_remaining;
-    logic            tag_pop;
-    logic            tag_store;
-    logic [5:0]      tag_head;
-    logic            first_valid;
+    logic [5:0] tag_first;
+    logic [5:0] tag_second;
+    logic [1:0] tag_count;
+    logic [1:0] tag_remaining;
+    logic       tag_waiting;
+    logic       tag_pop;
+    logic       tag_store;
+    logic       tag_first_load;
+    logic       tag_second_load;
+    logic       tag_first_clk;
+    logic       tag_second_clk;
+    logic [5:0] tag_head;
+    logic       first_valid;
 
     assign first_valid = stage2_valid & stage2_first;
-    assign tag_head = (tag_count != 2'd0) ? tag_queue[0] : 6'd0;
-    assign tag_pop = first_valid & (tag_count != 2'd0);
+    assign tag_waiting = tag_count != 2'd0;
+    assign tag_head = tag_waiting ? tag_first : 6'd0;
+    assign tag_pop = first_valid & tag_waiting;
     assign tag_remaining = tag_count - {1'b0, tag_pop};
     assign tag_store = tag_push & (tag_remaining != 2'd2);
 
     // Pop before push, so a push that meets the pop of a full queue is kept
+    assign tag_first_load = tag_pop | (tag_store & ~tag_remaining[0]);
+    assign tag_second_load = tag_store & tag_remaining[0];
+
+    clock_gate u_tag_first_gate (
+        .clk(clk),
+        .enable(tag_first_load),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(tag_first_clk)
+    );
+
+    clock_gate u_tag_second_gate (
+        .clk(clk),
+        .enable(tag_second_load),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(tag_second_clk)
+    );
+
+    always_ff @(posedge tag_first_clk or negedge reset_n) begin
+        if (!reset_n)
+            tag_first <= 6'd0;
+        else
+            tag_first <= (tag_store & ~tag_remaining[0]) ? tag : tag_second;
+    end
+
+    always_ff @(posedge tag_second_clk or negedge reset_n) begin
+        if (!reset_n)
+            tag_second <= 6'd0;
+        else
+            tag_second <= tag;
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            tag_queue <= '0;
+        if (!reset_n)
             tag_count <= 2'd0;
-        end else begin
-            if (tag_pop)
-                tag_queue[0] <= tag_queue[1];
-            if (tag_store)
-                tag_queue[tag_remaining[0]] <= tag;
+        else
             tag_count <= tag_remaining + {1'b0, tag_store};
-        end
     end
 
     // Classify the symbol at its first carrier
     logic       referenced;
     logic       hold;
+    logic       new_stream;
     logic       new_reference;
     logic       new_write;
     logic       new_zero;
@@ -244,6 +289,9 @@ module carrier_processor (
     logic [2:0] symbol_step;
     logic [3:0] symbol_due;
 
+    // Drop a group that finds the tag queue empty
+    // Its strobe is unknown, so it must not push a due entry that a later set would be matched to.
+    assign new_stream = referenced & tag_waiting;
     assign new_reference = tag_head[5] & tag_head[4];
     assign new_write = new_reference | (tag_head[5] & ~tag_head[4] & referenced & ~hold);
     assign new_zero = ~new_write | control_freeze;
@@ -267,7 +315,7 @@ module carrier_processor (
             symbol_step <= 3'd0;
             symbol_due <= 4'd0;
         end else begin
-            symbol_stream <= referenced;
+            symbol_stream <= new_stream;
             symbol_reference <= new_reference;
             symbol_write <= new_write;
             symbol_freeze <= control_freeze;
@@ -287,7 +335,7 @@ module carrier_processor (
     logic [3:0] carrier_due;
     logic       carrier_keep;
 
-    assign carrier_stream = stage2_first ? referenced : symbol_stream;
+    assign carrier_stream = stage2_first ? new_stream : symbol_stream;
     assign carrier_reference = stage2_first ? new_reference : symbol_reference;
     assign carrier_write = stage2_first ? new_write : symbol_write;
     assign carrier_freeze = stage2_first ? control_freeze : symbol_freeze;
@@ -948,21 +996,51 @@ module carrier_processor (
         assign queue_data[entry] = stored_beat;
     end
 
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+    // Queue pointers
+    logic queue_write_clk;
+    logic queue_read_clk;
+    logic queue_count_clk;
+
+    clock_gate u_queue_write_gate (
+        .clk(clk),
+        .enable(beat_push),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(queue_write_clk)
+    );
+
+    clock_gate u_queue_read_gate (
+        .clk(clk),
+        .enable(output_fill),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(queue_read_clk)
+    );
+
+    clock_gate u_queue_count_gate (
+        .clk(clk),
+        .enable(beat_push ^ output_fill),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(queue_count_clk)
+    );
+
+    always_ff @(posedge queue_write_clk or negedge reset_n) begin
+        if (!reset_n)
             queue_write <= 4'd0;
+        else
+            queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_write + 4'd1;
+    end
+
+    always_ff @(posedge queue_read_clk or negedge reset_n) begin
+        if (!reset_n)
             queue_read <= 4'd0;
+        else
+            queue_read <= (queue_read == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_read + 4'd1;
+    end
+
+    always_ff @(posedge queue_count_clk or negedge reset_n) begin
+        if (!reset_n)
             queue_count <= 4'd0;
-        end else begin
-            if (beat_push)
-                queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_write + 4'd1;
-            if (output_fill)
-                queue_read <= (queue_read == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_read + 4'd1;
-            if (beat_push & ~output_fill)
-                queue_count <= queue_count + 4'd1;
-            else if (~beat_push & output_fill)
-                queue_count <= queue_count - 4'd1;
-        end
+        else
+            queue_count <= beat_push ? queue_count + 4'd1 : queue_count - 4'd1;
     end
 
     // Output register

@@ -135,6 +135,7 @@ module melitaea #(
     ) u_walk_control (
         .clk(clk),
         .reset_n(reset_n),
+        .clock_gate_bypass(clock_gate_bypass),
         .sample_accept(sample_accept),
         .strobe(strobe),
         .swap_point(swap_point),

@@ -31,6 +31,7 @@ module sample_path (
     logic        rx_ready_seen;
     logic [23:0] rx_data;
     logic [1:0]  rx_user;
+    logic        wait_clk;
     logic [4:0]  wait_count;
     logic        tx_free;
     logic        ready_next;
@@ -79,12 +80,19 @@ module sample_path (
     assign sample_accept = rx_valid & rx_ready_seen;
 
     // Count down the sample interval
-    always_ff @(posedge clk or negedge reset_n) begin
+    clock_gate u_wait_gate (
+        .clk(clk),
+        .enable(sample_accept || wait_count != '0),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(wait_clk)
+    );
+
+    always_ff @(posedge wait_clk or negedge reset_n) begin
         if (!reset_n) begin
             wait_count <= '0;
         end else if (sample_accept) begin
             wait_count <= 5'd25;
-        end else if (wait_count != '0) begin
+        end else begin
             wait_count <= wait_count - 5'd1;
         end
     end
@@ -178,10 +186,19 @@ module sample_path (
     end
 
     // Count strobes
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic strobe_clk;
+
+    clock_gate u_strobe_gate (
+        .clk(clk),
+        .enable(sample_accept && rx_user[0]),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(strobe_clk)
+    );
+
+    always_ff @(posedge strobe_clk or negedge reset_n) begin
         if (!reset_n) begin
             strobe_count <= '0;
-        end else if (sample_accept && rx_user[0]) begin
+        end else begin
             strobe_count <= strobe_count + 4'd1;
         end
     end

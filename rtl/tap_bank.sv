@@ -40,6 +40,7 @@ module tap_bank #(
     logic        accept;
     logic        ready_next;
 
+    logic        index_clk;
     logic [4:0]  word_index;
     logic [2:0]  lane_index;
     logic        set_full;
@@ -60,6 +61,7 @@ module tap_bank #(
     logic        waiting;
     logic        waiting_next;
     logic        set_waits;
+    logic        waiting_due_clk;
     logic [3:0]  waiting_due;
     logic        armed;
     logic        taps_valid;
@@ -125,20 +127,25 @@ module tap_bank #(
     assign set_end = accept && port_last;
     assign set_full = lane_index == 3'(LANES - 1) && word_index == 5'd23;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    clock_gate u_index_gate (
+        .clk(clk),
+        .enable(accept && (port_last || lane_index != 3'(LANES))),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge reset_n) begin
         if (!reset_n) begin
             word_index <= '0;
             lane_index <= '0;
         end else if (set_end) begin
             word_index <= '0;
             lane_index <= '0;
-        end else if (accept && lane_index != 3'(LANES)) begin
-            if (word_index == 5'd23) begin
-                word_index <= '0;
-                lane_index <= lane_index + 3'd1;
-            end else begin
-                word_index <= word_index + 5'd1;
-            end
+        end else if (word_index == 5'd23) begin
+            word_index <= '0;
+            lane_index <= lane_index + 3'd1;
+        end else begin
+            word_index <= word_index + 5'd1;
         end
     end
 
@@ -148,10 +155,22 @@ module tap_bank #(
     assign queue_push = due_push && (queue_count != 3'(QUEUE_DEPTH) || queue_pop);
     assign head_due = due_entry[queue_head];
 
-    always_ff @(posedge clk) begin
-        if (queue_push) begin
-            due_entry[queue_tail] <= due_strobe;
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : due_slot
+        logic       entry_clk;
+        logic [3:0] stored_due;
+
+        clock_gate u_entry_gate (
+            .clk(clk),
+            .enable(queue_push && queue_tail == 2'(entry)),
+            .test_enable(clock_gate_bypass),
+            .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored_due <= due_strobe;
         end
+
+        assign due_entry[entry] = stored_due;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -189,7 +208,6 @@ module tap_bank #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             waiting <= 1'b0;
-            waiting_due <= '0;
             armed <= 1'b0;
             taps_valid <= 1'b0;
             active_bank <= 1'b0;
@@ -197,9 +215,6 @@ module tap_bank #(
             tap_length_event <= 1'b0;
         end else begin
             waiting <= waiting_next;
-            if (set_waits) begin
-                waiting_due <= head_due;
-            end
             if (swap) begin
                 armed <= 1'b1;
                 taps_valid <= 1'b1;
@@ -207,6 +222,21 @@ module tap_bank #(
             end
             tap_late_event <= set_end && set_full && set_late && armed;
             tap_length_event <= length_error;
+        end
+    end
+
+    clock_gate u_waiting_due_gate (
+        .clk(clk),
+        .enable(set_waits),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(waiting_due_clk)
+    );
+
+    always_ff @(posedge waiting_due_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            waiting_due <= '0;
+        end else begin
+            waiting_due <= head_due;
         end
     end
 

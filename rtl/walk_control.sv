@@ -5,6 +5,7 @@ module walk_control #(
 ) (
     input  logic             clk,
     input  logic             reset_n,
+    input  logic             clock_gate_bypass,
 
     input  logic             sample_accept,
     input  logic             strobe,
@@ -23,6 +24,8 @@ module walk_control #(
 );
 
     logic       launch;
+    logic       read_next;
+    logic       address_clk;
     logic       read_first;
     logic       read_last;
     logic [2:0] read_delay;
@@ -47,20 +50,32 @@ module walk_control #(
 
     // Issue the tap reads
     assign read_last = read_enable && read_address == 5'd23;
+    assign read_next = launch || (read_enable && !read_last);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             read_enable <= 1'b0;
             read_first <= 1'b0;
+        end else begin
+            read_enable <= read_next;
+            read_first <= launch;
+        end
+    end
+
+    clock_gate u_address_gate (
+        .clk(clk),
+        .enable(read_next),
+        .test_enable(clock_gate_bypass),
+        .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_address <= '0;
+        end else if (launch) begin
             read_address <= '0;
         end else begin
-            read_enable <= launch || (read_enable && !read_last);
-            read_first <= launch;
-            if (launch) begin
-                read_address <= '0;
-            end else if (read_enable && !read_last) begin
-                read_address <= read_address + 5'd1;
-            end
+            read_address <= read_address + 5'd1;
         end
     end
 

@@ -321,6 +321,36 @@ def test_carrier_order():
     assert processor.referenced
 
 
+def test_group_without_tag(capsys):
+    rng = np.random.default_rng(13)
+    processor = CarrierProcessor()
+    processor.push_tag(True, True, 1)
+    processor.process(beats(rng.integers(-400, 400, size=(ACTIVE, 2))), 0x02)
+    assert processor.referenced and not processor.hold
+    stored = (processor.reference.copy(), processor.previous.copy(), processor.previous_phase.copy())
+
+    # a group that finds the tag queue empty streams nothing and writes nothing
+    streams, errors = processor.process(beats(rng.integers(-400, 400, size=(ACTIVE, 2))), 0x02)
+    assert errors == 0
+    assert streams == []
+    assert processor.hold
+    assert (processor.reference == stored[0]).all() and (processor.previous == stored[1]).all()
+    assert (processor.previous_phase == stored[2]).all()
+
+    # the next data symbol holds with zeros under its own due strobe
+    processor.push_tag(True, False, 2)
+    streams, _ = processor.process(beats(rng.integers(-400, 400, size=(ACTIVE, 2))), 0x02)
+    assert [(stream["kind"], stream["due"]) for stream in streams] == [(4, 4)]
+    assert not streams[0]["real"].any() and not streams[0]["imag"].any()
+
+    # the next phase reference symbol ends the hold
+    processor.push_tag(True, True, 3)
+    streams, _ = processor.process(beats(rng.integers(-400, 400, size=(ACTIVE, 2))), 0x02)
+    assert [(stream["kind"], stream["due"]) for stream in streams] == [(2, 5)]
+    assert not processor.hold
+    report(capsys, "group without tag: dropped with no stream or due entry, hold until the next phase reference")
+
+
 # phase reference symbol
 
 # Spot values of P_k (units of pi/2) computed from the (i, n) table and h table
