@@ -1,0 +1,71 @@
+# Scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The tester drives both clock ports at 25 MHz in phase, so chains may cross between them
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Propagate the clocks once the flow has built the tree and sources this file again
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test pins at their shift values
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_enable]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set north_inputs [get_ports {rx_tvalid rx_tdata[*] rx_tuser[*] tx_tready symbol_tready
+  carrier_tvalid carrier_tdata[*] carrier_tuser[*] carrier_tlast estimate_tready
+  tap_tvalid tap_tdata[*] tap_tlast}]
+set north_outputs [get_ports {rx_tready tx_tvalid tx_tdata[*] symbol_tvalid symbol_tdata[*]
+  symbol_tlast carrier_tready estimate_tvalid estimate_tdata[*] estimate_tlast tap_tready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+  ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set test_inputs [get_ports {test_mode scan_enable scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_load 0.020 $north_outputs
+set_load 0.020 $test_outputs
+set_load 0.020 $ahb_outputs
+
+# Scan pins and north interfaces on clk
+set clk_outside [at_mean_arrival clk]
+set_input_delay {*}$clk_outside -max 10.0 $test_inputs
+set_input_delay {*}$clk_outside -min 0.0 $test_inputs
+set_output_delay {*}$clk_outside -max 10.0 $test_outputs
+set_output_delay {*}$clk_outside -min 0.0 $test_outputs
+set_input_delay {*}$clk_outside -max 10.0 $north_inputs
+set_input_delay {*}$clk_outside -min 0.0 $north_inputs
+set_output_delay {*}$clk_outside -max 10.0 $north_outputs
+set_output_delay {*}$clk_outside -min 0.0 $north_outputs
+
+# AHB-Lite on hclk
+set hclk_outside [at_mean_arrival hclk]
+set_input_delay {*}$hclk_outside -max 10.0 $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 10.0 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
+
+# Resets
+# The tester keeps both resets still during shift and no clock launches them. Bound
+# their paths to one functional clk period, as in the functional mode, and drop hold.
+set reset_ports [get_ports {rst_n hresetn}]
+set_max_delay 8.51 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# SRAM read data
+# The macros' Liberty gives A_DOUT a load limit of 6.4e-14 in a pF library. Hold these
+# pins to the intended 64 fF instead.
+set_max_capacitance 0.064 [get_pins *.macro/A_DOUT*]

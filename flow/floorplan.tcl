@@ -1,0 +1,104 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+set site_width 0.48
+set row_height 3.78
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "floorplan: $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+proc snap {value origin pitch direction} {
+  set steps [expr {($value - $origin) / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$origin + $steps * $pitch}]
+}
+
+proc place_at {pattern x y orientation} {
+  set inst [find_macro $pattern]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-2s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orientation \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  return $inst
+}
+
+# Read the macro sizes
+set symbol_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set tap_master [$db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+set macro_width [ord::dbu_to_microns [$symbol_master getWidth]]
+set symbol_height [ord::dbu_to_microns [$symbol_master getHeight]]
+set tap_height [ord::dbu_to_microns [$tap_master getHeight]]
+
+# Place the symbol pair at the north-west, pins facing across its channel
+set port_band 30.0
+set symbol_channel 135.0
+set carrier_channel 100.0
+set pair_channel 60.0
+set symbol_i_y [snap [expr {$core_uy - $port_band - $symbol_height}] $core_ly $row_height down]
+set symbol_q_y [snap [expr {$symbol_i_y - $symbol_channel - $symbol_height}] $core_ly $row_height down]
+place_at *symbol_i* $core_lx $symbol_i_y R0
+place_at *symbol_q* $core_lx $symbol_q_y MX
+
+# Place the carrier pair east of it
+set carrier_x [snap [expr {$core_lx + $macro_width + $pair_channel}] $core_lx $site_width up]
+set previous_y [snap [expr {$symbol_i_y - $carrier_channel - $symbol_height}] $core_ly $row_height down]
+place_at *reference* $carrier_x $symbol_i_y R0
+place_at *previous* $carrier_x $previous_y MX
+
+# Place the tap banks at the east edge, bank 0 above the lanes and bank 1 below
+set east_x [snap [expr {$core_ux - $macro_width}] $core_lx $site_width down]
+set west_x [snap [expr {$east_x - $pair_channel - $macro_width}] $core_lx $site_width down]
+set tap0_y [snap [expr {$symbol_q_y - $pair_channel - $tap_height}] $core_ly $row_height down]
+set tap1_y [snap [expr {$core_ly + 20.0}] $core_ly $row_height up]
+place_at *tap0_west* $west_x $tap0_y R0
+place_at *tap0_east* $east_x $tap0_y R0
+place_at *tap1_west* $west_x $tap1_y MX
+place_at *tap1_east* $east_x $tap1_y MX
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts [format "floorplan: lane band %.2f um high" [expr {$tap0_y - ($tap1_y + $tap_height)}]]
+
+# Keep cells off each macro's pin edge so its pins can escape
+set mouth_depth 10.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set depth [ord::microns_to_dbu $mouth_depth]
+  if {[$inst getOrient] eq "MX"} {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  }
+  $blockage setSoft
+}
+
+# Keep the gaps between the tap macros for the lane buses and the clock trunk
+foreach {lower upper} [list $tap0_y [expr {$tap0_y + $tap_height}] $tap1_y [expr {$tap1_y + $tap_height}]] {
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$west_x + $macro_width}]] [ord::microns_to_dbu $lower] \
+    [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $upper]]
+  $blockage setSoft
+}

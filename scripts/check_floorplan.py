@@ -1,0 +1,373 @@
+# Floorplan and scan check
+
+import os
+import re
+import sys
+
+import odb
+
+misses = []
+
+
+def check(name, passed, detail):
+    print(f"{'ok  ' if passed else 'MISS'} {name}: {detail}")
+    if not passed:
+        misses.append(name)
+
+
+def microns(value):
+    return value / dbu
+
+
+def box_text(box):
+    return (f"({microns(box.xMin()):.2f}, {microns(box.yMin()):.2f}) to "
+            f"({microns(box.xMax()):.2f}, {microns(box.yMax()):.2f})")
+
+
+class Box:
+    def __init__(self, shape):
+        self.corners = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+    def xMin(self):
+        return self.corners[0]
+
+    def yMin(self):
+        return self.corners[1]
+
+    def xMax(self):
+        return self.corners[2]
+
+    def yMax(self):
+        return self.corners[3]
+
+
+def inside(outer, inner):
+    return (outer.xMin() <= inner.xMin() and inner.xMax() <= outer.xMax()
+            and outer.yMin() <= inner.yMin() and inner.yMax() <= outer.yMax())
+
+
+def overlapping(first, second):
+    return (first.xMax() > second.xMin() and first.xMin() < second.xMax()
+            and first.yMax() > second.yMin() and first.yMin() < second.yMax())
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_pin_order(path):
+    edges = {}
+    edge = None
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if words[0] in ("north", "south"):
+            edge = words[0]
+            edges[edge] = {"layer": words[1], "pins": []}
+            continue
+        for word in words:
+            bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", word)
+            if bus:
+                first, last = int(bus.group(2)), int(bus.group(3))
+                edges[edge]["pins"] += [f"{bus.group(1)}[{bit}]" for bit in range(first, last + 1)]
+            else:
+                edges[edge]["pins"].append(word)
+    return edges
+
+
+def load(path):
+    if not os.path.exists(path):
+        print(f"MISS database: {path} does not exist")
+        sys.exit(1)
+    database = odb.dbDatabase.create()
+    database = odb.read_db(database, path)
+    return database
+
+
+def cell_area(block):
+    cells = 0.0
+    macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = microns(master.getWidth()) * microns(master.getHeight())
+        if master.isBlock():
+            macros += area
+        elif not master.isFiller():
+            cells += area
+    return cells, macros
+
+
+if len(sys.argv) != 4:
+    print("usage: check_floorplan.py PLACED_ODB CONFIG_MK PIN_ORDER")
+    sys.exit(2)
+placed_path, config_path, pin_order_path = sys.argv[1:]
+settings = read_config(config_path)
+pin_order = read_pin_order(pin_order_path)
+
+print(f"checking {placed_path}")
+database = load(placed_path)
+block = database.getChip().getBlock()
+tech = database.getTech()
+dbu = block.getDbUnitsPerMicron()
+core = Box(block.getCoreArea())
+core_width = microns(core.xMax() - core.xMin())
+core_height = microns(core.yMax() - core.yMin())
+
+# Outline and utilization at the floorplan
+floorplan_path = os.path.join(os.path.dirname(placed_path), "2_floorplan.odb")
+print(f"checking {floorplan_path}")
+floorplan_block = load(floorplan_path).getChip().getBlock()
+cells, macros = cell_area(floorplan_block)
+utilization = 100.0 * (cells + macros) / (core_width * core_height)
+target = float(settings["TARGET_UTILIZATION"])
+check("utilization", abs(utilization - target) <= 3.0,
+      f"{utilization:.1f}% at the floorplan (cells {cells:.0f} um2, macros {macros:.0f} um2), target {target:.0f}%")
+aspect = core_width / core_height
+check("outline", 1.6 <= aspect <= 2.4,
+      f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.2f}:1 with the long edge north")
+
+# Macro placement
+plan = {
+    "symbol_i": "R0", "symbol_q": "MX", "reference": "R0", "previous": "MX",
+    "tap0_west": "R0", "tap0_east": "R0", "tap1_west": "MX", "tap1_east": "MX",
+}
+macro_insts = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+boxes = {}
+grid = tech.getManufacturingGrid()
+site_width = block.getRows()[0].getSite().getWidth() if block.getRows() else 1
+for name, orientation in plan.items():
+    found = [inst for inst in macro_insts if f".{name}." in f".{inst.getName()}."]
+    if len(found) != 1:
+        check(f"macro {name}", False, f"{len(found)} instances match")
+        continue
+    inst = found[0]
+    box = Box(inst.getBBox())
+    boxes[name] = box
+    on_grid = box.xMin() % grid == 0 and box.yMin() % grid == 0
+    on_sites = (box.xMin() - core.xMin()) % site_width == 0
+    within = inside(core, box)
+    fixed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
+    check(f"macro {name}",
+          inst.getOrient() == orientation and on_grid and on_sites and within and fixed,
+          f"{inst.getOrient()} (plan {orientation}) at {box_text(box)}, "
+          f"{'on' if on_grid and on_sites else 'off'} grid, {'inside' if within else 'outside'} the core, "
+          f"{inst.getPlacementStatus()}")
+
+for first, second in [(a, b) for a in boxes for b in boxes if a < b]:
+    if overlapping(boxes[first], boxes[second]):
+        check("macro overlap", False, f"{first} overlaps {second}")
+
+if len(boxes) == len(plan):
+    def channel(upper, lower):
+        return microns(boxes[upper].yMin() - boxes[lower].yMax())
+
+    def gap(west, east):
+        return microns(boxes[east].xMin() - boxes[west].xMax())
+
+    symbol_channel = channel("symbol_i", "symbol_q")
+    check("symbol pair", symbol_channel >= 135.0 and boxes["symbol_i"].xMin() == boxes["symbol_q"].xMin()
+          and boxes["symbol_i"].xMin() == core.xMin(),
+          f"facing at the north-west, channel {symbol_channel:.2f} um (at least 135)")
+    carrier_channel = channel("reference", "previous")
+    check("carrier pair", carrier_channel >= 100.0 and boxes["reference"].xMin() == boxes["previous"].xMin(),
+          f"facing, channel {carrier_channel:.2f} um (at least 100)")
+    pair_gap = gap("symbol_i", "reference")
+    check("pair channel", pair_gap >= 60.0, f"{pair_gap:.2f} um between the pairs (at least 60)")
+    port_band = microns(core.yMax() - boxes["symbol_i"].yMax())
+    check("port band", port_band >= 30.0, f"{port_band:.2f} um above the north macros (at least 30)")
+    bank_channel = channel("symbol_q", "tap0_west")
+    check("bank channel", bank_channel >= 60.0 and channel("previous", "tap0_east") >= 60.0,
+          f"{bank_channel:.2f} um from the symbol pair down to bank 0 (at least 60)")
+    lane_band = channel("tap0_west", "tap1_west")
+    rows_aligned = (boxes["tap0_west"].yMin() == boxes["tap0_east"].yMin()
+                    and boxes["tap1_west"].yMin() == boxes["tap1_east"].yMin())
+    check("lane band", lane_band > 0 and rows_aligned,
+          f"{lane_band:.2f} um between bank 0 above and bank 1 below")
+    upper_gap = gap("tap0_west", "tap0_east")
+    lower_gap = gap("tap1_west", "tap1_east")
+    check("tap gaps", upper_gap >= 60.0 and lower_gap >= 60.0,
+          f"{upper_gap:.2f} um (upper) and {lower_gap:.2f} um (lower) between west and east")
+
+# Keep-outs around the macros and soft blockages at their pin edges
+halo_x = int(4.8 * dbu)
+halo_y = int(3.78 * dbu)
+intruders = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    cell = Box(inst.getBBox())
+    for name, box in boxes.items():
+        if (cell.xMax() > box.xMin() - halo_x and cell.xMin() < box.xMax() + halo_x
+                and cell.yMax() > box.yMin() - halo_y and cell.yMin() < box.yMax() + halo_y):
+            intruders.append(f"{inst.getName()} near {name}")
+check("keep-outs", not intruders,
+      f"{len(intruders)} cells inside the 4.8 x 3.78 um macro keep-outs" + (f", first {intruders[0]}" if intruders else ""))
+soft = [Box(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
+unguarded = []
+for name, box in boxes.items():
+    edge_y = box.yMax() if plan[name] == "MX" else box.yMin()
+    guarded = any(area.xMin() <= box.xMin() and area.xMax() >= box.xMax() and area.yMin() <= edge_y <= area.yMax()
+                  for area in soft)
+    if not guarded:
+        unguarded.append(name)
+check("pin edges", not unguarded and boxes,
+      f"soft blockages along the pin edge of {len(boxes) - len(unguarded)} of {len(plan)} macros")
+
+# Pin sides and order
+die = Box(block.getDieArea())
+for edge, listed in pin_order.items():
+    expected_y = die.yMax() if edge == "north" else die.yMin()
+    wrong = []
+    placed = []
+    for name in listed["pins"]:
+        bterm = block.findBTerm(name)
+        if bterm is None:
+            wrong.append(f"{name} is no port")
+            continue
+        shapes = [(pin_box.getTechLayer().getName(), Box(pin_box)) for pin in bterm.getBPins()
+                  for pin_box in pin.getBoxes()]
+        if len(shapes) != 1:
+            wrong.append(f"{name} has {len(shapes)} shapes")
+            continue
+        layer, shape = shapes[0]
+        on_edge = shape.yMax() == expected_y if edge == "north" else shape.yMin() == expected_y
+        if layer != listed["layer"] or not on_edge:
+            wrong.append(f"{name} on {layer} at {box_text(shape)}")
+        placed.append((shape.xMin(), name))
+    in_order = [name for _, name in sorted(placed)] == [name for _, name in placed]
+    check(f"{edge} pins", not wrong and in_order,
+          f"{len(placed)} pins on the {edge} edge, {listed['layer']}, "
+          f"{'in' if in_order else 'out of'} the pin-order file's order" + (f", {wrong[0]}" if wrong else ""))
+listed_pins = {name for listed in pin_order.values() for name in listed["pins"]}
+others = [bterm.getName() for bterm in block.getBTerms()
+          if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getName() not in listed_pins]
+check("pin list", not others, f"{len(others)} signal ports outside the pin-order file" +
+      (f", first {others[0]}" if others else ""))
+
+# Routing layers
+layer_names = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+allowed = layer_names[:layer_names.index("Metal5") + 1]
+lowest = settings.get("MIN_ROUTING_LAYER")
+highest = settings.get("MAX_ROUTING_LAYER")
+check("signal layers", lowest in allowed and highest in allowed,
+      f"{lowest} to {highest} in the flow settings, allowed Metal1 to Metal5")
+high_signal = []
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bterm in net.getBTerms():
+        for pin in bterm.getBPins():
+            for pin_box in pin.getBoxes():
+                if pin_box.getTechLayer().getName() not in allowed:
+                    high_signal.append(bterm.getName())
+    wire = net.getWire()
+    if wire:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            step = decoder.next()
+            if step == odb.dbWireDecoder.END_DECODE:
+                break
+            if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                if decoder.getLayer().getName() not in allowed:
+                    high_signal.append(net.getName())
+                    break
+check("signal routing", not high_signal, f"{len(high_signal)} signal pins or wires above Metal5")
+
+# Supply shapes
+top_metal2 = 0
+supply_pin_layers = set()
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getBlockVia()
+                layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+            else:
+                layers = [shape.getTechLayer().getName()]
+            if "TopMetal2" in layers:
+                top_metal2 += 1
+    for bterm in net.getBTerms():
+        for pin in bterm.getBPins():
+            for pin_box in pin.getBoxes():
+                supply_pin_layers.add(pin_box.getTechLayer().getName())
+for bterm in block.getBTerms():
+    for pin in bterm.getBPins():
+        for pin_box in pin.getBoxes():
+            if pin_box.getTechLayer().getName() == "TopMetal2":
+                top_metal2 += 1
+check("TopMetal2", top_metal2 == 0, f"{top_metal2} shapes on TopMetal2")
+check("supply pins", supply_pin_layers == {"TopMetal1"},
+      f"supply pins on {', '.join(sorted(supply_pin_layers)) or 'no layer'}")
+
+# Exceptions in the flow's own constraints
+sdc_path = placed_path[:-len(".odb")] + ".sdc"
+if os.path.exists(sdc_path):
+    commands = open(sdc_path).read().replace("\\\n", " ").splitlines()
+    exceptions = [command for command in commands
+                  if re.match(r"set_(max_delay|min_delay|false_path|multicycle_path)\b", command)]
+    blanket = [command for command in exceptions
+               if not re.search(r"-(to|through)\b", command) and "get_ports" not in command
+               and "get_pins" not in command and "get_cells" not in command]
+    check("flow exceptions", not blanket,
+          f"{len(exceptions)} exceptions in {os.path.basename(sdc_path)}, {len(blanket)} on whole clocks"
+          + (f", first: {blanket[0]}" if blanket else ""))
+else:
+    check("flow exceptions", False, f"{sdc_path} does not exist")
+
+# Scan flops and chains
+flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+check("scan flops", flops and not plain,
+      f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops" + (f", first plain {plain[0]}" if plain else ""))
+chains = []
+for index in range(8):
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port else None
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+    if not loads:
+        chains.append(None)
+        continue
+    length = 0
+    visited = set()
+    iterm = loads[0]
+    ending = "no scan_out"
+    while iterm is not None:
+        inst = iterm.getInst()
+        if inst.getName() in visited:
+            ending = "a loop"
+            break
+        visited.add(inst.getName())
+        length += 1
+        output = inst.findITerm("Q")
+        following = None
+        if output and output.getNet():
+            for sink in output.getNet().getITerms():
+                if sink.getMTerm().getName() == "SCD":
+                    following = sink
+            for bterm in output.getNet().getBTerms():
+                if bterm.getName() == f"scan_out[{index}]":
+                    ending = f"scan_out[{index}]"
+        iterm = following
+    chains.append((length, ending, inst.getName()))
+if all(chain is None for chain in chains):
+    print("note scan chains: not stitched yet, nothing to trace")
+else:
+    lengths = [chain[0] for chain in chains if chain]
+    bad_end = [f"chain {index} ends at {chain[1]}" for index, chain in enumerate(chains)
+               if chain is None or chain[1] != f"scan_out[{index}]" or "first_stage" in chain[2]]
+    check("scan chains", not bad_end and sum(lengths) == len(flops) and max(lengths) - min(lengths) <= 1,
+          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(flops)} flops"
+          + (f", {bad_end[0]}" if bad_end else ""))
+
+print(f"{len(misses)} missed" + (f": {', '.join(misses)}" if misses else ""))
+sys.exit(1 if misses else 0)
