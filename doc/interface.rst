@@ -244,6 +244,15 @@ and enables all clock gates. ``scan_enable`` and ``scan_in[7:0]`` are unused
 in RTL and ``scan_out[7:0]`` is tied low there. The flow stitches eight chains
 between them.
 
+With ``test_mode`` and ``rst_n`` high, the ``rx_`` port register takes
+``rx_tdata`` at every ``clk`` edge, whatever ``rx_tvalid`` and ``rx_tready``
+are, and the ``tx_`` port register takes the result of the subtract at every
+edge. As long as no tap set has been transferred since ``rst_n``, all taps
+read as zero and the estimate stays zero, so ``tx_tdata`` after edge ``n+1``
+equals the ``rx_tdata`` sampled at edge ``n``, with no transfer. The other
+outputs are not specified in this state. You must change ``test_mode`` only
+while ``rst_n`` is asserted, and assert ``rst_n`` again after you lower it.
+
 AHB-Lite
 ========
 

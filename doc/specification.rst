@@ -67,9 +67,12 @@ bank of four or more bits that has a load enable sits behind a ``clock_gate``
 wrapper around ``sg13g2_slgcp_1``. Single flops and registers that load in every
 cycle use the plain clock. The test enable of each gate is ``test_mode``, and it
 is also held high while the gate's own clock domain is in reset, so that gated
-registers see clock edges during reset. The flow replaces all flops with scan
-flops and stitches them into eight chains between ``scan_in[7:0]`` and
-``scan_out[7:0]``, mixing the two clock domains.
+registers see clock edges during reset. The data registers of the ``rx_`` and
+``tx_`` ports have no load condition other than their gate, so with
+``test_mode`` high they load in every cycle. *Melitaea-ICS interface*, section
+Scan and test, gives what you then see at the ports. The flow replaces all
+flops with scan flops and stitches them into eight chains between
+``scan_in[7:0]`` and ``scan_out[7:0]``, mixing the two clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -727,11 +730,16 @@ The specification and the Python model come first. The model writes the vector
 cases under ``tests/cases/`` (``make cases``). Its tests in
 ``tests/test_model.py`` (``make model-test``) include a closed-loop echo test
 over three frames at each step (``test_closed_loop_echo``), the due strobes
-(``test_due_strobes``) and a scalar check of the carrier classes, replica and
-alignment (``test_carrier_processor_matches_scalar``). The self-checking
+(``test_due_strobes``), a scalar check of the carrier classes, replica and
+alignment (``test_carrier_processor_matches_scalar``) and a check that the
+boundary carriers of the ``carriers`` case expose each bit of the stored
+previous carrier (``test_boundary_carriers``). The self-checking
 testbench ``tb/melitaea_tb.sv`` is written from this specification and
 *Melitaea-ICS interface*, independently of the RTL, and checks all ports against
-the model. You select each run by name:
+the model. Every case except the workload starts at the strobe of its phase
+reference symbol and holds only the symbols that its run needs, because each
+symbol costs about 146,000 ``clk`` cycles of simulation. You select each run
+by name:
 
 .. list-table::
    :header-rows: 1
@@ -745,20 +753,25 @@ the model. You select each run by name:
        ``tap_effect_symbols`` and ``sample_latency_cycles``, and gives the
        activity for power
    * - ``+test=throughput``
-     - ``rx_`` offered every cycle with ``tx_tready`` high. Prints
+     - ``rx_`` offered every cycle with ``tx_tready`` high, through the null
+       symbol at the start of the workload case. Prints
        ``sample_interval_cycles`` and ``sample_latency_cycles``
    * - ``+test=backpressure +seed=1``
      - random gaps in the ``tvalid`` and ``tready`` inputs
    * - ``+test=late_taps``
      - one set after its due strobe, one of wrong length, then on time again
    * - ``+test=freeze``
-     - ``freeze`` set and cleared mid-frame, each ``step`` from 0 to 4 and one
-       above 4
+     - ``freeze`` set for one symbol and cleared, each ``step`` from 0 to 4
+       and one above 4
    * - ``+test=carriers``
-     - full-scale carriers, an order error, a missing ``tlast``, random gaps
+     - full-scale carriers, boundary carriers for each bit of the stored
+       previous carrier, carriers that need every quarter turn of alignment,
+       half-band saturation, an order error, a missing ``tlast``, random gaps
        in ``carrier_tvalid``
    * - ``+test=overrun``
-     - a readout held after 100 beats until the writer overtakes it
+     - a readout held after 400 beats for 1,500 ``rx`` samples, short of the
+       writer, then one held after 100 beats until the writer overtakes it.
+       The next carrier group is held back until two tags wait
    * - ``+test=freeze_first``
      - ``freeze`` set before the first phase reference symbol
    * - ``+test=reset_clk``
@@ -772,7 +785,9 @@ the model. You select each run by name:
        state
    * - ``+test=registers``
      - register map, reset values, write 1 to clear, read after write,
-       unmapped offsets, an access in the first cycle after each reset
+       unmapped offsets, an access in the first cycle after each reset, with
+       no ``rx_`` traffic. At the end, the ``test_mode`` rule of
+       *Melitaea-ICS interface*, section Scan and test
 
 The runs must take less than 40 seconds together. Sign-off repeats each run
 on the netlists, from three random starts and from all ones. The bench prints

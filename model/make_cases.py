@@ -23,6 +23,26 @@ FRAME_WORKLOAD = ["null", "reference", "data", "data", "data", "data",
 # CONTROL writes this far into a symbol reach the carriers of that symbol
 MID_SYMBOL = 2600
 
+# Keep 1,000 samples of the last short symbol, because the hresetn sweep of the
+# testbench starts 600 samples after that symbol's strobe.
+SHORT_LAST = 1000
+
+# Boundary carriers of the tracked symbols 2 and 3 (carrier groups 1 and 2)
+BOUNDARY_START = 300
+BOUNDARY_LEVEL = 300
+BOUNDARY_STEP = 200
+
+# Carriers of symbol 2 that store a previous carrier of zero and a small
+# nonzero estimate, followed by random carriers of symbol 3. The decision then
+# cannot follow the estimate, so the alignment takes every quarter turn.
+ALIGNMENT_START = 600
+ALIGNMENT_COUNT = 48
+
+# Cancelled samples that drive the half-band filter past both rails, placed in
+# the guard interval of the first symbol so that no readout carries them
+HALF_BAND_RAIL = (-2048, 0, 2047, 2047, 2047, 0, -2048)
+HALF_BAND_STARTS = (20, 41)
+
 
 def mid_symbol(signal, ordinal):
     return int(signal.strobe_index[ordinal - 1]) + MID_SYMBOL
@@ -34,20 +54,52 @@ def workload(lanes):
 
 
 def short(lanes):
-    signal = DabSignal(["null", "reference", "data", "data", "data"], seed=12)
+    signal = DabSignal(["reference", "data", "data", "data"], seed=12, last=SHORT_LAST)
     return Repeater(signal, lanes), []
 
 
 def late(lanes):
-    signal = DabSignal(["null", "reference"] + ["data"] * 6, seed=13)
+    signal = DabSignal(["reference"] + ["data"] * 6, seed=13, last=300)
     return Repeater(signal, lanes, leak=EchoPath(), late={1}, short_sets={2}), []
 
 
 def freeze(lanes):
-    signal = DabSignal(["null", "reference"] + ["data"] * 7, seed=14)
-    values = {2: 0x00, 3: 0x01, 4: 0x12, 5: 0x13, 6: 0x03, 7: 0x04, 8: 0x0B}
+    signal = DabSignal(["reference"] + ["data"] * 6, seed=14)
+    values = {2: 0x00, 3: 0x01, 4: 0x12, 5: 0x03, 6: 0x04, 7: 0x0B}
     writes = [(mid_symbol(signal, ordinal), CONTROL, value) for ordinal, value in values.items()]
     return Repeater(signal, lanes, leak=EchoPath(), writes=writes), writes
+
+
+def boundary_pairs():
+    """One (Y1, Y2) pair for each stored previous bit, component and direction.
+
+    Y1 lies on one axis, so the replica of symbol 2 and the estimate E become
+    exactly diagonal, and Y2 lies on an axis, so its replica meets E at an
+    alignment tie and keeps its axis. One sign of dr, di is then held by the
+    named bit alone, and an error of pi/2 in the decision turns the streamed
+    correction onto the other axis.
+    """
+    pairs = []
+    for component in (0, 1):
+        other = 1 - component
+        for bit in range(9):
+            sign = (1 if component else -1) * (1 if bit < 8 else -1)
+            second = [0, 0]
+            second[other] = sign * BOUNDARY_STEP
+            for setting in (1, 0):
+                first = [0, 0]
+                if setting:
+                    first[other] = BOUNDARY_LEVEL
+                else:
+                    first[component] = (2 << bit) + 1 if bit < 8 else -511
+                pairs.append(((component, bit, setting), tuple(first), tuple(second)))
+    return pairs
+
+
+def boundary_positions(index):
+    """Each pair fills all three fields of an even and an odd memory word."""
+    first = BOUNDARY_START + 6 * index
+    return range(first, first + 6)
 
 
 def full_scale(number, beats):
@@ -68,7 +120,18 @@ def full_scale(number, beats):
                   (-512, 0), (0, -512), (511, 0), (0, 511))
         for position, value in enumerate(values, start=10):
             beats[position][1:3] = value
+        for index, (_, first, _) in enumerate(boundary_pairs()):
+            for position in boundary_positions(index):
+                beats[position][1:3] = first
+        for position in range(ALIGNMENT_START, ALIGNMENT_START + ALIGNMENT_COUNT):
+            beats[position][1:3] = (1, 1)
     elif number == 2:
+        for index, (_, _, second) in enumerate(boundary_pairs()):
+            for position in boundary_positions(index):
+                beats[position][1:3] = second
+        rng = np.random.default_rng(number)
+        for position in range(ALIGNMENT_START, ALIGNMENT_START + ALIGNMENT_COUNT):
+            beats[position][1:3] = rng.integers(-511, 512, size=2).tolist()
         beats[100], beats[101] = beats[101], beats[100]
         beats[-1][3] = False
     return [tuple(beat) for beat in beats]
@@ -87,20 +150,30 @@ def full_scale_taps(number, values):
 
 
 def carriers(lanes):
-    signal = DabSignal(["null", "reference", "data", "data", "data"], seed=15)
+    signal = DabSignal(["reference", "data", "data", "data"], seed=15, last=600)
+
+    # saturate the half-band output high on I and low on Q, at an even and an odd sample
+    for start in HALF_BAND_STARTS:
+        window = slice(start, start + len(HALF_BAND_RAIL))
+        signal.main_i[window] = HALF_BAND_RAIL
+        signal.main_q[window] = [-value - 1 if value else 0 for value in HALF_BAND_RAIL]
     writes = [(100, CONTROL, 0x00)]
     return Repeater(signal, lanes, writes=writes, carrier_hook=full_scale,
                     set_hook=full_scale_taps), writes
 
 
 def overrun(lanes):
-    signal = DabSignal(["null", "reference", "data", "data", "null", "reference", "data"], seed=16)
-    return Repeater(signal, lanes, holds={1: (100, 3000)}), []
+    signal = DabSignal(["reference", "data", "data", "reference", "data"], seed=16)
+
+    # Stall readout 0 short of the writer and readout 1 until the writer overtakes it. Hold back
+    # the carriers of symbol 3 until the phase reference symbol is read out, so that two tags
+    # wait. Its tap set would then be late, so sets end with the one due at strobe 4.
+    holds = {0: (400, 1500), 1: (100, 3000)}
+    return Repeater(signal, lanes, holds=holds, lags={2}, last_ordinal=4), []
 
 
 def freeze_first(lanes):
-    signal = DabSignal(["null", "reference", "data", "data", "null", "reference",
-                        "data", "data", "data"], seed=17)
+    signal = DabSignal(["reference", "data", "reference", "data"], seed=17)
     writes = [(100, CONTROL, 0x12), (mid_symbol(signal, 3), CONTROL, 0x02)]
     return Repeater(signal, lanes, leak=EchoPath(), writes=writes), writes
 

@@ -19,19 +19,21 @@ class Repeater:
     """Runs the block sample by sample with the front end's echo and the neighbour.
 
     holds: readout index -> (beats transferred, rx samples held) of the bench's stall.
+    lags: readouts whose carrier group is sent only after the next readout has ended.
     late: estimate streams whose tap set is sent after its due strobe.
     short_sets: estimate streams whose tap set is sent one tap short.
     set_hook: replaces the neighbour's taps of a stream, for directed values.
     last_ordinal: tap sets due after this strobe ordinal are not sent.
     """
 
-    def __init__(self, signal, lanes=3, leak=None, writes=(), holds=None, late=(),
+    def __init__(self, signal, lanes=3, leak=None, writes=(), holds=None, lags=(), late=(),
                  short_sets=(), carrier_hook=None, set_hook=None, last_ordinal=None):
         self.signal = signal
         self.block = Block(lanes)
         self.leak = leak
         self.writes = sorted(writes)
         self.holds = holds or {}
+        self.lags = set(lags)
         self.late = set(late)
         self.short_sets = set(short_sets)
         self.carrier_hook = carrier_hook
@@ -52,6 +54,7 @@ class Repeater:
         self.sequence = 0
         self.readout_busy = None
         self.pending = None
+        self.lagging = None
         self.waiting_set = None
         self.blocked = []
 
@@ -135,7 +138,13 @@ class Repeater:
                               "ready": start, "end": index, "overrun": overrun})
         self.block.carriers.push_tag(overrun is None, symbol["reference"], symbol["strobe"])
         self.readout_busy = None
-        self.schedule(index, "carriers", number)
+        if number in self.lags:
+            self.lagging = number
+        else:
+            if self.lagging is not None:
+                self.schedule(index, "carriers", self.lagging)
+                self.lagging = None
+            self.schedule(index, "carriers", number)
         if self.pending is not None:
             symbol, self.pending = self.pending, None
             self._start_readout(index, symbol)

@@ -52,9 +52,12 @@ def upsample(symbol):
 
 
 class DabSignal:
-    """Main signal as received by the repeater: 12-bit I/Q at 4.096 MS/s with strobe flags."""
+    """Main signal as received by the repeater: 12-bit I/Q at 4.096 MS/s with strobe flags.
 
-    def __init__(self, layout, seed=1, tail=16):
+    last keeps only that many samples of the last symbol, which then never completes.
+    """
+
+    def __init__(self, layout, seed=1, tail=16, last=None):
         rng = np.random.default_rng(seed)
         pieces_i, pieces_q, strobes, references = [], [], [], []
         previous = None
@@ -81,6 +84,11 @@ class DabSignal:
             pieces_q.append(imag)
             strobes.append(flags)
             references.append(reference)
+
+        # cut the last symbol
+        if last is not None:
+            for pieces in (pieces_i, pieces_q, strobes, references):
+                pieces[-1] = pieces[-1][:last]
         pieces_i.append(np.zeros(tail, dtype=np.int64))
         pieces_q.append(np.zeros(tail, dtype=np.int64))
         strobes.append(np.zeros(tail, dtype=bool))

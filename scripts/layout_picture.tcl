@@ -5,5 +5,5 @@
 read_db $::env(ODB)
 
 # Hide the power grid so that the cells and macros stay visible
-gui::show "gui::set_display_controls {Nets/Power} visible false; gui::set_display_controls {Nets/Ground} visible false; gui::set_display_controls {Misc/Instances/names} visible true; save_image -resolution 2.0 $::env(PICTURE)" false
+gui::show "gui::set_display_controls {Nets/Power} visible false; gui::set_display_controls {Nets/Ground} visible false; gui::set_display_controls {Misc/Instances/names} visible true; save_image -resolution 3.0 $::env(PICTURE)" false
 puts "layout picture: $::env(PICTURE)"

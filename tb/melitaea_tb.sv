@@ -183,6 +183,7 @@ module melitaea_tb;
     bit    carrier_random = 0;
     bit    tap_random = 0;
     bit    overrun_stall = 0;
+    int    carrier_lag_group = -1;
     bit    report_latency = 0;
     bit    report_interval = 0;
     real   time_limit = 0.0;
@@ -266,9 +267,16 @@ module melitaea_tb;
     int  tap_inject_left = 0;
     bit  tap_inject_done = 0;
 
-    // Readout stall
-    bit  stall_started = 0;
-    bit  stall_finished = 0;
+    // Readout stalls
+    // The first stall ends before the writer reaches the held beat and must not overrun. The second
+    // lasts until the writer has overtaken the readout.
+    localparam int STALLS = 2;
+    localparam int STALL_READOUT [STALLS] = '{0, 1};
+    localparam int STALL_BEAT [STALLS] = '{400, 100};
+    localparam int STALL_SAMPLES [STALLS] = '{1500, 3000};
+    localparam bit STALL_OVERRUN [STALLS] = '{1'b0, 1'b1};
+    int  stall_index = 0;
+    bit  stalling = 0;
     int  stall_until = 0;
 
     // Clock domain bookkeeping
@@ -276,6 +284,7 @@ module melitaea_tb;
     int  edges_since_release = 0;
     bit  clk_quiet = 0;
     bit  rx_strict = 0;
+    bit  streams_paused = 0;
 
     // Register model
     logic [31:0] control_value = '0;
@@ -480,6 +489,7 @@ module melitaea_tb;
                 report_latency = 1'b1;
             end
             "throughput": begin
+                case_name = "workload";
                 rx_mode = EVERY_CYCLE;
                 rx_limit = 2000;
                 report_latency = 1'b1;
@@ -504,10 +514,15 @@ module melitaea_tb;
             "overrun": begin
                 case_name = "overrun";
                 overrun_stall = 1'b1;
+
+                // Offer carrier group 2 only after readout 3, so that two tags wait
+                carrier_lag_group = 2;
             end
             "freeze_first":
                 case_name = "freeze_first";
-            "reset_clk", "reset_hclk", "reset_both", "registers": ;
+            "reset_clk", "reset_hclk", "reset_both": ;
+            "registers":
+                rx_limit = 0;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();
@@ -542,7 +557,7 @@ module melitaea_tb;
             event_limit = 0;
             while (event_limit < event_count && event_vector[3*event_limit] < rx_limit)
                 event_limit++;
-            $display("sending the first %0d samples only", rx_limit);
+            $display("sending %0d of the %0d samples", rx_limit, rx_count);
         end
 
         time_limit = 2.0e6 + real'(rx_limit) * 31.0 * clk_period;
@@ -1258,19 +1273,24 @@ module melitaea_tb;
     endtask
 
     task automatic drive_symbol();
-        if (overrun_stall && !stall_started && readouts_done == 1 && symbol_beat == 100) begin
-            stall_started = 1'b1;
-            stall_until = rx_sent + 3000;
-            flag_pending(READOUT_OVERRUN);
-            $display("%0.1f us: symbol_tready held low until sample %0d", $realtime / 1000.0, stall_until);
+        if (overrun_stall && !stalling && stall_index < STALLS && readouts_done == STALL_READOUT[stall_index]
+            && symbol_beat == STALL_BEAT[stall_index]) begin
+            stalling = 1'b1;
+            stall_until = rx_sent + STALL_SAMPLES[stall_index];
+            if (STALL_OVERRUN[stall_index])
+                flag_pending(READOUT_OVERRUN);
+            $display("%0.1f us: symbol_tready held low after beat %0d of readout %0d until sample %0d",
+                     $realtime / 1000.0, STALL_BEAT[stall_index], readouts_done, stall_until);
         end
-        if (stall_started && !stall_finished) begin
+        if (stalling) begin
             if (rx_sent < stall_until) begin
                 symbol_tready = 1'b0;
                 return;
             end
-            stall_finished = 1'b1;
-            flag_event(READOUT_OVERRUN);
+            stalling = 1'b0;
+            if (STALL_OVERRUN[stall_index])
+                flag_event(READOUT_OVERRUN);
+            stall_index++;
             $display("%0.1f us: symbol_tready released", $realtime / 1000.0);
         end
         symbol_tready = symbol_random ? random_chance(RANDOM_SYMBOL, 80) : 1'b1;
@@ -1288,7 +1308,8 @@ module melitaea_tb;
             carrier_tvalid = 1'b1;
             carrier_on_bus = 1'b1;
             carrier_injected_on_bus = 1'b1;
-        end else if (carrier_sent < carrier_limit && readouts_done > carrier_group && carrier_gap == 0) begin
+        end else if (carrier_sent < carrier_limit && readouts_done > carrier_group + int'(carrier_group == carrier_lag_group)
+                     && carrier_gap == 0) begin
             {carrier_tlast, carrier_tuser, carrier_tdata} = carrier_vector[carrier_sent];
             carrier_tvalid = 1'b1;
             carrier_on_bus = 1'b1;
@@ -1333,6 +1354,8 @@ module melitaea_tb;
 
     task automatic clk_observe();
         cycle++;
+        if (streams_paused)
+            return;
         edges_since_release = rst_n ? edges_since_release + 1 : 0;
 
         // Expect tready and tvalid low up to the third edge after release, which covers the two
@@ -1362,6 +1385,8 @@ module melitaea_tb;
     endtask
 
     task automatic clk_drive();
+        if (streams_paused)
+            return;
         drive_rx();
         tx_tready = tx_random ? random_chance(RANDOM_TX, 75) : 1'b1;
         drive_symbol();
@@ -1552,7 +1577,7 @@ module melitaea_tb;
         // Sweep in the middle of a symbol, where no carrier group latches CONTROL, because the value
         // written after each release must not reach an estimate.
         while (!(swaps_model >= 1 || swap_total == 0)) @(bench_changed);
-        while (!(rx_sent >= last_strobe_sample + 1500)) @(bench_changed);
+        while (!(rx_sent >= last_strobe_sample + 600)) @(bench_changed);
         if (carrier_sent != group_first[carrier_group] || readouts_done > carrier_group)
             fail("carrier group in progress where the hresetn sweep starts");
         $display("%0.1f us: hresetn alone from traffic: %s", $realtime / 1000.0, progress());
@@ -1763,9 +1788,49 @@ module melitaea_tb;
         for (int delay = 0; delay < 16; delay++)
             clear_against_event(delay, stayed);
         $display("%0.1f us: write 1 to clear against a new event: flag left set in %0d of 16 tries", $realtime / 1000.0, stayed);
+    endtask
 
-        if (strobes_sent != 0)
-            fail("register sequence ran past the null symbol");
+    // Check that tx_tdata follows rx_tdata with every clock gate open
+    // The rx port register then loads in every cycle and the tx port register
+    // takes the subtract one edge later, with no transfer, as long as no tap
+    // set has been transferred since the reset.
+    task automatic run_test_mode();
+        logic [23:0] driven [$];
+        int          mismatches;
+
+        // Stop the stream drivers and raise test_mode in reset
+        streams_paused = 1'b1;
+        @(negedge clk);
+        rx_tvalid = 1'b0;
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        test_mode = 1'b1;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        $display("%0.1f us: rst_n released with test_mode high", $realtime / 1000.0);
+
+        // Change rx_tdata in every cycle with rx_tvalid low
+        mismatches = 0;
+        for (int step = 0; step < 64; step++) begin
+            if (step >= 2 && tx_tdata !== driven[step-2]) begin
+                mismatches++;
+                if (mismatches <= 2)
+                    fail($sformatf("test_mode: tx_tdata %06h %0d cycles after release, expected %06h",
+                                   tx_tdata, step, driven[step-2]));
+            end
+            rx_tdata = random_next(RANDOM_IDLE);
+            driven.push_back(rx_tdata);
+            @(negedge clk);
+        end
+        $display("%0.1f us: test_mode: tx_tdata followed rx_tdata in %0d of 62 cycles", $realtime / 1000.0, 62 - mismatches);
+
+        // Lower test_mode in reset and release normally
+        rst_n = 1'b0;
+        @(negedge clk);
+        test_mode = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
     endtask
 
     // Main sequence
@@ -1820,6 +1885,8 @@ module melitaea_tb;
         wait_case_done();
         final_registers();
         $display("%0.1f us: case %s complete: %s", $realtime / 1000.0, case_name, progress());
+        if (test_name == "registers")
+            run_test_mode();
         finish_run();
     end
 

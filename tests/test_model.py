@@ -17,7 +17,7 @@ from model import phase_reference  # noqa: E402
 from model.canceller import (ACTIVE, Capture, CarrierProcessor, SamplePath, TapBank,  # noqa: E402
                              broadcast, cancel, control_fields, correction, rotate,
                              round_half_even, term)
-from model.make_cases import CASES, write_case  # noqa: E402
+from model.make_cases import CASES, boundary_pairs, boundary_positions, write_case  # noqa: E402
 from model.signal import DabSignal, EchoPath, frame_layout  # noqa: E402
 
 FRAME = 393216
@@ -349,6 +349,38 @@ def test_group_without_tag(capsys):
     assert [(stream["kind"], stream["due"]) for stream in streams] == [(2, 5)]
     assert not processor.hold
     report(capsys, "group without tag: dropped with no stream or due entry, hold until the next phase reference")
+
+
+def test_boundary_carriers(capsys):
+    rng = np.random.default_rng(15)
+    symbols = [rng.integers(-400, 400, size=(ACTIVE, 2)) for _ in range(3)]
+    pairs = boundary_pairs()
+    for index, (_, first, second) in enumerate(pairs):
+        for position in boundary_positions(index):
+            symbols[1][position] = first
+            symbols[2][position] = second
+
+    def third_stream(component=None, bit=0, setting=0):
+        processor = CarrierProcessor()
+        for strobe, values in enumerate(symbols[:2], start=1):
+            processor.push_tag(True, strobe == 1, strobe)
+            processor.process(beats(values), 0x00)
+
+        # force one bit of every stored previous carrier, as a stuck flop would
+        if component is not None:
+            raw = processor.previous[:, component] & 0x1FF
+            raw = raw | (1 << bit) if setting else raw & ~(1 << bit)
+            processor.previous[:, component] = np.where(raw & 0x100, raw - 512, raw)
+        processor.push_tag(True, False, 3)
+        streams, _ = processor.process(beats(symbols[2]), 0x00)
+        return np.stack([streams[0]["real"], streams[0]["imag"]], axis=1)
+
+    clean = third_stream()
+    for index, ((component, bit, setting), _, _) in enumerate(pairs):
+        positions = list(boundary_positions(index))
+        changed = (third_stream(component, bit, setting)[positions] != clean[positions]).any(axis=1)
+        assert changed.all(), f"component {component} bit {bit} set to {setting}: {changed}"
+    report(capsys, f"boundary carriers: each of {len(pairs)} stuck previous bits changes {len(positions)} corrections")
 
 
 # phase reference symbol

@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+Each row is one flow run on the full-size design. WNS and TNS are setup at the
+slow corner, hold is the worst hold slack at either corner, all in ns. Placed
+figures use ideal clocks and placement parasitics, so hold on SRAM inputs is
+not meaningful before the clock tree. Area is the standard-cell design area
+from the flow's report, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LANES
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-sweep
+     - 2, 3, 4
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - :doc:`synth-sweep`
+   * - place-lanes3
+     - 3
+     - detailed placement
+     - -3.23 (flow report), +0.07 (SDC read again)
+     - -139.37 (flow report)
+     - -0.73
+     - not run
+     - not run
+     - not recorded
+     - :doc:`place-lanes3`
+   * - place-lanes4
+     - 4
+     - detailed placement
+     - -0.023
+     - -0.05
+     - -0.74
+     - not run
+     - not run
+     - 1,613,006 (53%)
+     - :doc:`place-lanes4`

@@ -1,0 +1,67 @@
+# Melitaea-ICS feedback canceller
+
+Melitaea-ICS is the on-channel feedback canceller of a DAB gap-filler baseband
+chip. It subtracts a replica of the repeater's own transmit leakage from every
+received sample, using a transposed-form complex FIR of 96 taps spread over
+four MAC lanes, and keeps the taps up to date through a loop with the
+neighbouring transform block. The block is hardened flat on IHP SG13G2 at
+117.5 MHz with eight SRAM macros. The specification is
+[doc/specification.rst](doc/specification.rst) and the ports and registers are
+in [doc/interface.rst](doc/interface.rst).
+
+![Placed layout at LANES = 4](runs/place_lanes4.png)
+
+## Status
+
+The design is **not signed off**. The RTL, model and testbench are complete at
+full size, and the design has been placed on its floorplan at the 8.51 ns
+clock. Clock trees, scan stitching, routing and the full sign-off run have not
+been done yet, so most layout targets below are still open.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sample interval, rx offered every cycle | at most 28 cycles | 28 | bench `+test=throughput` |
+| Sample latency, input to output register | at most 4 cycles | 1 | bench, every run |
+| Tap set effect | exactly 2 symbols | 2 (every set, also across the null symbol) | bench `+test=workload`, `+test=late_taps` |
+| Size | about 33,000 cells, ceiling 66,000 | 34,239 logic cells at LANES = 4 | [synth-sweep](runs/synth-sweep.rst) |
+| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [place-lanes4](runs/place-lanes4.rst) |
+| Starting utilization | 52% | 52.6% at the floorplan | [place-lanes4](runs/place-lanes4.rst) |
+| Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um | [place-lanes4](runs/place-lanes4.rst) |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.023 ns placed, ideal clocks | [place-lanes4](runs/place-lanes4.rst) |
+| Hold, 50 ps uncertainty, both corners | slack at least 0 | -0.74 ns placed, before the clock tree | [place-lanes4](runs/place-lanes4.rst) |
+| Fabric clock hclk 50 MHz, I/O budgets | met | constrained, early sign-off passes; not timed after routing | [place-lanes4](runs/place-lanes4.rst) |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 7,969 of 7,969 flops are scan flops; chains not stitched | [place-lanes4](runs/place-lanes4.rst) |
+| Static IR drop | at most 3% per rail | not run | |
+| Signal layers | Metal1 to Metal5 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
+| DRC, LVS, antennas | clean | not run | |
+| Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | |
+| Coverage | 90% of lines and branches | not run (from RTL freeze on) | |
+
+The open items and their figures are listed in
+[signoff/pending](signoff/pending). The review findings and the test or run
+that covers each are in [doc/design_review.rst](doc/design_review.rst).
+
+## Using the repository
+
+The project needs these tools, as installed on the build machine: the
+`signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD
+and Yosys (with its built-in `read_slang`), Verilator, Icarus Verilog, KLayout,
+the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
+`requirements.txt`. `build/` holds every generated file and is not committed.
+
+| Command | What it does |
+|---|---|
+| `make cases` | writes the testbench cases under `tests/cases` from the Python model |
+| `make model-test` | runs the model's own tests |
+| `make bench` | `signoff run signoff/melitaea.toml --only lock,design,bench` |
+| `make synth`, `make floorplan`, `make place` | the flow through detailed placement |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make ci` | what CI runs (`.ci/run`) |
+
+The test command that CI runs is `make ci`, which runs
+`signoff run signoff/melitaea.toml --only lock,design,bench`, the flow through
+placement, `signoff run --early` on the placed database and the floorplan
+check.
+
+The hierarchy is flat, so flat timing across levels has nothing to judge.
