@@ -1,13 +1,15 @@
 # Melitaea build
 
-LANES ?= 3
+LANES ?= 4
 DESIGN_JSON ?= design.json
 FLOW_VARIANT ?= lanes$(LANES)
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
 
 WORK_HOME = build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/melitaea/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/melitaea/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -19,17 +21,26 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LANES=$(LANES) \
 	NUM_CORES=$(NUM_CORES)
 
-SRAM_LIBS = $(foreach name,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
-	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(name)_$(corner).lib))
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc $(SRAM_LIBS)
+SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C
+KIT_SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(foreach corner,$(SRAM_CORNERS),\
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(name)_$(corner).lib))
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(foreach corner,$(SRAM_CORNERS),$(WORK_HOME)/lib/$(name)_$(corner).lib))
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc $(KIT_SRAM_LIBS)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/rows.tcl flow/pdn.tcl flow/supply_check.tcl
+PLACE_INPUTS = flow/scan_chains.tcl
+CTS_INPUTS = flow/clock_tree.tcl constraints/flow.sdc $(SRAM_LIBS)
+ROUTE_INPUTS = flow/global_route.tcl
 
 SIGNOFF = signoff run -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) signoff/melitaea.toml
 PLACED_ODB = $(RESULTS)/3_place.odb
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_GDS = $(RESULTS)/6_final.gds
 
-.PHONY: all synth floorplan place cases model-test bench early check-floorplan ci FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final gds cases model-test bench early \
+	check-floorplan scan-sim clock-report signoff ci FORCE
+all: gds
 
 # Content stamps, rewritten only when the hash of a stage's inputs changes. Each stage
 # depends on its stamp and on the result before it, which is remade only on a change.
@@ -44,25 +55,61 @@ $(STAMPS)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(stamp)
+$(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
+	$(stamp)
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(stamp)
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(stamp)
 
-# SRAM Liberty with A_DOUT's load limit in pF
-$(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+# SRAM Liberty for the flow
+# A_DOUT's load limit is restated in pF. A_CLK gets a clock tree path, which only the
+# tree builder reads: it then clocks each macro that much ahead of the flops, to cover
+# the macros' hold time on their inputs.
+$(WORK_HOME)/lib/%_slow_1p08V_125C.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%_slow_1p08V_125C.lib scripts/sram_liberty.sh
 	@mkdir -p $(dir $@)
-	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	sh scripts/sram_liberty.sh $< 0.80 > $@
+$(WORK_HOME)/lib/%_fast_1p32V_m55C.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%_fast_1p32V_m55C.lib scripts/sram_liberty.sh
+	@mkdir -p $(dir $@)
+	sh scripts/sram_liberty.sh $< 0.35 > $@
 
 # Flow stages
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum | $(SRAM_LIBS)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
+place: $(PLACED_ODB)
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+# Run one ORFS target on its own, for example make flow-do-5_2_route
+flow-%:
+	$(ORFS) $*
 
 # Model and vectors
 cases:
@@ -71,6 +118,18 @@ cases:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
+# Project checks
+check-floorplan: $(PLACED_ODB)
+	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+		$(PLACED_ODB) flow/config.mk flow/pin_order.txt
+
+scan-sim: $(FINAL_ODB)
+	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v
+
+clock-report: $(FINAL_ODB)
+	openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+		-db $(FINAL_ODB) -spef $(RESULTS)/6_final.spef -out build/clock_report
+
 # Sign-off
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -78,9 +137,18 @@ bench:
 early: $(PLACED_ODB)
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
-check-floorplan: $(PLACED_ODB)
+# Rebuild every stage to GDS, then run the command and the project's own checks. Each
+# check runs even when one before it fails, and make fails at the end on any miss.
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	$(SIGNOFF) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-sim LANES=$(LANES) || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory clock-report LANES=$(LANES) || failed="$$failed clock-report"; \
+	$(PYTHON) scripts/check_reset_x.py || failed="$$failed check_reset_x"; \
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
-		$(PLACED_ODB) flow/config.mk flow/pin_order.txt
+		$(FINAL_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 ci: bench place early check-floorplan
 

@@ -79,7 +79,7 @@ First review of the plan
      - Not adopted. The ceiling is twice the estimate on purpose, because
        synthesis settings alone move the count by half. ``LANES`` steers the
        size against 33,000 cells
-     - first synthesis count against 33,000 (``runs/``)
+     - run synth-sweep: 34,239 logic cells at four lanes against 33,000
    * - R9
      - The unit estimates give 26,400 cells at three lanes and 31,400 at four,
        so "nearest 33,000" picks four lanes, which the floorplan had no room
@@ -87,7 +87,8 @@ First review of the plan
      - high
      - The first synthesis decides. The outline, lane band and walk-enable
        load follow the chosen value, and the outline grows, never the density
-     - first synthesis at ``LANES`` 2, 3 and 4 (``runs/``)
+     - run synth-sweep: 24,096, 29,209 and 34,239 logic cells at 2, 3 and 4
+       lanes, so ``LANES`` = 4; run place-lanes4 placed it at 52.6 percent
    * - R10
      - An 80 um channel of 784 um holds 62,800 um2, against 63,000 um2 of
        capture and 105,000 um2 of carrier logic
@@ -124,7 +125,9 @@ First review of the plan
      - medium
      - A 48-bit estimate register in lane 0 is loaded at step 0, and its route
        may be pipelined
-     - ``+test=throughput`` against the model, sign-off timing
+     - ``+test=workload`` and ``+test=late_taps`` (samples at 28 to 29 cycles
+       with non-zero taps, bit exact against the model), ``+test=throughput``
+       for the 28-cycle interval, and sign-off timing (not run yet)
 
 Second review of the plan
 =========================

@@ -16,7 +16,7 @@ the beat is transferred, and you must do the same on its inputs. The ``tvalid``
 and ``tready`` outputs of the block are driven from flops. Complex words carry I
 in the low half and Q in the high half, two's complement.
 
-``LANES`` is a parameter (2 to 4, 3 in the hardened block) and
+``LANES`` is a parameter (2 to 4, 4 in the hardened block) and
 ``TAPS = 24 * LANES``. You can read ``LANES`` from the ID register.
 
 Received samples
@@ -223,7 +223,7 @@ Tap sets
      -
      - handshake, ``tap_tready`` is an output
 
-A set is ``TAPS`` beats (72 at three lanes), tap 0 first, with ``tlast`` on the
+A set is ``TAPS`` beats (96 at four lanes), tap 0 first, with ``tlast`` on the
 last one. Tap ``t`` weights the cancelled sample ``t+1`` samples before the
 received sample that it cancels. One set answers one correction stream, in the
 order of the streams. ``tap_tready`` is low while a complete set waits for its
@@ -379,7 +379,7 @@ Registers
 
 Bits not listed read 0 and ignore writes, and so do offsets 0x10 to 0xFF.
 Because ``haddr[1:0]`` is ignored, a byte address such as 0x01 reaches CONTROL
-and writes the whole field. ID reads 0x4D430103 at three lanes. A write of 0 to
+and writes the whole field. ID reads 0x4D430104 at four lanes. A write of 0 to
 a W1C bit leaves it unchanged.
 
 ``step`` and ``freeze`` reach the ``clk`` domain within one round trip of the

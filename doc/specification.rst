@@ -273,10 +273,12 @@ Units
      -
 
 These estimates add up to about 26,000 cells at three lanes and 31,000 at four,
-against the block estimate of 33,000. ``LANES`` (2 to 4, default 3) is the only
-sizing parameter and ``TAPS = 24 * LANES``. Three lanes give 72 taps, an echo
-span of 17.6 us. The first synthesis at 2, 3 and 4 lanes fixes ``LANES`` and,
-with it, the outline, the lane band and the load of the walk enable.
+against the block estimate of 33,000. ``LANES`` (2 to 4) is the only sizing
+parameter and ``TAPS = 24 * LANES``. The first synthesis (run synth-sweep in
+``runs/``) gave 24,096 logic cells at two lanes, 29,209 at three and 34,239 at
+four, buffers and ties aside. Four lanes come nearest 33,000, so ``LANES`` is 4
+in the hardened block: 96 taps, an echo span of 23.4 us. The outline, the lane
+band and the load of the walk enable are sized for four lanes.
 
 FIR walk
 ========
@@ -317,7 +319,7 @@ before the subtract needs it, and its long route to ``sample_path`` can take a
 pipeline register.
 
 All partial-sum entries move at each step. One registered walk enable per lane
-therefore gates all flops of the lane (about 3,500 flops at three lanes). It
+therefore gates all flops of the lane (4,608 partial-sum flops at four lanes). It
 acts in the cycle after it is set, through clock gates of at most about 150
 flops each, and never through a data multiplexer. An assertion in ``mac_lane``
 checks that all entries move in the cycle after the enable is set. Tap reads do
@@ -622,11 +624,16 @@ The core height must also hold a stack of bands, from north to south:
      - 20
 
 The fixed bands add up to 756.40 um. The lane band is 1,628.96 um wide, two tap
-macros and their 60 um gap, and is sized for 60 percent density. Three lanes of
-about 5,000 cells take about 315,000 um2 and need 322 um. The stack then needs
-1,079 um, and the height of 1,199 um from the area governs. The lane band then
-gets the rest, 1,199 - 756.40 = 443 um, and three lanes fill it to about 44
-percent.
+macros and their 60 um gap, and is sized for 60 percent density. At the
+estimate, three lanes of about 5,000 cells take about 315,000 um2 and need
+322 um, so the height of 1,199 um from the area governs and the lane band gets
+1,199 - 756.40 = 443 um.
+
+The outline script repeats this with the synthesized cell area at four lanes
+(scan flops in, buffers out). It gives a core of 2,456.16 x 1,228.50 um
+(3,017,392 um2) and a lane band of 464.84 um between the tap banks, and the
+placed design measured 52.6 percent utilization at the floorplan (run
+place-lanes4 in ``runs/``).
 
 Across the width, the symbol pair and the carrier pair stand side by side with
 a 60 um channel after each, 2 x 784.48 + 2 x 60 = 1,688.96 um. The east column
@@ -831,7 +838,7 @@ Risks
 =====
 
 #. The walk enable must reach all partial-sum flops within one cycle, through
-   clock gates, with a load of about 3,500 flops at three lanes.
+   clock gates, with a load of 4,608 partial-sum flops at four lanes.
 #. The broadcast operand fans out to all multipliers of all lanes.
 #. Eight macro strips with pins on one edge compete with the north buses for
    routing channels.

@@ -479,7 +479,7 @@ class CarrierProcessor:
 class Block:
     """The whole clk domain plus the CONTROL register as seen from clk."""
 
-    def __init__(self, lanes=3):
+    def __init__(self, lanes=4):
         if not 2 <= lanes <= 4:
             raise ValueError("LANES must be 2..4")
         self.lanes = lanes

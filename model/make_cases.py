@@ -253,7 +253,7 @@ def write_case(folder, repeater, writes):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the model.")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     options = parser.parse_args()
 

@@ -26,7 +26,7 @@ class Repeater:
     last_ordinal: tap sets due after this strobe ordinal are not sent.
     """
 
-    def __init__(self, signal, lanes=3, leak=None, writes=(), holds=None, lags=(), late=(),
+    def __init__(self, signal, lanes=4, leak=None, writes=(), holds=None, lags=(), late=(),
                  short_sets=(), carrier_hook=None, set_hook=None, last_ordinal=None):
         self.signal = signal
         self.block = Block(lanes)

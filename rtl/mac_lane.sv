@@ -2,7 +2,7 @@
 
 module mac_lane #(
     parameter int INDEX = 0,
-    parameter int LANES = 3
+    parameter int LANES = 4
 ) (
     input  logic        clk,
     input  logic        reset_n,

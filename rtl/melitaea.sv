@@ -1,7 +1,7 @@
 // Melitaea-ICS feedback canceller
 
 module melitaea #(
-    parameter int LANES = 3
+    parameter int LANES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,

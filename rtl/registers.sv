@@ -1,7 +1,7 @@
 // AHB registers and clock-domain loops
 
 module registers #(
-    parameter int LANES = 3
+    parameter int LANES = 4
 ) (
     input  logic        hclk,
     input  logic        hresetn,

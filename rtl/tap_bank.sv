@@ -1,7 +1,7 @@
 // Tap bank and loader
 
 module tap_bank #(
-    parameter int LANES = 3
+    parameter int LANES = 4
 ) (
     input  logic                clk,
     input  logic                reset_n,

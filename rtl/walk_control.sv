@@ -1,7 +1,7 @@
 // Walk schedule
 
 module walk_control #(
-    parameter int LANES = 3
+    parameter int LANES = 4
 ) (
     input  logic             clk,
     input  logic             reset_n,

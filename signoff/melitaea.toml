@@ -4,7 +4,7 @@ include = "signoff/melitaea.limits.toml"
 design = "design.json"
 
 [vars]
-variant = "lanes3"
+variant = "lanes4"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/melitaea/$variant/1_2_yosys.v"

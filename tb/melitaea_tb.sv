@@ -4,7 +4,7 @@
 
 module melitaea_tb;
 
-    localparam int LANES = 3;
+    localparam int LANES = 4;
     localparam int TAPS = 24 * LANES;
     localparam int DEPTH = 131072;
     localparam int TABLE_DEPTH = 1024;

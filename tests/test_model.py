@@ -536,7 +536,7 @@ def test_cases_are_current(tmp_path, capsys):
 
 # closed loop
 
-def closed_loop(step, frames=3, lanes=3):
+def closed_loop(step, frames=3, lanes=4):
     from model.repeater import Repeater
     signal = DabSignal(frame_layout(frames), seed=21)
     repeater = Repeater(signal, lanes, leak=EchoPath(), writes=[(100, 0x00, step)]).run()
