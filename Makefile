@@ -39,7 +39,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
 
 .PHONY: all synth floorplan place cts grt route final gds cases model-test bench early \
-	check-floorplan scan-sim clock-report signoff ci FORCE
+	check-floorplan scan-sim clock-report signoff function ci-layout ci FORCE
 all: gds
 
 # Content stamps, rewritten only when the hash of a stage's inputs changes. Each stage
@@ -126,9 +126,21 @@ check-floorplan: $(PLACED_ODB)
 scan-sim: $(FINAL_ODB)
 	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v
 
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CLOCK_LIBS_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach name,$(SRAM_NAMES),$(KIT_LIB)/$(name)_slow_1p08V_125C.lib)
+CLOCK_LIBS_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach name,$(SRAM_NAMES),$(KIT_LIB)/$(name)_fast_1p32V_m55C.lib)
+
 clock-report: $(FINAL_ODB)
-	openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
-		-db $(FINAL_ODB) -spef $(RESULTS)/6_final.spef -out build/clock_report
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; else libs="$(CLOCK_LIBS_fast)"; fi; \
+			CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=constraints/$$mode.sdc \
+			CLOCK_LIBS="$$libs" CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+			openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl || failed=1; \
+		done; \
+	done; \
+	exit $$failed
 
 # Sign-off
 bench:
@@ -150,6 +162,13 @@ signoff: $(FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-ci: bench place early check-floorplan
+# What CI runs: the function checks beside the flow through placement
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+ci-layout: place early check-floorplan
+
+ci:
+	$(MAKE) --no-print-directory -j2 function ci-layout
 
 FORCE:

@@ -33,10 +33,15 @@ set north_outputs [get_ports {rx_tready tx_tvalid tx_tdata[*] symbol_tvalid symb
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
   ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set test_inputs [get_ports {test_mode scan_enable scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_inputs [get_ports {test_mode scan_enable scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6]}]
+set hclk_scan_input [get_ports {scan_in[7]}]
+set hclk_scan_output [get_ports {scan_out[7]}]
 set_load 0.010 $north_outputs
 set_load 0.010 $test_outputs
+set_load 0.010 $hclk_scan_output
 set_load 0.020 $ahb_outputs
 
 # North interfaces and scan pins on clk
@@ -56,6 +61,13 @@ set_input_delay {*}$hclk_outside -max 10.0 $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_outside -max 10.0 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
+
+# Scan chain of hclk
+# The hclk flops form a chain of their own, so its ends are timed on hclk
+set_input_delay {*}$hclk_outside -max 3.4 $hclk_scan_input
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_scan_input
+set_output_delay {*}$hclk_outside -max 3.4 $hclk_scan_output
+set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_output
 
 # Resets
 # Both resets assert asynchronously and no clock launches them at the pin. Bound their

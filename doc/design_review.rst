@@ -236,3 +236,30 @@ the functional decisions.
      - ``haddr[7:2]`` selects the register and ``haddr[1:0]`` is ignored, so
        0x01 writes CONTROL. Offsets 0x10 to 0xFF are the unmapped ones
      - not covered by a run
+   * - D5
+     - A symbol cut short by ``tlast`` within its first nine carriers, followed
+       at once by a tracking symbol, lets the follower read a memory word
+       before the short symbol's write of it lands. Three or more such short
+       symbols in a row can also overwrite a waiting word. The model has
+       neither effect
+     - low
+     - No change yet. Such symbols break the carrier contract (1,536 carriers
+       a symbol), and the carrier processor sets ``carrier_order`` for them
+     - not covered by a run, and the RTL differs from the model there
+   * - D6
+     - Each imaginary lane term adds two floored products, so every non-zero
+       tap biases ``Q`` low by about 1/8 LSB. At ``step`` 0 the closed loop
+       leaves about +8 LSB of DC on ``Q``, which no active carrier removes, and
+       whole-signal cancellation stops near 16.5 dB
+     - low
+     - No change. The truncation of products to 16 bits is fixed by the
+       requirements. The neighbour can remove DC in the front end
+     - ``test_closed_loop_echo`` reports the cancellation with and without DC
+   * - D7
+     - A correction of ``T >> step`` has a resolution of 2^step LSB, so the
+       steady cancellation falls from about 26 dB at ``step`` 0 to about
+       15 dB at ``step`` 4 in the closed-loop model
+     - low
+     - No change. ``step`` trades noise on the corrections against this
+       resolution, and the integration stays in the neighbour
+     - ``test_closed_loop_echo``

@@ -63,3 +63,18 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export PLACE_DENSITY = 0.58
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+
+# Clock tree
+# The kit's Liberty limits every cell to a fanout of 8, clock buffers included
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export MELITAEA_FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.06
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

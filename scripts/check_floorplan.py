@@ -329,45 +329,93 @@ flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getM
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
 check("scan flops", flops and not plain,
       f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops" + (f", first plain {plain[0]}" if plain else ""))
+
+
+def clock_port(iterm):
+    net = iterm.getNet()
+    for _ in range(32):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        net = source.getNet() if source else None
+    return None
+
+
+def next_stop(net, port_name):
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        if any(bterm.getName() == port_name for bterm in current.getBTerms()):
+            return None, True
+        for sink in current.getITerms():
+            pin = sink.getMTerm().getName()
+            master = sink.getInst().getMaster().getName()
+            if pin == "SCD":
+                return sink.getInst(), False
+            if pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
+                output = sink.getInst().findITerm("X")
+                frontier.append(output.getNet() if output else None)
+    return None, False
+
+
 chains = []
 for index in range(8):
     port = block.findBTerm(f"scan_in[{index}]")
-    net = port.getNet() if port else None
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
-    if not loads:
+    flop, ended = next_stop(port.getNet() if port else None, f"scan_out[{index}]")
+    if flop is None:
         chains.append(None)
         continue
-    length = 0
-    visited = set()
-    iterm = loads[0]
-    ending = "no scan_out"
-    while iterm is not None:
-        inst = iterm.getInst()
-        if inst.getName() in visited:
+    members = []
+    ending = "a break"
+    while flop is not None:
+        if flop.getName() in members:
             ending = "a loop"
             break
-        visited.add(inst.getName())
-        length += 1
-        output = inst.findITerm("Q")
-        following = None
-        if output and output.getNet():
-            for sink in output.getNet().getITerms():
-                if sink.getMTerm().getName() == "SCD":
-                    following = sink
-            for bterm in output.getNet().getBTerms():
-                if bterm.getName() == f"scan_out[{index}]":
-                    ending = f"scan_out[{index}]"
-        iterm = following
-    chains.append((length, ending, inst.getName()))
+        members.append(flop.getName())
+        output = flop.findITerm("Q")
+        flop, ended = next_stop(output.getNet() if output else None, f"scan_out[{index}]")
+        if ended:
+            ending = f"scan_out[{index}]"
+    domains = {clock_port(block.findInst(name).findITerm("CLK")) for name in members}
+    chains.append((members, ending, domains))
 if all(chain is None for chain in chains):
     print("note scan chains: not stitched yet, nothing to trace")
 else:
-    lengths = [chain[0] for chain in chains if chain]
-    bad_end = [f"chain {index} ends at {chain[1]}" for index, chain in enumerate(chains)
-               if chain is None or chain[1] != f"scan_out[{index}]" or "first_stage" in chain[2]]
-    check("scan chains", not bad_end and sum(lengths) == len(flops) and max(lengths) - min(lengths) <= 1,
-          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(flops)} flops"
-          + (f", {bad_end[0]}" if bad_end else ""))
+    problems = []
+    for index, chain in enumerate(chains):
+        if chain is None:
+            problems.append(f"chain {index} is not stitched")
+            continue
+        members, ending, domains = chain
+        if ending != f"scan_out[{index}]":
+            problems.append(f"chain {index} ends at {ending}")
+        if len(domains) != 1:
+            problems.append(f"chain {index} mixes clocks {sorted(str(name) for name in domains)}")
+        if "first_stage" in members[-1]:
+            problems.append(f"chain {index} ends on {members[-1]}")
+    stitched = [chain for chain in chains if chain]
+    counted = sum(len(chain[0]) for chain in stitched)
+    lengths = {}
+    for members, ending, domains in stitched:
+        for domain in domains:
+            lengths.setdefault(domain, []).append(len(members))
+    unbalanced = [domain for domain, values in lengths.items() if max(values) - min(values) > 1]
+    if unbalanced:
+        problems.append(f"chains of {unbalanced[0]} differ by more than one flop")
+    summary = ", ".join(f"{domain}: {len(values)} of {min(values)} to {max(values)}"
+                        for domain, values in sorted(lengths.items(), key=lambda item: str(item[0])))
+    check("scan chains", not problems and counted == len(flops),
+          f"{summary}, {counted} of {len(flops)} flops" + (f", {problems[0]}" if problems else ""))
 
 print(f"{len(misses)} missed" + (f": {', '.join(misses)}" if misses else ""))
 sys.exit(1 if misses else 0)

@@ -3,6 +3,9 @@
 include = "signoff/melitaea.limits.toml"
 design = "design.json"
 
+# A run at full size takes hours, and the decks and proofs need more than the default time-outs
+patience = 4
+
 [vars]
 variant = "lanes4"
 
@@ -54,9 +57,9 @@ reason = "these bits are 0 in the ID signature 16'h4D43 and in every other regis
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "scan_enable"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in at the floorplan, and eight chains, one of them on hclk, are stitched after global placement"
 
 [[crossing]]
 scheme = "reset"

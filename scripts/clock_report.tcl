@@ -1,0 +1,163 @@
+# Clock insertion delay and port-register skew
+
+# Read one corner and one mode, named by CLOCK_CORNER and CLOCK_MODE. CLOCK_DB, CLOCK_SPEF,
+# CLOCK_LIBS and CLOCK_SDC give the layout, its parasitics, the corner's Liberty and the mode's SDC.
+foreach name {CLOCK_DB CLOCK_SPEF CLOCK_LIBS CLOCK_SDC CLOCK_CORNER CLOCK_MODE} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+foreach path [concat $::env(CLOCK_DB) $::env(CLOCK_SPEF) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)] {
+  if {![file exists $path]} {
+    puts "FAIL: $path does not exist"
+    exit 1
+  }
+}
+set label "$::env(CLOCK_MODE)/$::env(CLOCK_CORNER)"
+
+# Load the layout at one corner
+puts "clock report $label: reading $::env(CLOCK_DB)"
+read_db $::env(CLOCK_DB)
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+foreach sdc $::env(CLOCK_SDC) {
+  read_sdc $sdc
+}
+sta::find_timing
+
+# Read the late arrival of the rising clock edge at a pin
+proc pin_arrival {pin} {
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      return [expr {[$path arrival] * 1e9}]
+    }
+  }
+  return ""
+}
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set mean [expr {$total / [llength $values]}]
+  set spread [expr {max([lindex $values end] - $mean, $mean - [lindex $values 0])}]
+  return [list [lindex $values 0] $mean [lindex $values end] $spread]
+}
+
+# Report insertion delay at every register of each clock
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  set macros {}
+  foreach pin [get_pins -quiet [all_registers -clock $name -clock_pins]] {
+    set arrival [pin_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[string match *A_CLK [get_full_name $pin]]} {
+      dict set macros [get_full_name $pin] $arrival
+    } else {
+      lappend arrivals $arrival
+    }
+  }
+  if {$arrivals eq ""} {
+    puts "FAIL: $label $name reaches no register"
+    exit 1
+  }
+  lassign [summary $arrivals] low mean high spread
+  puts [format "%-12s %-5s insertion delay %.3f to %.3f ns, mean %.3f, at %d flops" \
+    $label $name $low $high $mean [llength $arrivals]]
+  dict for {pin arrival} $macros {
+    puts [format "%-12s %-5s %-40s %.3f ns, %.3f ns ahead of the flops' mean" \
+      $label $name $pin $arrival [expr {$mean - $arrival}]]
+  }
+}
+
+# Report the skew of the registers on port paths
+proc clock_pin_of {pin} {
+  set inst [get_full_name [sta::Pin_instance $pin]]
+  foreach name {CLK A_CLK} {
+    set found [get_pins -quiet "$inst/$name"]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+set registers {}
+foreach port [all_inputs] {
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1] {
+    set clock_pin [clock_pin_of [$path_end pin]]
+    if {[$path_end is_check] && $clock_pin ne ""} {
+      dict set registers [get_name [$path_end target_clk]] [get_full_name $clock_pin] [pin_arrival $clock_pin]
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 8 -endpoint_path_count 8] {
+    set first [lindex [[$path_end path] pins] 0]
+    if {![sta::Pin_is_top_level_port $first]} {
+      set clock_pin [clock_pin_of $first]
+      dict set registers [get_name [$path_end target_clk]] [get_full_name $clock_pin] [pin_arrival $clock_pin]
+    }
+  }
+}
+dict for {name pins} $registers {
+  lassign [summary [dict values $pins]] low mean high spread
+  puts [format "%-12s %-5s port registers %d, clock arrival %.3f to %.3f ns, mean %.3f, largest distance from the mean %.3f ns" \
+    $label $name [dict size $pins] $low $high $mean $spread]
+}
+
+# Hold every clock-tree pin to the SDC's clock-path slew limit, if it sets one
+set limit ""
+foreach sdc $::env(CLOCK_SDC) {
+  set source [open $sdc]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^\s*set_max_transition\M} $line] && [string match *-clock_path* $line]
+        && [regexp {\s([0-9]*\.?[0-9]+)(\s|$)} $line -> value]} {
+      set limit $value
+    }
+  }
+  close $source
+}
+if {$limit eq ""} {
+  puts "clock report $label: the SDC sets no clock-path slew limit"
+  exit 0
+}
+set over 0
+set checked 0
+set worst 0.0
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    foreach tree_pin [$path pins] {
+      set key [get_full_name $tree_pin]
+      if {[info exists seen($key)]} {
+        continue
+      }
+      set seen($key) 1
+      incr checked
+      set slew [get_property $tree_pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr over
+        if {$over <= 20} {
+          puts [format "MISS %s slew %.3f ns over %.3f" $key $slew $limit]
+        }
+      }
+    }
+  }
+}
+puts [format "clock report %s: %d clock-tree pins, worst slew %.3f ns, limit %.3f, %d over" $label $checked $worst $limit $over]
+exit [expr {$over > 0}]

@@ -34,8 +34,8 @@ been done yet, so most layout targets below are still open.
 | Static IR drop | at most 3% per rail | not run | |
 | Signal layers | Metal1 to Metal5 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
 | DRC, LVS, antennas | clean | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | |
-| Coverage | 90% of lines and branches | not run (from RTL freeze on) | |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items), not yet in CI | `signoff --only coverage` at LANES = 4 |
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
@@ -60,8 +60,8 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
-`signoff run signoff/melitaea.toml --only lock,design,bench`, the flow through
-placement, `signoff run --early` on the placed database and the floorplan
-check.
+`signoff run signoff/melitaea.toml --only lock,design,bench,mutants` beside the
+flow through placement, then `signoff run --early` on the placed database and
+the floorplan check.
 
 The hierarchy is flat, so flat timing across levels has nothing to judge.
