@@ -51,3 +51,13 @@ from the flow's report, macros included.
      - not run
      - 1,613,006 (53%)
      - :doc:`place-lanes4`
+   * - route-lanes4
+     - 4
+     - GDS (final report, extracted)
+     - -2.83 (GRT: -2.17)
+     - -54.57
+     - -0.084
+     - 0 (GRT run 2)
+     - 0 (router)
+     - 1,793,121 (59%)
+     - :doc:`route-lanes4`

@@ -9,14 +9,18 @@ neighbouring transform block. The block is hardened flat on IHP SG13G2 at
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout at LANES = 4](runs/place_lanes4.png)
+![Routed layout at LANES = 4](runs/route_lanes4.png)
 
 ## Status
 
 The design is **not signed off**. The RTL, model and testbench are complete at
-full size, and the design has been placed on its floorplan at the 8.51 ns
-clock. Clock trees, scan stitching, routing and the full sign-off run have not
-been done yet, so most layout targets below are still open.
+full size with four lanes, and the design has gone once through every stage to
+GDS ([route-lanes4](runs/route-lanes4.rst)): eight scan chains, clock trees
+with early SRAM clocks, global routing without overflow, detailed routing with
+no router violation, fill and GDS. Setup at the slow corner misses by 2.83 ns
+on lane 0 paths that global routing detoured around the upper tap bank, and
+the flow's own IR analysis reads 4.1 percent. Those are the next work. The RTL
+is not frozen yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,15 +31,16 @@ been done yet, so most layout targets below are still open.
 | Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [place-lanes4](runs/place-lanes4.rst) |
 | Starting utilization | 52% | 52.6% at the floorplan | [place-lanes4](runs/place-lanes4.rst) |
 | Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um | [place-lanes4](runs/place-lanes4.rst) |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.023 ns placed, ideal clocks | [place-lanes4](runs/place-lanes4.rst) |
-| Hold, 50 ps uncertainty, both corners | slack at least 0 | -0.74 ns placed, before the clock tree | [place-lanes4](runs/place-lanes4.rst) |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.023 ns placed; +0.09 ns after the tree; -2.83 ns routed (flow report) | [place-lanes4](runs/place-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
+| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.06 ns after the tree; -0.084 ns routed (flow report) | [route-lanes4](runs/route-lanes4.rst) |
 | Fabric clock hclk 50 MHz, I/O budgets | met | constrained, early sign-off passes; not timed after routing | [place-lanes4](runs/place-lanes4.rst) |
-| Scan shift at 25 MHz, full scan | every flop on a chain | 7,969 of 7,969 flops are scan flops; chains not stitched | [place-lanes4](runs/place-lanes4.rst) |
-| Static IR drop | at most 3% per rail | not run | |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops | [route-lanes4](runs/route-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 4.11% and 4.03% (flow's analysis) | [route-lanes4](runs/route-lanes4.rst) |
 | Signal layers | Metal1 to Metal5 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | router and antenna checker clean; KLayout DRC and LVS in the sign-off run | [route-lanes4](runs/route-lanes4.rst), signoff/pending |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
 | Coverage | 90% of lines and branches | passes (3 of 3 items), not yet in CI | `signoff --only coverage` at LANES = 4 |
+| Gate-level simulation | every run, from random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; final netlist in the sign-off run | `signoff --only gatesim` |
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
