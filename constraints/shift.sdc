@@ -78,6 +78,30 @@ set reset_ports [get_ports {rst_n hresetn}]
 set_max_delay 8.51 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Crossings between clk and hclk
+# The functional crossings keep the bounds of the functional mode. Both clock ports are
+# driven in phase here, but the hclk tree is about 2.7 ns shorter than the clk tree, and
+# these D inputs are deselected while scan_enable is high.
+set into_clk [get_pins {u_registers.u_control_request_sync.first_stage*/D
+  u_registers.u_status_acknowledge_sync.first_stage*/D}]
+set_max_delay 8.51 -ignore_clock_latency -from [get_clocks hclk] -to $into_clk
+set_false_path -hold -from [get_clocks hclk] -to $into_clk
+
+# The status request and the CONTROL acknowledge enter hclk the same way
+set into_hclk [get_pins {u_registers.u_control_acknowledge_sync.first_stage*/D
+  u_registers.u_status_request_sync.first_stage*/D}]
+set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to $into_hclk
+set_false_path -hold -from [get_clocks clk] -to $into_hclk
+
+# The held CONTROL word and status snapshot
+set control_copy [get_pins {u_registers.control_step*/D u_registers.control_freeze*/D}]
+set_max_delay 8.51 -ignore_clock_latency -from [get_clocks hclk] -to $control_copy
+set_false_path -hold -from [get_clocks hclk] -to $control_copy
+set status_copy [get_pins {u_registers.sticky*/D u_registers.bank_copy*/D
+  u_registers.swaps_copy*/D u_registers.ahb_hrdata*/D}]
+set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to $status_copy
+set_false_path -hold -from [get_clocks clk] -to $status_copy
+
 # SRAM read data
 # The macros' Liberty gives A_DOUT a load limit of 6.4e-14 in a pF library. Hold these
 # pins to the intended 64 fF instead.

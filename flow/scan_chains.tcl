@@ -143,7 +143,7 @@ foreach chain $chains {
     }
   }
 
-  # Replace the RTL's tie on scan_out with the chain's last flop
+  # Replace the RTL's tie on scan_out
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -159,9 +159,11 @@ foreach chain $chains {
       odb::dbInst_destroy $tie
     }
   }
-  set out_buffer [port_buffer "scan_out_buffer_$index" sg13g2_buf_2 $out_port]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm X] connect $out_net
+  # Gate scan_out with the scan enable, so that it stays low in functional mode as in the RTL
+  set out_gate [port_buffer "scan_out_gate_$index" sg13g2_and2_2 $out_port]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $enable_net
+  [$out_gate findITerm X] connect $out_net
 
   puts [format "scan: chain %d, %4d flops, %s to %s" $index [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]

@@ -362,7 +362,7 @@ def next_stop(net, port_name):
             master = sink.getInst().getMaster().getName()
             if pin == "SCD":
                 return sink.getInst(), False
-            if pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
+            if pin == "A" and re.match(r"sg13g2_(buf|dlygate|and2)", master):
                 output = sink.getInst().findITerm("X")
                 frontier.append(output.getNet() if output else None)
     return None, False

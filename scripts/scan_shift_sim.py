@@ -121,7 +121,7 @@ def trace_chains(aliases, instances):
             for cell, name, pin, pins in loads.get(current, []):
                 if pin == "SCD":
                     return (name, pins), None
-                if cell == "assign" or re.match(r"sg13g2_(buf|dlygate|clkbuf)", cell):
+                if cell == "assign" or re.match(r"sg13g2_(buf|dlygate|clkbuf|and2)", cell):
                     frontier.append(pins.get("X"))
         return None, None
 
