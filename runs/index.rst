@@ -30,7 +30,7 @@ from the flow's report, macros included.
      - n/a
      - n/a
      - see record
-     - :doc:`synth-sweep`
+     - `synth-sweep <synth-sweep.rst>`_
    * - place-lanes3
      - 3
      - detailed placement
@@ -40,7 +40,7 @@ from the flow's report, macros included.
      - not run
      - not run
      - not recorded
-     - :doc:`place-lanes3`
+     - `place-lanes3 <place-lanes3.rst>`_
    * - place-lanes4
      - 4
      - detailed placement
@@ -50,14 +50,14 @@ from the flow's report, macros included.
      - not run
      - not run
      - 1,613,006 (53%)
-     - :doc:`place-lanes4`
+     - `place-lanes4 <place-lanes4.rst>`_
    * - route-lanes4
      - 4
      - GDS (final report, extracted)
-     - -2.83 (GRT: -2.17)
-     - -54.57
-     - -0.084
+     - -3.62 sign-off (flow -2.83, GRT -2.17)
+     - -54.57 (flow)
+     - -0.124 sign-off
      - 0 (GRT run 2)
      - 0 (router)
      - 1,793,121 (59%)
-     - :doc:`route-lanes4`
+     - `route-lanes4 <route-lanes4.rst>`_

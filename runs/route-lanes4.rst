@@ -118,5 +118,36 @@ the south edge of ``symbol_q``, which the core grid reaches from one end
 only, because the core grid has no Metal5 straps (pdngen failed with
 PDN-0179 in the channels between macros when they were added).
 
-``signoff run signoff/melitaea.toml`` was started on this result. Its misses
-are listed in ``signoff/pending``.
+Sign-off
+========
+
+``signoff run signoff/melitaea.toml`` on this result passed lock, design,
+size, structure, equiv, crossings, antenna, parasitics, corners, grid, bench,
+placement, coverage, exceptions, constrained, sdc, routing, macros, rtl, lvs
+and mutants. It missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - setup, func, slow corner
+     - -3.619 ns, 55 of 17,026 endpoints
+   * - hold, func
+     - -0.124 ns (slow), -0.057 ns (fast), carrier port registers
+   * - hold, shift
+     - -2.438 ns on the clk/hclk crossings, which had no bound in shift mode
+   * - slew, capacitance
+     - 138 pins (worst 7.363 ns), 38 pins (worst 572 fF), the detoured nets
+   * - fanout
+     - 8 clock buffers with 16 loads
+   * - port-register skew
+     - 0.545 ns against 0.5, one of 187 registers
+   * - clock-pin slew at typical
+     - 371 ps against 150, 83 pins below those buffers
+   * - gate-level runs on the final netlist
+     - every run, because ``scan_out`` carried each chain's last flop
+
+The stitcher now gates ``scan_out`` with ``scan_enable`` and the shift
+constraints bound the crossings, but the layout was not rebuilt with either.
+The drc, power and ir checks had not finished when this record was written.

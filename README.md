@@ -17,10 +17,12 @@ The design is **not signed off**. The RTL, model and testbench are complete at
 full size with four lanes, and the design has gone once through every stage to
 GDS ([route-lanes4](runs/route-lanes4.rst)): eight scan chains, clock trees
 with early SRAM clocks, global routing without overflow, detailed routing with
-no router violation, fill and GDS. Setup at the slow corner misses by 2.83 ns
-on lane 0 paths that global routing detoured around the upper tap bank, and
-the flow's own IR analysis reads 4.1 percent. Those are the next work. The RTL
-is not frozen yet.
+no router violation, fill and GDS. `signoff run signoff/melitaea.toml` on that
+layout passed 21 checks, LVS among them, and missed slack, electrical, clocks
+and gatesim. Setup at the slow corner misses by 3.62 ns on lane 0 nets that
+global routing detoured around the upper tap bank. Those misses, with their
+figures, are the next work and stand in [signoff/pending](signoff/pending).
+`make signoff` has not yet been run end to end, and the RTL is not frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,16 +33,16 @@ is not frozen yet.
 | Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [place-lanes4](runs/place-lanes4.rst) |
 | Starting utilization | 52% | 52.6% at the floorplan | [place-lanes4](runs/place-lanes4.rst) |
 | Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um | [place-lanes4](runs/place-lanes4.rst) |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.023 ns placed; +0.09 ns after the tree; -2.83 ns routed (flow report) | [place-lanes4](runs/place-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
-| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.06 ns after the tree; -0.084 ns routed (flow report) | [route-lanes4](runs/route-lanes4.rst) |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.023 ns placed; +0.09 ns after the tree; -3.62 ns routed (sign-off) | [place-lanes4](runs/place-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
+| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.06 ns after the tree; -0.124 ns routed (sign-off, carrier port registers) | [route-lanes4](runs/route-lanes4.rst) |
 | Fabric clock hclk 50 MHz, I/O budgets | met | constrained, early sign-off passes; not timed after routing | [place-lanes4](runs/place-lanes4.rst) |
-| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops | [route-lanes4](runs/route-lanes4.rst) |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops; `scripts/scan_shift_sim.py` passes on the final netlist | [route-lanes4](runs/route-lanes4.rst) |
 | Static IR drop | at most 3% per rail | 4.11% and 4.03% (flow's analysis) | [route-lanes4](runs/route-lanes4.rst) |
 | Signal layers | Metal1 to Metal5 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
-| DRC, LVS, antennas | clean | router and antenna checker clean; KLayout DRC and LVS in the sign-off run | [route-lanes4](runs/route-lanes4.rst), signoff/pending |
+| DRC, LVS, antennas | clean | router and antenna checks clean; LVS passes in sign-off; KLayout DRC had not finished when this was written | [route-lanes4](runs/route-lanes4.rst), signoff/pending |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
 | Coverage | 90% of lines and branches | passes (3 of 3 items), not yet in CI | `signoff --only coverage` at LANES = 4 |
-| Gate-level simulation | every run, from random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; final netlist in the sign-off run | `signoff --only gatesim` |
+| Gate-level simulation | every run, from random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; all fail on the final netlist, where scan_out was not gated (fixed in the stitcher, not rebuilt) | `signoff --only gatesim` |
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
@@ -62,6 +64,8 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make synth`, `make floorplan`, `make place` | the flow through detailed placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make cts`, `make route`, `make gds` | the flow from the clock tree to GDS |
+| `make signoff` | rebuilds every stage to GDS, then runs `signoff run` and the project's own checks (scan shift simulation, reset X check, floorplan check) |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
