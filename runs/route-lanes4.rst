@@ -150,4 +150,6 @@ and mutants. It missed:
 
 The stitcher now gates ``scan_out`` with ``scan_enable`` and the shift
 constraints bound the crossings, but the layout was not rebuilt with either.
-The drc, power and ir checks had not finished when this record was written.
+The power and ir checks could not run, because the workload fails on the final
+netlist for the same ``scan_out`` reason. The run ended before its drc, goals
+and record checks, so KLayout DRC has not been judged on this layout.

@@ -18,8 +18,8 @@ full size with four lanes, and the design has gone once through every stage to
 GDS ([route-lanes4](runs/route-lanes4.rst)): eight scan chains, clock trees
 with early SRAM clocks, global routing without overflow, detailed routing with
 no router violation, fill and GDS. `signoff run signoff/melitaea.toml` on that
-layout passed 21 checks, LVS among them, and missed slack, electrical, clocks
-and gatesim. Setup at the slow corner misses by 3.62 ns on lane 0 nets that
+layout passed 21 checks, LVS among them, and missed slack, electrical, clocks,
+gatesim, power and ir. The run ended before its DRC, goals and record checks. Setup at the slow corner misses by 3.62 ns on lane 0 nets that
 global routing detoured around the upper tap bank. Those misses, with their
 figures, are the next work and stand in [signoff/pending](signoff/pending).
 `make signoff` has not yet been run end to end, and the RTL is not frozen.
@@ -37,9 +37,9 @@ figures, are the next work and stand in [signoff/pending](signoff/pending).
 | Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.06 ns after the tree; -0.124 ns routed (sign-off, carrier port registers) | [route-lanes4](runs/route-lanes4.rst) |
 | Fabric clock hclk 50 MHz, I/O budgets | met | constrained, early sign-off passes; not timed after routing | [place-lanes4](runs/place-lanes4.rst) |
 | Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops; `scripts/scan_shift_sim.py` passes on the final netlist | [route-lanes4](runs/route-lanes4.rst) |
-| Static IR drop | at most 3% per rail | 4.11% and 4.03% (flow's analysis) | [route-lanes4](runs/route-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 4.11% and 4.03% (flow's analysis); sign-off's ir check could not run | [route-lanes4](runs/route-lanes4.rst) |
 | Signal layers | Metal1 to Metal5 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
-| DRC, LVS, antennas | clean | router and antenna checks clean; LVS passes in sign-off; KLayout DRC had not finished when this was written | [route-lanes4](runs/route-lanes4.rst), signoff/pending |
+| DRC, LVS, antennas | clean | router and antenna checks clean; LVS passes in sign-off; KLayout DRC not judged yet (the run ended before it) | [route-lanes4](runs/route-lanes4.rst), signoff/pending |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
 | Coverage | 90% of lines and branches | passes (3 of 3 items), not yet in CI | `signoff --only coverage` at LANES = 4 |
 | Gate-level simulation | every run, from random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; all fail on the final netlist, where scan_out was not gated (fixed in the stitcher, not rebuilt) | `signoff --only gatesim` |
