@@ -834,6 +834,30 @@ TopMetal2. This specification states limits only. The measured figures are
 recorded with each run in ``runs/``, and those that rest on the abstract SRAM
 timing models are marked as estimates.
 
+Five mutants of the last mutation run at four lanes survive, within the bars.
+No test at the ports can see them, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port-level test sees it
+   * - ``overrun_now`` stuck at 0 in ``capture``
+     - It changes only the beat loaded in the same cycle as the overrun write.
+       This specification does not fix the cycle in which a word is written
+       after its sample is accepted, so no test can single out that beat
+   * - read request on a write, and read register loading in every cycle, in
+       the SRAM wrappers
+     - The register differs only if ``A_DOUT`` changes without a read, and the
+       kit's model holds it through writes and idle cycles. Silicon is not
+       checked for this
+   * - second synchronizer stage without reset
+     - The clock runs during reset, so the stage takes the first stage's 0 at
+       the first edge of any ``rst_n`` of the minimum length
+   * - ``read_enable`` stuck at 1 in ``walk_control``'s last-read flag
+     - It adds ``last_step`` pulses while no walk runs, and ``last_step``
+       acts only with the walk enable set
+
 Risks
 =====
 
