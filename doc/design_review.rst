@@ -235,7 +235,9 @@ the functional decisions.
      - low
      - ``haddr[7:2]`` selects the register and ``haddr[1:0]`` is ignored, so
        0x01 writes CONTROL. Offsets 0x10 to 0xFF are the unmapped ones
-     - not covered by a run
+     - ``+test=registers`` (writes at 0x01 to 0x03 read back at 0x00, every
+       word from 0x10 to 0xFC reads 0, and writes there leave CONTROL and
+       STATUS unchanged)
    * - D5
      - A symbol cut short by ``tlast`` within its first nine carriers, followed
        at once by a tracking symbol, lets the follower read a memory word

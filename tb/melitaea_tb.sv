@@ -638,8 +638,13 @@ module melitaea_tb;
         return text;
     endfunction
 
+    // Decode haddr[7:2] only, because the byte offset within a word selects nothing
+    function automatic logic [7:0] register_offset(logic [7:0] address);
+        return {address[7:2], 2'b00};
+    endfunction
+
     function automatic void register_write(logic [7:0] address, logic [31:0] data, real at);
-        case (address)
+        case (register_offset(address))
             CONTROL_OFFSET:
                 control_value = data & 32'h1F;
             STATUS_OFFSET:
@@ -654,7 +659,7 @@ module melitaea_tb;
         bit good;
         string expected;
         good = 1'b1;
-        case (address)
+        case (register_offset(address))
             CONTROL_OFFSET: begin
                 good = value == control_value;
                 expected = $sformatf("%08h", control_value);
@@ -755,6 +760,11 @@ module melitaea_tb;
             #1;
         end
     endtask
+
+    function automatic void expect_read(int slot, logic [31:0] value, string what);
+        if (transfer_result[slot] !== value)
+            fail($sformatf("%s: expected %08h, got %08h", what, value, transfer_result[slot]));
+    endfunction
 
     task automatic ahb_write(logic [7:0] address, logic [31:0] data);
         ahb_acquire();
@@ -1691,24 +1701,63 @@ module melitaea_tb;
 
     task automatic run_registers();
         logic [31:0] values [0:9];
+        logic [7:0]  aliases [0:8];
         int          stayed;
+        int          unmapped_reads;
+        int          unmapped_zero;
         values = '{32'h0, 32'h1, 32'h4, 32'h5, 32'hF, 32'h10, 32'h1F, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h12};
 
         // Read reset values
         read_all_registers();
         $display("%0.1f us: reset values read", $realtime / 1000.0);
 
-        // Write and read unmapped offsets
-        for (int offset = 'h10; offset < 'h100; offset += 'h40) begin
+        // Write CONTROL at byte offsets 01 to 03
+        // The size is ignored and every access is a word, so the field stays in hwdata[4:0].
+        ahb_acquire();
+        queue_transfer(1'b1, 8'h01, 32'h15);
+        transfer_size[0] = 3'd0;
+        queue_transfer(1'b0, CONTROL_OFFSET, 0);
+        queue_transfer(1'b1, 8'h02, 32'h0C);
+        transfer_size[2] = 3'd1;
+        queue_transfer(1'b0, CONTROL_OFFSET, 0);
+        queue_transfer(1'b1, 8'h03, 32'h1B);
+        queue_transfer(1'b0, CONTROL_OFFSET, 0);
+        queue_transfer(1'b0, 8'h03, 0);
+        queue_transfer(1'b0, 8'h0E, 0);
+        ahb_run(1'b0);
+        ahb_release();
+        expect_read(1, 32'h15, "CONTROL at offset 00 after a byte write at offset 01");
+        expect_read(3, 32'h0C, "CONTROL at offset 00 after a halfword write at offset 02");
+        expect_read(5, 32'h1B, "CONTROL at offset 00 after a word write at offset 03");
+        expect_read(6, 32'h1B, "CONTROL read at offset 03");
+        expect_read(7, ID_VALUE, "ID read at offset 0E");
+        $display("%0.1f us: CONTROL written at offsets 01, 02 and 03", $realtime / 1000.0);
+
+        // Write and read every unmapped word, moving the byte offset each time
+        unmapped_reads = 0;
+        unmapped_zero = 0;
+        for (int base = 'h10; base < 'h100; base += 'h40) begin
             ahb_acquire();
-            for (int word = 0; word < 16; word++) begin
-                queue_transfer(1'b1, 8'(offset + 4 * word), 32'hFFFF_FFFF);
-                queue_transfer(1'b0, 8'(offset + 4 * word), 0);
+            for (int offset = base; offset < base + 'h40 && offset < 'h100; offset += 4) begin
+                queue_transfer(1'b1, 8'(offset + unmapped_reads % 4), 32'hFFFF_FFFF);
+                queue_transfer(1'b0, 8'(offset + (unmapped_reads + 1) % 4), 0);
+                unmapped_reads++;
             end
             ahb_run(1'b0);
             ahb_release();
+            for (int slot = 1; slot < transfer_count; slot += 2)
+                if (transfer_result[slot] == 0)
+                    unmapped_zero++;
         end
+
+        // Check that no register took an unmapped write
         read_all_registers();
+        expect_read(0, 32'h1B, "CONTROL after writes to offsets 10 to FF");
+        expect_read(1, 32'h0, "STATUS after writes to offsets 10 to FF");
+        expect_read(2, 32'h0, "SWAPS after writes to offsets 10 to FF");
+        expect_read(3, ID_VALUE, "ID after writes to offsets 10 to FF");
+        $display("%0.1f us: %0d of %0d reads at offsets 10 to FF returned 0", $realtime / 1000.0,
+                 unmapped_zero, unmapped_reads);
 
         // Write read-only registers
         ahb_acquire();
@@ -1769,6 +1818,21 @@ module melitaea_tb;
         tap_inject_left = 3;
         while (!(!carrier_inject_pending && tap_inject_done)) @(bench_changed);
         repeat (50) @(posedge hclk);
+
+        // Write ones to unmapped aliases of CONTROL and STATUS while both flags are set
+        // A decoder that drops high address bits maps these onto offset 00 or 04.
+        aliases = '{8'h10, 8'h14, 8'h17, 8'h24, 8'h44, 8'h84, 8'hC4, 8'hF4, 8'hFF};
+        ahb_acquire();
+        foreach (aliases[index])
+            queue_transfer(1'b1, aliases[index], 32'hFFFF_FFFF);
+        queue_transfer(1'b0, 8'h07, 0);
+        queue_transfer(1'b0, 8'h01, 0);
+        ahb_run(1'b0);
+        ahb_release();
+        expect_read(9, 32'h0000_0014, "STATUS read at offset 07 after writes to unmapped aliases");
+        expect_read(10, CONTROL_RESET, "CONTROL read at offset 01 after writes to unmapped aliases");
+        $display("%0.1f us: unmapped writes left STATUS and CONTROL unchanged", $realtime / 1000.0);
+
         ahb_acquire();
         queue_transfer(1'b0, STATUS_OFFSET, 0);
         queue_transfer(1'b1, STATUS_OFFSET, 32'h10);
