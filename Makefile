@@ -26,10 +26,10 @@ SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C
 KIT_SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(foreach corner,$(SRAM_CORNERS),\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(name)_$(corner).lib))
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(foreach corner,$(SRAM_CORNERS),$(WORK_HOME)/lib/$(name)_$(corner).lib))
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc $(KIT_SRAM_LIBS)
-FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/synth.mk constraints/func.sdc $(KIT_SRAM_LIBS)
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/rows.tcl flow/pdn.tcl flow/supply_check.tcl
-PLACE_INPUTS = flow/scan_chains.tcl
+PLACE_INPUTS = flow/anchors.tcl flow/scan_chains.tcl
 CTS_INPUTS = flow/clock_tree.tcl constraints/flow.sdc $(SRAM_LIBS)
 ROUTE_INPUTS = flow/global_route.tcl
 

@@ -95,6 +95,13 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
+# Block the channel above tap0_east. Lane 0 spread into it, so that its own nets had to
+# detour around the macro, which no vertical track crosses. The channel above tap0_west
+# stays open for the carrier datapath.
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$west_x + $macro_width}]] [ord::microns_to_dbu [expr {$tap0_y + $tap_height}]] \
+  [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu $previous_y]
+
 # Keep the gaps between the tap macros for the lane buses and the clock trunk
 foreach {lower upper} [list $tap0_y [expr {$tap0_y + $tap_height}] $tap1_y [expr {$tap1_y + $tap_height}]] {
   set blockage [odb::dbBlockage_create $block \

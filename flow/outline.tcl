@@ -32,24 +32,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 2:1 core at the target utilization
+# Take the outline frozen with the RTL
+# At RTL freeze the netlist held 766,123 um2 of cells after buffer removal and scan
+# replacement, and the macros 802,366 um2. At 52% that is 3,016,325 um2, a 2:1 core of
+# 2456.16 x 1228.50 um on the site and row grid, long edge north.
+set width 2456.16
+set height 1228.50
 set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt(2.0 * $core_area)}]
-set height [expr {$width / 2.0}]
+set measured [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {abs($measured - $utilization) > 0.02} {
+  utl::error FLW 902 [format "outline: the netlist fills %.1f%% of the frozen core, not %.0f%%" \
+    [expr {100.0 * $measured}] [expr {100.0 * $utilization}]]
+}
 
-# Read the macro sizes
+# Check the stack of bands against the outline
 set symbol_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set tap_master [$db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set symbol_width [ord::dbu_to_microns [$symbol_master getWidth]]
 set symbol_height [ord::dbu_to_microns [$symbol_master getHeight]]
 set tap_height [ord::dbu_to_microns [$tap_master getHeight]]
-
-# Stack the plan's bands from north to south
 set port_band 30.0
 set symbol_channel 135.0
 set pair_channel 60.0
 set south_margin 20.0
+set east_column 200.0
 
 # Give the lanes a band between the tap banks that they fill to at most 60%
 set lane_density 0.60
@@ -57,18 +63,9 @@ set tap_span [expr {2 * $symbol_width + $pair_channel}]
 set lane_band [expr {$lane_area / ($lane_density * $tap_span)}]
 set stack_height [expr {$port_band + 2 * $symbol_height + $symbol_channel + $pair_channel \
   + 2 * $tap_height + $lane_band + $south_margin}]
-
-# Leave an east column of at least 200 um for the sample path and its ports
-set east_column 200.0
 set stack_width [expr {2 * $symbol_width + 2 * $pair_channel + $east_column}]
-
-# Grow the outline, never the density, where the stack needs more
-if {$height < $stack_height} {
-  set height $stack_height
-  set width [expr {$core_area / $height}]
-}
-if {$width < $stack_width} {
-  set width $stack_width
+if {$height < $stack_height || $width < $stack_width} {
+  utl::error FLW 903 [format "outline: the stack needs %.1f x %.1f um" $stack_width $stack_height]
 }
 
 # Snap to sites and rows

@@ -22,7 +22,13 @@ layout passed 21 checks, LVS among them, and missed slack, electrical, clocks,
 gatesim, power and ir. The run ended before its DRC, goals and record checks. Setup at the slow corner misses by 3.62 ns on lane 0 nets that
 global routing detoured around the upper tap bank. Those misses, with their
 figures, are the next work and stand in [signoff/pending](signoff/pending).
-`make signoff` has not yet been run end to end, and the RTL is not frozen.
+`make signoff` has not yet been run end to end.
+
+**RTL freeze.** The RTL is frozen from commit "Freeze the RTL and the outline" on. The outline
+is fixed from the frozen netlist (766,123 um2 of cells after buffer removal and scan
+replacement, 802,366 um2 of macros, 52% utilization): core 2456.16 x 1228.50 um
+(3,017,392 um2), die 2476.32 x 1251.18 um. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
