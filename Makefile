@@ -39,7 +39,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
 
 .PHONY: all synth floorplan place cts grt route final gds cases model-test bench early \
-	check-floorplan scan-sim clock-report signoff function ci-layout ci FORCE
+	check-floorplan scan-sim clock-report selftest signoff function ci-layout ci FORCE
 all: gds
 
 # Content stamps, rewritten only when the hash of a stage's inputs changes. Each stage
@@ -159,12 +159,18 @@ signoff: $(FINAL_GDS)
 	$(PYTHON) scripts/check_reset_x.py || failed="$$failed check_reset_x"; \
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(FINAL_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
+# Show that each of the project's own checks fails on a bad input made from the results
+selftest:
+	RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+		bash scripts/selftest.sh
+
 # What CI runs: the function checks beside the flow through placement
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 ci-layout: place early check-floorplan
 

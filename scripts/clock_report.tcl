@@ -110,11 +110,26 @@ foreach port [all_outputs] {
     }
   }
 }
+# Hold each port register within the skew limit of its clock's mean arrival
+# The default of 0.5 ns is the bound that applies to a block with macros.
+set skew_limit 0.5
+if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
+set skew_misses 0
 dict for {name pins} $registers {
   lassign [summary [dict values $pins]] low mean high spread
   puts [format "%-12s %-5s port registers %d, clock arrival %.3f to %.3f ns, mean %.3f, largest distance from the mean %.3f ns" \
     $label $name [dict size $pins] $low $high $mean $spread]
+  dict for {pin arrival} $pins {
+    if {abs($arrival - $mean) > $skew_limit} {
+      puts [format "MISS %s %s clock arrival %.3f ns, %.3f ns from the mean, limit %.3f" \
+        $name $pin $arrival [expr {$arrival - $mean}] $skew_limit]
+      incr skew_misses
+    }
+  }
 }
+puts "clock report $label: $skew_misses port registers over the skew limit of $skew_limit ns"
 
 # Hold every clock-tree pin to the SDC's clock-path slew limit, if it sets one
 set limit ""
@@ -130,7 +145,7 @@ foreach sdc $::env(CLOCK_SDC) {
 }
 if {$limit eq ""} {
   puts "clock report $label: the SDC sets no clock-path slew limit"
-  exit 0
+  exit [expr {$skew_misses > 0}]
 }
 set over 0
 set checked 0
@@ -160,4 +175,4 @@ foreach pin [get_pins -quiet [all_registers -clock_pins]] {
   }
 }
 puts [format "clock report %s: %d clock-tree pins, worst slew %.3f ns, limit %.3f, %d over" $label $checked $worst $limit $over]
-exit [expr {$over > 0}]
+exit [expr {$over > 0 || $skew_misses > 0}]

@@ -1,0 +1,271 @@
+#!/usr/bin/env bash
+# Self-test of the project checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+LANES=${LANES:-4}
+FLOW_VARIANT=${FLOW_VARIANT:-lanes$LANES}
+RESULTS=${RESULTS:-build/flow/results/ihp-sg13g2/melitaea/$FLOW_VARIANT}
+FINAL_ODB=${FINAL_ODB:-$RESULTS/6_final.odb}
+FINAL_NETLIST=${FINAL_NETLIST:-$RESULTS/6_final.v}
+FINAL_SPEF=${FINAL_SPEF:-$RESULTS/6_final.spef}
+FLOORPLAN_ODB=${FLOORPLAN_ODB:-$RESULTS/2_floorplan.odb}
+FUNC_SDC=${FUNC_SDC:-constraints/func.sdc}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+NUM_CORES=${NUM_CORES:-4}
+PYTHON=${PYTHON:-python3}
+WORK=${WORK:-build/selftest}
+TIME_LIMIT=${TIME_LIMIT:-1800}
+
+KIT_LIB=$FLOW_HOME/platforms/ihp-sg13g2/lib
+SLOW_LIBS="$KIT_LIB/sg13g2_stdcell_slow_1p08V_125C.lib
+  $KIT_LIB/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  $KIT_LIB/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
+FINAL_SDC=${FINAL_ODB%.odb}.sdc
+
+# Check the inputs
+echo "selftest: bad inputs from $RESULTS into $WORK"
+missing=0
+for path in "$FINAL_ODB" "$FINAL_SDC" "$FINAL_NETLIST" "$FINAL_SPEF" "$FLOORPLAN_ODB" "$FUNC_SDC" \
+    design.json flow/config.mk flow/pin_order.txt $SLOW_LIBS; do
+  if [ ! -f "$path" ]; then
+    echo "selftest: $path does not exist"
+    missing=1
+  fi
+done
+for tool in openroad iverilog vvp timeout "$PYTHON"; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "selftest: $tool not found"
+    missing=1
+  fi
+done
+if [ $missing -ne 0 ]; then
+  echo "selftest: FAIL, inputs missing"
+  exit 1
+fi
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+
+# Write the netlist fault helper
+# It traces the chains with the shift simulation's own reader and picks the middle of
+# chain 0, so the fault always lands inside a chain that the check walks.
+cat > "$WORK/scan_fault.py" << 'EOF'
+import contextlib
+import io
+import re
+import sys
+
+sys.path.insert(0, "scripts")
+import scan_shift_sim
+
+source, target, fault = sys.argv[1:]
+text = open(source).read()
+ports, aliases, instances = scan_shift_sim.read_netlist(source)
+with contextlib.redirect_stdout(io.StringIO()):
+    chains = scan_shift_sim.trace_chains(aliases, instances)
+chain = chains[0]
+middle = len(chain) // 2
+pins = {name: connections for cell, name, connections in instances}
+
+
+def rewire(text, name, pin, net):
+    found = re.search(r"\bsg13g2_\w+\s+" + re.escape(name) + r"\s*\(", text)
+    if not found:
+        sys.exit(f"no instance {name}")
+    end = text.index(";", found.end())
+    statement, count = re.subn(r"\." + pin + r"\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", lambda match: f".{pin}({net} )",
+                               text[found.start():end], count=1)
+    if count != 1:
+        sys.exit(f"no pin {pin} on {name}")
+    return text[:found.start()] + statement + text[end:]
+
+
+first = chain[middle]
+second = chain[middle + 1]
+if fault == "cut":
+    text = rewire(text, first, "SCD", "1'b0")
+elif fault == "swap":
+    text = rewire(text, first, "SCD", pins[second]["SCD"])
+    text = rewire(text, second, "SCD", pins[first]["SCD"])
+elif fault == "enable":
+    text = rewire(text, first, "SCE", "1'b0")
+else:
+    sys.exit(f"unknown fault {fault}")
+print(f"{fault}: flop {middle} of {len(chain)} in chain 0, {first}")
+open(target, "w").write(text)
+EOF
+
+# Write the database fault helper
+cat > "$WORK/layout_fault.py" << 'EOF'
+import sys
+
+import odb
+
+source, target, fault = sys.argv[1:]
+database = odb.read_db(odb.dbDatabase.create(), source)
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+if fault == "flip":
+    macros = [inst for inst in block.getInsts()
+              if inst.getMaster().isBlock() and ".symbol_q." in f".{inst.getName()}."]
+    if len(macros) != 1 or macros[0].getOrient() != "MX":
+        sys.exit("symbol_q is not one MX macro")
+    # Release the macro for the flip, since ODB refuses to turn a FIRM instance, and
+    # move it back onto its own footprint, which the turn about its origin leaves
+    macro = macros[0]
+    before = macro.getBBox()
+    west, south = before.xMin(), before.yMin()
+    macro.setPlacementStatus("PLACED")
+    macro.setOrient("R0")
+    x, y = macro.getLocation()
+    after = macro.getBBox()
+    macro.setLocation(x + west - after.xMin(), y + south - after.yMin())
+    macro.setPlacementStatus("FIRM")
+    print(f"flip: {macro.getName()} MX to {macro.getOrient()}")
+elif fault == "top_metal2":
+    supply = [net for net in block.getNets() if net.getSigType() == "POWER"][0]
+    layer = database.getTech().findLayer("TopMetal2")
+    core = block.getCoreArea()
+    x = (core.xMin() + core.xMax()) // 2
+    y = (core.yMin() + core.yMax()) // 2
+    wire = odb.dbSWire.create(supply, "ROUTED")
+    odb.dbSBox.create(wire, layer, x, y, x + 10 * dbu, y + 10 * dbu, "STRIPE")
+    print(f"top_metal2: 10 x 10 um on {supply.getName()} at the core centre")
+elif fault == "cells":
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()]
+    for inst in cells[::2]:
+        odb.dbInst.destroy(inst)
+    print(f"cells: {len(cells[::2])} of {len(cells)} standard cells removed")
+else:
+    sys.exit(f"unknown fault {fault}")
+odb.write_db(database, target)
+EOF
+
+# Run one case and print its outcome
+failures=0
+cases=0
+run_case() {
+  local name=$1 expect=$2 pattern=$3
+  shift 3
+  local log=$WORK/$name.log
+  printf '%-26s ' "$name"
+  local start=$SECONDS
+  "$@" > "$log" 2>&1
+  local status=$?
+  local took="$((SECONDS - start)) s"
+  local line
+  line=$(grep -E -m1 -- "$pattern" "$log" | cut -c1-110)
+  cases=$((cases + 1))
+  if [ "$expect" = fail ] && [ $status -ne 0 ] && [ -n "$line" ]; then
+    echo "ok    fails as it should ($took): $line"
+  elif [ "$expect" = pass ] && [ $status -eq 0 ] && [ -n "$line" ]; then
+    echo "ok    passes ($took): $line"
+  else
+    failures=$((failures + 1))
+    echo "WRONG exit $status ($took), expected to $expect with '$pattern': $(tail -n1 "$log" | cut -c1-90)"
+  fi
+}
+
+floorplan_check() {
+  timeout "$TIME_LIMIT" openroad -no_init -threads "$NUM_CORES" -exit -python scripts/check_floorplan.py \
+    "$1" flow/config.mk flow/pin_order.txt
+}
+
+clock_check() {
+  CLOCK_DB=$FINAL_ODB CLOCK_SPEF=$FINAL_SPEF CLOCK_SDC=$1 CLOCK_LIBS="$SLOW_LIBS" \
+    CLOCK_CORNER=slow CLOCK_MODE=func \
+    timeout "$TIME_LIMIT" openroad -no_init -threads "$NUM_CORES" -exit scripts/clock_report.tcl
+}
+
+# Build a netlist fault and shift through it
+scan_case() {
+  local fault=$1
+  mkdir -p "$WORK/scan_$fault"
+  "$PYTHON" "$WORK/scan_fault.py" "$FINAL_NETLIST" "$WORK/scan_$fault/6_final.v" "$fault" || return 1
+  "$PYTHON" scripts/scan_shift_sim.py "$WORK/scan_$fault/6_final.v" --work "$WORK/scan_$fault" \
+    --timeout "$TIME_LIMIT"
+}
+
+# Copy the RTL with an unknown reset value on tx_tvalid
+reset_case() {
+  local root=$WORK/reset_x/root
+  mkdir -p "$root"
+  "$PYTHON" -c 'import json, shutil, sys, pathlib
+for name in ["design.json"] + json.load(open("design.json"))["files"]:
+    pathlib.Path(sys.argv[1], name).parent.mkdir(parents=True, exist_ok=True)
+    shutil.copy(name, pathlib.Path(sys.argv[1], name))' "$root" || return 1
+  sed -i "s/tx_tvalid <= 1'b0;/tx_tvalid <= 1'bx;/" "$root/rtl/sample_path.sv"
+  if ! grep -q "tx_tvalid <= 1'bx;" "$root/rtl/sample_path.sv"; then
+    echo "no reset value of tx_tvalid in rtl/sample_path.sv"
+    return 1
+  fi
+  "$PYTHON" scripts/check_reset_x.py --root "$root" --work "$WORK/reset_x/work"
+}
+
+# Link the final database with the files that the floorplan check reads beside it
+floorplan_folder() {
+  mkdir -p "$1"
+  ln -sf "$(realpath "$FINAL_ODB")" "$1/6_final.odb"
+  ln -sf "$(realpath "$FLOORPLAN_ODB")" "$1/2_floorplan.odb"
+  ln -sf "$(realpath "$FINAL_SDC")" "$1/6_final.sdc"
+}
+
+# Replace one of the linked databases by a faulty copy
+floorplan_case() {
+  local fault=$1 changed=$2
+  local folder=$WORK/floorplan_$fault
+  floorplan_folder "$folder"
+  local source
+  source=$(realpath "$folder/$changed")
+  rm "$folder/$changed"
+  timeout "$TIME_LIMIT" openroad -no_init -threads "$NUM_CORES" -exit -python "$WORK/layout_fault.py" \
+    "$source" "$folder/$changed" "$fault" || return 1
+  floorplan_check "$folder/6_final.odb"
+}
+
+# Copy the functional SDC with a clock-path slew limit far below the tree
+slew_case() {
+  mkdir -p "$WORK/clock_slew"
+  cp "$FUNC_SDC" "$WORK/clock_slew/func.sdc"
+  echo "set_max_transition 0.010 -clock_path [all_clocks]" >> "$WORK/clock_slew/func.sdc"
+  clock_check "$WORK/clock_slew/func.sdc"
+}
+
+# Hold the port registers to a skew limit far below the tree's
+skew_case() {
+  CLOCK_SKEW_LIMIT=0.010 clock_check "$FUNC_SDC"
+}
+
+# Confirm the checks pass on the good inputs
+good_floorplan() {
+  floorplan_folder "$WORK/floorplan_good"
+  floorplan_check "$WORK/floorplan_good/6_final.odb"
+}
+
+run_case reset_x-good pass '^PASS' "$PYTHON" scripts/check_reset_x.py --work "$WORK/reset_x_good"
+run_case floorplan-good pass '^0 missed' good_floorplan
+run_case scan-sim-good pass '^PASS' "$PYTHON" scripts/scan_shift_sim.py "$FINAL_NETLIST" \
+  --work "$WORK/scan_good" --timeout "$TIME_LIMIT"
+run_case clock-report-good pass '^clock report func/slow: (the SDC sets no|[0-9]+ clock-tree pins)' clock_check "$FUNC_SDC"
+
+# Run the bad inputs
+run_case scan-sim-cut fail '^FAIL: chain 0 breaks' scan_case cut
+run_case scan-sim-swap fail '^FAIL: the chains hold' scan_case swap
+run_case scan-sim-enable fail '^MISS chain 0' scan_case enable
+run_case reset_x-tx_tvalid fail '^X/Z on tx_tvalid' reset_case
+run_case floorplan-flip fail '^MISS macro symbol_q' floorplan_case flip 6_final.odb
+run_case floorplan-topmetal2 fail '^MISS TopMetal2' floorplan_case top_metal2 6_final.odb
+run_case floorplan-utilization fail '^MISS utilization' floorplan_case cells 2_floorplan.odb
+run_case clock-report-slew fail '^MISS .* slew' slew_case
+run_case clock-report-skew fail '^MISS clk .* from the mean' skew_case
+
+# Summarize
+if [ $failures -ne 0 ]; then
+  echo "selftest: FAIL, $failures of $cases cases wrong, logs in $WORK"
+  exit 1
+fi
+echo "selftest: PASS, $cases cases as expected"
