@@ -32,6 +32,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/fastrout
 PLACE_INPUTS = flow/anchors.tcl flow/scan_chains.tcl
 CTS_INPUTS = flow/clock_tree.tcl constraints/flow.sdc $(SRAM_LIBS)
 ROUTE_INPUTS = flow/global_route.tcl
+ECO_INPUTS = flow/eco.tcl
 
 SIGNOFF = signoff run -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) signoff/melitaea.toml
 PLACED_ODB = $(RESULTS)/3_place.odb
@@ -61,6 +62,8 @@ $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(stamp)
+$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
+	$(stamp)
 
 # SRAM Liberty for the flow
 # A_DOUT's load limit is restated in pF. A_CLK gets a clock tree path, which only the
@@ -89,8 +92,14 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair the routed design on its own extracted parasitics and route the changes
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
+	ECO_INPUT=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_INPUT_SDC=$(CURDIR)/$(RESULTS)/5_1_grt.sdc \
+	ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_route.odb ECO_OUTPUT_SDC=$(CURDIR)/$(RESULTS)/5_route.sdc \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(FINAL_ODB): $(RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -1,0 +1,261 @@
+# Post-route timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Extract a database in a session of its own and read its parasitics at both corners.
+# extract_parasitics rewrites the wires that it reads and drops the router's patches,
+# so this session never runs it on the database that it writes. The IHP rules are
+# nominal, and the capacitance is scaled to the spread of the kit's max and min rule
+# sets (1.12 and 0.88), as sign-off does.
+proc read_extracted {odb stem} {
+  set script $::env(OBJECTS_DIR)/$stem.tcl
+  set out [open $script w]
+  puts $out "read_db $odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $::env(OBJECTS_DIR)/$stem.spef"
+  close $out
+  puts "eco: extracting $odb"
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/$stem.log 2>@1
+
+  set in [open $::env(OBJECTS_DIR)/$stem.spef]
+  set nominal [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(OBJECTS_DIR)/${stem}_$corner.spef
+    set out [open $spef w]
+    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $out
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+proc report_figures {when} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s corner: worst setup %s ns, worst hold %s ns, setup tns %s ns" \
+      $when $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3]]
+  }
+
+  # Count the violators in the reports, because sta::max_fanout_violation_count
+  # crashed on this design
+  set counts {}
+  foreach check {max_slew max_capacitance max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators -max_count 1000000
+    lappend counts [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  }
+  puts [format "eco: %s: %d slew, %d capacitance and %d fanout violations" $when {*}$counts]
+}
+
+# Each pin of a net, with the master, location and orientation of its instance
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc check_clock_nets {when} {
+  set changed 0
+  foreach {name pins} $::clock_pins {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      puts "eco: clock net $name removed"
+      incr changed
+      continue
+    }
+    set now [net_pins $net]
+    if {$now ne $pins} {
+      set lost [lmap pin $pins {expr {$pin in $now ? [continue] : $pin}}]
+      set gained [lmap pin $now {expr {$pin in $pins ? [continue] : $pin}}]
+      puts "eco: clock net $name changed, from {$lost} to {$gained}"
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "eco: $changed clock nets changed $when"
+  }
+  puts "eco: [expr {[llength $::clock_pins] / 2}] clock nets unchanged $when"
+}
+
+# Load the routed database
+log_cmd read_db $::env(ECO_INPUT)
+log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Read the flow constraints once the parasitics are in, so that the port delays count
+# from this layout's mean clock arrival. The routed SDC is left unread, because its
+# port delays have reference pins, and the timer crashed on them once they were unset.
+read_extracted $::env(ECO_INPUT) eco_before
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(MELITAEA_FLOW_SDC)
+report_figures before
+
+# Hold the clock trees
+# The nets and the buffers between them are dont_touch. Registers and clock gates are
+# not, because repair_design stops (RSZ-3006) at a load pin of a dont_touch instance.
+# Their masters get dont_use instead, so that none is resized and its clock pin keeps
+# its wire.
+set clock_pins {}
+set held_objects {}
+set clocked_masters {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_pins [$net getName] [net_pins $net]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set clock_wire([$net getName]) [list [$wire length] [$wire count]]
+  }
+  lappend held_objects $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend clocked_masters [$master getName]
+      continue
+    }
+    set data_inputs 0
+    foreach pin [$inst getITerms] {
+      set pin_net [$pin getNet]
+      if {[$pin isInputSignal] && $pin_net ne "NULL" && [$pin_net getSigType] ne "CLOCK"} {
+        incr data_inputs
+      }
+    }
+    if {!$data_inputs} {
+      lappend held_objects $inst
+    }
+  }
+}
+set held_objects [lmap object [lsort -unique $held_objects] {
+  if {[$object isDoNotTouch]} continue
+  $object setDoNotTouch 1
+  set object
+}]
+set_dont_use [lsort -unique $clocked_masters]
+puts "eco: [llength $held_objects] clock nets and buffers held,\
+  [lsort -unique $clocked_masters] kept at size"
+
+# Record the placement and the nets
+log_cmd remove_fillers
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Repair at both corners
+source_step_tcl PRE GLOBAL_ROUTE
+log_cmd global_route -start_incremental
+
+# Estimate the nets that the repair changes from their global routes. Without an
+# estimate the resizer falls back to wire load models (EST-0027) and never buffers a
+# long wire. The extraction is then read again for every net left as routed.
+log_cmd estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
+}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize with the unchanged cells locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
+      && $master_before($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells locked"
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_clock_nets "after repair"
+
+# Remove the wires of changed nets
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
+}
+puts "eco: wires removed from $rewired nets"
+
+# Route the changed nets
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+
+# Repair antennas until the check is clean
+set round 0
+while {[check_antennas]} {
+  if {[incr round] > $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    error "eco: antenna violations remain after [incr round -1] rounds"
+  }
+  puts "eco: antenna round $round"
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+}
+set violations [detailed_route_num_drvs]
+puts "eco: $violations router violations"
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations"
+}
+
+# Fill and connect supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_clock_nets "after routing"
+
+# Count the clock wires that the router moved
+set moved 0
+foreach {name pins} $clock_pins {
+  set wire [[$block findNet $name] getWire]
+  if {[info exists clock_wire($name)]
+      && ($wire eq "NULL" || $clock_wire($name) ne [list [$wire length] [$wire count]])} {
+    incr moved
+  }
+}
+puts "eco: $moved clock nets rerouted by the detailed router"
+foreach object $held_objects {
+  $object setDoNotTouch 0
+}
+
+# Write the result
+log_cmd write_db $::env(ECO_OUTPUT)
+log_cmd write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
+
+# Compare on the written database
+read_extracted $::env(ECO_OUTPUT) eco_after
+report_figures after
