@@ -181,17 +181,8 @@ log_cmd estimate_parasitics -global_routing
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
 }
-
-# Let the repair change footprints and keep a margin on slew and load
-# The platform holds every resize to the cell's footprint. On the routed design that
-# left buffers of drive 1 on the worst path and slews of 1.28 ns at SRAM inputs, and
-# the cells are legalized after the repair anyway.
-set ::env(MATCH_CELL_FOOTPRINT) 0
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 10
 repair_design_helper
 repair_timing_helper -setup
-repair_design_helper
 repair_timing_helper -hold
 
 # Legalize with the unchanged cells locked
