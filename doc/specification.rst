@@ -629,11 +629,13 @@ estimate, three lanes of about 5,000 cells take about 315,000 um2 and need
 322 um, so the height of 1,199 um from the area governs and the lane band gets
 1,199 - 756.40 = 443 um.
 
-The outline script repeats this with the synthesized cell area at four lanes
-(scan flops in, buffers out). It gives a core of 2,456.16 x 1,228.50 um
-(3,017,392 um2) and a lane band of 464.84 um between the tap banks, and the
-placed design measured 52.6 percent utilization at the floorplan (run
-place-lanes4 in ``runs/``).
+The outline script repeated this with the synthesized cell area at four lanes
+(scan flops in, buffers out) and gave a core of 2,456.16 x 1,228.50 um
+(3,017,392 um2) with a lane band of 464.84 um between the tap banks. The outline
+was frozen with the RTL from the frozen netlist, whose 766,123 um2 of cells and
+802,366 um2 of macros fill it to 52.0 percent. The die is 2,476.32 x
+1,251.18 um. The script now stops when a netlist fills the frozen core to more
+than 2 points off 52 percent, or when the stack no longer fits.
 
 Across the width, the symbol pair and the carrier pair stand side by side with
 a 60 um channel after each, 2 x 784.48 + 2 x 60 = 1,688.96 um. The east column
@@ -650,8 +652,16 @@ the walk enable and the estimate pass through the gap between the upper tap
 macros, and the clock enters through the gap between the lower ones.
 ``registers`` sits in the lane band west of the tap banks.
 
-The outline and ``LANES`` are fixed from the first synthesis, which the outline
-script measures. To repeat the derivation with a later number, you replace
+Two placement constraints keep lane 0 under ``tap0_east``. Its 48-bit estimate
+register is fixed just south of the gap between the upper tap macros, so that
+only the register's outputs cross to ``sample_path``. The channel above
+``tap0_east`` is blocked for cells, because no vertical route crosses a macro.
+Without both, the placer drew the estimate register north and half of lane 0
+with it, and the lane's sum nets detoured around ``tap0_east`` (run
+route-lanes4 in ``runs/``).
+
+``LANES`` is fixed from the first synthesis and the outline at RTL freeze. To
+repeat the derivation with a later number, you replace
 693,000 um2 with the synthesized cell area (scan flops in, buffers out) and the
 lane area with that of the ``u_lane`` instances. Where the stack needs more
 height than ``sqrt(core / 2)``, the core becomes taller at the same area, and
@@ -670,6 +680,15 @@ TopMetal1 straps. The Metal5 straps run across the SRAMs' Metal4 supply pins
 (``VDD!``, ``VSS!``, ``VDDARRAY!``) and connect to them there. The TopMetal1
 straps are the block's supply pins. TopMetal2 is left to the chip, and the
 block contains no TopMetal2 shape.
+
+The TopMetal1 straps are 4 um wide at a 60 um pitch and reach each Metal1 rail
+through a via stack at every crossing. The Metal5 straps exist only over the
+SRAMs, 2 um wide at a 24 um pitch, which crosses every supply pin of both macro
+types in either orientation. The SRAM grid's halo is 1.89 um, half a row and
+less than the rows' keep-out of 3.78 um. With an equal halo the grid tool
+leaves out every via stack on the first rail below a macro, and that rail is
+fed only from the macro's far end, up to 828 um away. The flow stops where a
+Metal1 rail runs more than 70 um to a stack.
 
 Static IR drop must stay within 3 percent on each rail, from the TopMetal1
 pins to each cell and macro pin. This is the block's share only, because the
