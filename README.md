@@ -9,46 +9,54 @@ neighbouring transform block. The block is hardened flat on IHP SG13G2 at
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout at LANES = 4](runs/route_lanes4.png)
+![Routed layout at LANES = 4, second pass](runs/route2_lanes4.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, model and testbench are complete at
-full size with four lanes, and the design has gone once through every stage to
-GDS ([route-lanes4](runs/route-lanes4.rst)): eight scan chains, clock trees
-with early SRAM clocks, global routing without overflow, detailed routing with
-no router violation, fill and GDS. `signoff run signoff/melitaea.toml` on that
-layout passed 21 checks, LVS among them, and missed slack, electrical, clocks,
-gatesim, power and ir. The run ended before its DRC, goals and record checks. Setup at the slow corner misses by 3.62 ns on lane 0 nets that
-global routing detoured around the upper tap bank. Those misses, with their
-figures, are the next work and stand in [signoff/pending](signoff/pending).
-`make signoff` has not yet been run end to end.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL has
+gone through every stage to GDS twice. The second pass
+([route2-lanes4](runs/route2-lanes4.rst)) fixed the first pass's lane 0 detour
+in the floorplan, fed the rails below the SRAMs, and added a post-route ECO
+stage. On its layout, sign-off's drc, gatesim, power and ir checks pass, hold,
+port skew and fanout pass, and these items stay open with their figures in
+[signoff/pending](signoff/pending):
 
-**RTL freeze.** The RTL is frozen from commit "Freeze the RTL and the outline" on. The outline
-is fixed from the frozen netlist (766,123 um2 of cells after buffer removal and scan
-replacement, 802,366 um2 of macros, 52% utilization): core 2456.16 x 1228.50 um
-(3,017,392 um2), die 2476.32 x 1251.18 um. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message.
+- setup at the slow corner, -0.258 ns on two carrier processor endpoints;
+- slew at 11 SRAM inputs and load at 7 SRAM outputs;
+- no buffer between the scan-enable gate and each `scan_out` port (the fix is
+  written and tried, and held back from this pass);
+- clock-pin slew at typical, 218.5 ps against 150 ps at 56 of 7,969 pins.
+
+`make signoff` was started on a clean checkout of this pass (see the run
+record for its state). The hierarchy is flat, so flat timing across levels has
+nothing to judge.
+
+**RTL freeze.** The RTL is frozen from commit 50108dd ("Freeze the RTL and the
+outline") on. The outline is fixed from the frozen netlist (766,123 um2 of
+cells after buffer removal and scan replacement, 802,366 um2 of macros, 52%
+utilization): core 2456.16 x 1228.50 um (3,017,392 um2), die 2476.32 x
+1251.18 um. A later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sample interval, rx offered every cycle | at most 28 cycles | 28 | bench `+test=throughput` |
 | Sample latency, input to output register | at most 4 cycles | 1 | bench, every run |
 | Tap set effect | exactly 2 symbols | 2 (every set, also across the null symbol) | bench `+test=workload`, `+test=late_taps` |
-| Size | about 33,000 cells, ceiling 66,000 | 34,239 logic cells at LANES = 4 | [synth-sweep](runs/synth-sweep.rst) |
+| Size | about 33,000 cells, ceiling 66,000 | 34,239 logic cells at LANES = 4; 46,254 instances in the final layout (fill excluded) | [synth-sweep](runs/synth-sweep.rst), [route2-lanes4](runs/route2-lanes4.rst) |
 | Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [place-lanes4](runs/place-lanes4.rst) |
-| Starting utilization | 52% | 52.6% at the floorplan | [place-lanes4](runs/place-lanes4.rst) |
-| Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um | [place-lanes4](runs/place-lanes4.rst) |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.023 ns placed; +0.09 ns after the tree; -3.62 ns routed (sign-off) | [place-lanes4](runs/place-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
-| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.06 ns after the tree; -0.124 ns routed (sign-off, carrier port registers) | [route-lanes4](runs/route-lanes4.rst) |
-| Fabric clock hclk 50 MHz, I/O budgets | met | constrained, early sign-off passes; not timed after routing | [place-lanes4](runs/place-lanes4.rst) |
-| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops; `scripts/scan_shift_sim.py` passes on the final netlist | [route-lanes4](runs/route-lanes4.rst) |
-| Static IR drop | at most 3% per rail | 4.11% and 4.03% (flow's analysis); sign-off's ir check could not run | [route-lanes4](runs/route-lanes4.rst) |
-| Signal layers | Metal1 to Metal5 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
-| DRC, LVS, antennas | clean | router and antenna checks clean; LVS passes in sign-off; KLayout DRC not judged yet (the run ended before it) | [route-lanes4](runs/route-lanes4.rst), signoff/pending |
+| Starting utilization | 52% | 52.0% at the floorplan (frozen outline); 58.7% in the final layout | [route2-lanes4](runs/route2-lanes4.rst) |
+| Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um, die 2476.32 x 1251.18 um | frozen at RTL freeze |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.56 ns at global route; -0.258 ns after routing and ECO (sign-off, 2 endpoints) | [route2-lanes4](runs/route2-lanes4.rst) |
+| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.035 ns (sign-off, both modes pass) | [route2-lanes4](runs/route2-lanes4.rst) |
+| Fabric clock hclk 50 MHz, I/O budgets | met | port skew passes; hclk paths meet with over 6 ns to spare | [route2-lanes4](runs/route2-lanes4.rst) |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops; shift-mode hold passes | [route2-lanes4](runs/route2-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 0.11% (VDD) and 0.09% (VSS) at 65.9 mW (sign-off) | [route2-lanes4](runs/route2-lanes4.rst) |
+| Signal layers | Metal2 to Metal5, no TopMetal2 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
+| DRC, LVS, antennas | clean | sign-off drc passes on the second pass; router and antenna checks clean; LVS passed on the first pass | [route2-lanes4](runs/route2-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items), not yet in CI | `signoff --only coverage` at LANES = 4 |
-| Gate-level simulation | every run, from random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; all fail on the final netlist, where scan_out was not gated (fixed in the stitcher, not rebuilt) | `signoff --only gatesim` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items), in CI from RTL freeze | `signoff --only coverage` at LANES = 4 |
+| Gate-level simulation | every run, from random and all-ones starts | every run passes on the final netlist of the second pass | [route2-lanes4](runs/route2-lanes4.rst) |
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
@@ -70,13 +78,15 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make synth`, `make floorplan`, `make place` | the flow through detailed placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make gds` | the flow from the clock tree to GDS |
-| `make signoff` | rebuilds every stage to GDS, then runs `signoff run` and the project's own checks (scan shift simulation, reset X check, floorplan check) |
+| `make cts`, `make grt` | the clock trees and global routing |
+| `make route` | detailed routing, fill and the post-route ECO stage (`flow/eco.tcl`) |
+| `make final`, `make gds` | the final report and the GDS |
+| `make scan-sim`, `make clock-report` | the scan shift simulation and the clock report (insertion delay, port-register skew, clock-pin slew) on the final database |
+| `make selftest` | builds a bad input for each of the project's own checks from the results and expects each check to fail on it |
+| `make signoff` | rebuilds every stage to GDS, then runs `signoff run` and the project's own checks (scan shift simulation, clock report, reset X check, floorplan check, self-tests) |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
-`signoff run signoff/melitaea.toml --only lock,design,bench,mutants` beside the
+`signoff run signoff/melitaea.toml --only lock,design,bench,mutants,coverage` beside the
 flow through placement, then `signoff run --early` on the placed database and
 the floorplan check.
-
-The hierarchy is flat, so flat timing across levels has nothing to judge.
