@@ -160,10 +160,15 @@ foreach chain $chains {
     }
   }
   # Gate scan_out with the scan enable, so that it stays low in functional mode as in the RTL
+  # A buffer follows the gate, because sign-off wants a buffer at each port that switches.
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   set out_gate [port_buffer "scan_out_gate_$index" sg13g2_and2_2 $out_port]
   [$out_gate findITerm A] connect $previous
   [$out_gate findITerm B] connect $enable_net
-  [$out_gate findITerm X] connect $out_net
+  [$out_gate findITerm X] connect $gated_net
+  set out_buffer [port_buffer "scan_out_buffer_$index" sg13g2_buf_4 $out_port]
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm X] connect $out_net
 
   puts [format "scan: chain %d, %4d flops, %s to %s" $index [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
