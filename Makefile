@@ -162,7 +162,7 @@ early: $(PLACED_ODB)
 # check runs even when one before it fails, and make fails at the end on any miss.
 signoff: $(FINAL_GDS)
 	@failed=""; \
-	$(SIGNOFF) || failed="$$failed signoff"; \
+	$(SIGNOFF) --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim LANES=$(LANES) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory clock-report LANES=$(LANES) || failed="$$failed clock-report"; \
 	$(PYTHON) scripts/check_reset_x.py || failed="$$failed check_reset_x"; \

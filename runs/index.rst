@@ -64,10 +64,10 @@ from the flow's report, macros included.
    * - route2-lanes4
      - 4
      - GDS, post-route ECO, sign-off (drc, gatesim, power, ir, timing)
-     - -0.258 sign-off (GRT -0.56)
-     - -0.464 (ECO extraction)
-     - +0.035 sign-off
+     - -0.267 sign-off (GRT -0.56)
+     - -0.504 sign-off
+     - +0.043 sign-off
      - 0 (first GRT pass)
      - 0 (router); sign-off drc passes
-     - 1,770,010 (58.7%)
+     - 1,770,024 (58.7%)
      - `route2-lanes4 <route2-lanes4.rst>`_, `worst path <route2-lanes4-setup.txt>`_

@@ -3,13 +3,26 @@ route2-lanes4: second pass, frozen RTL to sign-off
 =====================================================
 
 This pass runs the frozen RTL through every stage with the fixes that the
-first pass called for (route-lanes4). Two builds used the same inputs up to
-the post-route ECO stage: the main build, which ran the flow stage by stage and
-then ``signoff run --only drc,gatesim,power,ir,slack,electrical,clocks`` on its
-result, and ``make signoff`` in a clean checkout, whose databases matched the
-main build's at every stage through detailed routing (same slacks, same
-congestion report, same ECO starting figures). The figures below come from
-the main build unless a row says otherwise.
+first pass called for (route-lanes4). ``make signoff NUM_CORES=7`` ran in a
+clean checkout with an empty build folder, from synthesis to GDS, then
+``signoff run`` in both modes at every corner and the project's own checks.
+The make was started three times. The first start built every stage through
+detailed routing and was stopped in the ECO stage to take a newer version of
+``flow/eco.tcl``. The second start stopped with GRT-0116 in that version's
+incremental global route. The third start, at commit fc5bfe1 with the first
+version of the stage (and 1f59e56's ``signoff/pending``, pulled before sign-off
+started), ran the ECO stage, the final report, the GDS,
+``signoff run`` and the project's checks. Every other stage was kept by its
+content stamp. Between the second and the third start, a pull of the scan
+stitcher's ``scan_out`` buffer rewrote the placement stamp and restarted
+placement. That start was stopped in its second placement step, before it
+wrote the placed database, the change was reverted, and the stamp was written
+back with the hash of the stitcher that had placed the design.
+
+The main build ran the same inputs stage by stage as a preview, and its
+databases matched the clean build's through detailed routing (same slacks,
+same congestion report, same ECO starting figures). Figures below are from
+the clean build unless a row names the main build.
 
 Placement
 =========
@@ -85,41 +98,67 @@ committed stage is the first version.
 Sign-off
 ========
 
-``signoff run --only drc,gatesim,power,ir,slack,electrical,clocks`` on the
-main build's result:
+``signoff run signoff/melitaea.toml`` on the clean build: 26 checks pass,
+among them drc (0 violations, 77 minutes), lvs, equiv, crossings, antenna,
+routing (0 router violations), grid, gatesim (every run on the final netlist),
+power, ir, coverage, mutants and goals. The verdict is SIGNOFF FAIL, with
+slack, clocks and electrical open under their rows in ``signoff/pending`` and
+record failed, because ``runs/signoff.csv`` has no row (the run was made
+without ``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func, slow corner
+     - -0.267 ns, 2 of 17,026 endpoints (0.504 ns in all)
+   * - setup, typical and fast; shift mode
+     - +2.408 and +3.334 ns; +3.641 ns (slow)
+   * - hold, worst of both modes and corners
+     - +0.043 ns (fast corner)
+   * - port skew
+     - 0.240 ns (at most 0.5)
+   * - clock-pin slew at typical
+     - 219.5 ps at 56 of 7,969 pins (at most 150)
+   * - SRAM input slew, output load
+     - 10 pins over at slow (worst 1.280 ns at ``tap1_east`` ``A_DIN[2]``);
+       7 pins over (worst 99.92 fF at ``previous`` ``A_DOUT[23]``)
+   * - port buffers
+     - the eight ``scan_out`` ports have no buffer after their gate
+   * - power, IR drop
+     - 65.9 mW (clock 37.4 mW); 0.113% (1.36 mV)
+   * - utilization, wire length
+     - 58.7%; 2,555,248 um, 313,852 vias
+
+The worst setup path starts on ``u_carrier_processor.stage4_imag[9]``, a
+drive-1 scan flop whose Q carries 149 fF, and runs through about 20 XOR levels
+(``route2-lanes4-setup.txt``, from the main build, -0.258 ns there). The
+picture above is the clean build's final layout. The ECO
+holds every flop at its size so that clock pins keep their wires. The
+clock-pin slew sits below the leaf buffer ``clkbuf_5_5_0_u_capture.filter_clk``,
+which the tree left at (1018, 918) um, 700 to 830 um from its flops.
+
+Project checks
+==============
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - drc
-     - passes, 3 of 3 items (50 minutes); the SRAMs are black boxes and
-       density was not checked
-   * - gatesim
-     - every run passes on the final netlist
-   * - power
-     - 65.9 mW on the workload
-   * - ir
-     - 0.11% (VDD) and 0.09% (VSS), against 3%
-   * - slack
-     - hold passes in both modes; setup -0.258 ns on two carrier processor
-       endpoints (``stage5_detect_real_negative``, ``stage5_detect_imag_negative``)
-   * - electrical
-     - fanout passes; 11 SRAM input slews (worst 1.279 ns at
-       ``tap1_east`` ``A_DIN[2]``), 7 SRAM output loads (worst 99.9 fF at
-       ``previous`` ``A_DOUT[23]``), and no buffer at the eight ``scan_out``
-       ports
-   * - clocks
-     - port skew passes; clock-pin slew at typical is 218.5 ps against 150 ps
-       at 56 of 7,969 pins, below a leaf buffer of the capture filter's tree
-       that sits 700 to 830 um from its flops
+   * - scan shift simulation
+     - passes, all 8 chains, 7,969 flops
+   * - clock report
+     - fails at the slow corner in both modes: three clock gates whose enables
+       come from ports are clocked 0.547 to 0.795 ns ahead of the port
+       registers' mean (limit 0.5 ns); fast corner passes
+   * - reset X check, floorplan check
+     - pass (0 missed)
+   * - self-tests
+     - every bad input fails its check; the clock report's good case fails,
+       for the skew miss above
 
-The worst setup path starts on ``u_carrier_processor.stage4_imag[9]``, a
-drive-1 scan flop whose Q carries 149 fF, and runs through about 20 XOR levels.
-The ECO holds every flop at its size so that clock pins keep their wires.
-
-The rows of ``signoff/pending`` give these figures. A buffer for each
-``scan_out`` was written into the stitcher and tried on the placed database,
-but held back from this pass because it would have restarted the run from
-placement.
+A buffer for each ``scan_out`` was written into the stitcher and tried on the
+placed database, but held back from this pass because it would have
+restarted the run from placement. It is in the stitcher for the next pass.

@@ -13,23 +13,26 @@ in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL has
-gone through every stage to GDS twice. The second pass
-([route2-lanes4](runs/route2-lanes4.rst)) fixed the first pass's lane 0 detour
-in the floorplan, fed the rails below the SRAMs, and added a post-route ECO
-stage. On its layout, sign-off's drc, gatesim, power and ir checks pass, hold,
-port skew and fanout pass, and these items stay open with their figures in
-[signoff/pending](signoff/pending):
+The design is **not signed off**. The RTL is frozen, and `make signoff` has
+run on the frozen RTL in a clean checkout, from synthesis to GDS, through
+`signoff run` in both modes at every corner and the project's own checks
+([route2-lanes4](runs/route2-lanes4.rst)). Sign-off passed 26 checks, among
+them drc, lvs, equiv, crossings, antenna, routing, gatesim, power (65.9 mW)
+and ir (0.113%), with hold and port skew met. These items stay open with their
+figures in [signoff/pending](signoff/pending):
 
-- setup at the slow corner, -0.258 ns on two carrier processor endpoints;
-- slew at 11 SRAM inputs and load at 7 SRAM outputs;
+- setup at the slow corner, -0.267 ns on two carrier processor endpoints;
+- slew at 10 SRAM inputs (worst 1.280 ns) and load at 7 SRAM outputs (worst
+  99.92 fF);
 - no buffer between the scan-enable gate and each `scan_out` port (the fix is
-  written and tried, and held back from this pass);
-- clock-pin slew at typical, 218.5 ps against 150 ps at 56 of 7,969 pins.
+  in the stitcher for the next pass);
+- clock-pin slew at typical, 219.5 ps against 150 ps at 56 of 7,969 pins;
+- no row in `runs/signoff.csv`, because the run was made without `--record`
+  (`make signoff` now records);
+- the project's clock report, where three port-driven clock gates are clocked
+  up to 0.795 ns ahead of the port registers' mean (limit 0.5 ns).
 
-`make signoff` was started on a clean checkout of this pass (see the run
-record for its state). The hierarchy is flat, so flat timing across levels has
-nothing to judge.
+The hierarchy is flat, so flat timing across levels has nothing to judge.
 
 **RTL freeze.** The RTL is frozen from commit 50108dd ("Freeze the RTL and the
 outline") on. The outline is fixed from the frozen netlist (766,123 um2 of
@@ -43,17 +46,17 @@ or a failing test, named in its commit message.
 | Sample interval, rx offered every cycle | at most 28 cycles | 28 | bench `+test=throughput` |
 | Sample latency, input to output register | at most 4 cycles | 1 | bench, every run |
 | Tap set effect | exactly 2 symbols | 2 (every set, also across the null symbol) | bench `+test=workload`, `+test=late_taps` |
-| Size | about 33,000 cells, ceiling 66,000 | 34,239 logic cells at LANES = 4; 46,254 instances in the final layout (fill excluded) | [synth-sweep](runs/synth-sweep.rst), [route2-lanes4](runs/route2-lanes4.rst) |
+| Size | about 33,000 cells, ceiling 66,000 | 34,239 logic cells at LANES = 4; 46,248 placed cells in the final layout, fill excluded (sign-off) | [synth-sweep](runs/synth-sweep.rst), [route2-lanes4](runs/route2-lanes4.rst) |
 | Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [place-lanes4](runs/place-lanes4.rst) |
 | Starting utilization | 52% | 52.0% at the floorplan (frozen outline); 58.7% in the final layout | [route2-lanes4](runs/route2-lanes4.rst) |
 | Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um, die 2476.32 x 1251.18 um | frozen at RTL freeze |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.56 ns at global route; -0.258 ns after routing and ECO (sign-off, 2 endpoints) | [route2-lanes4](runs/route2-lanes4.rst) |
-| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.035 ns (sign-off, both modes pass) | [route2-lanes4](runs/route2-lanes4.rst) |
-| Fabric clock hclk 50 MHz, I/O budgets | met | port skew passes; hclk paths meet with over 6 ns to spare | [route2-lanes4](runs/route2-lanes4.rst) |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.56 ns at global route; -0.267 ns after routing and ECO (sign-off, 2 endpoints) | [route2-lanes4](runs/route2-lanes4.rst) |
+| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.043 ns (sign-off, both modes pass) | [route2-lanes4](runs/route2-lanes4.rst) |
+| Fabric clock hclk 50 MHz, I/O budgets | met | sign-off port skew 0.240 ns (at most 0.5); hclk paths meet with over 6 ns to spare | [route2-lanes4](runs/route2-lanes4.rst) |
 | Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops; shift-mode hold passes | [route2-lanes4](runs/route2-lanes4.rst) |
-| Static IR drop | at most 3% per rail | 0.11% (VDD) and 0.09% (VSS) at 65.9 mW (sign-off) | [route2-lanes4](runs/route2-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 0.113% (1.36 mV) at 65.9 mW (sign-off) | [route2-lanes4](runs/route2-lanes4.rst) |
 | Signal layers | Metal2 to Metal5, no TopMetal2 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
-| DRC, LVS, antennas | clean | sign-off drc passes on the second pass; router and antenna checks clean; LVS passed on the first pass | [route2-lanes4](runs/route2-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
+| DRC, LVS, antennas | clean | sign-off drc (0 violations), lvs and antenna pass on the second pass; 0 router violations | [route2-lanes4](runs/route2-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
 | Coverage | 90% of lines and branches | passes (3 of 3 items), in CI from RTL freeze | `signoff --only coverage` at LANES = 4 |
 | Gate-level simulation | every run, from random and all-ones starts | every run passes on the final netlist of the second pass | [route2-lanes4](runs/route2-lanes4.rst) |
