@@ -84,3 +84,9 @@ max = 2
 [[goal]]
 figure = "macro_area_um2"
 min = 802000
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist and
+# macros, die 2476.32 x 1251.18 um, long edge north
+[[goal]]
+figure = "die_area_um2"
+max = 3098400
