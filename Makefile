@@ -29,8 +29,8 @@ SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(foreach corner,$(SRAM_CORNERS),$(WORK
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/synth.mk constraints/func.sdc $(KIT_SRAM_LIBS)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/rows.tcl flow/pdn.tcl flow/supply_check.tcl
-PLACE_INPUTS = flow/anchors.tcl flow/scan_chains.tcl
-CTS_INPUTS = flow/clock_tree.tcl constraints/flow.sdc $(SRAM_LIBS)
+PLACE_INPUTS = flow/anchors.tcl flow/post_place.tcl flow/clock_gates.tcl flow/sram_buffers.tcl flow/scan_chains.tcl
+CTS_INPUTS = flow/cts_setup.tcl flow/clock_tree.tcl constraints/flow.sdc $(SRAM_LIBS)
 ROUTE_INPUTS = flow/global_route.tcl
 ECO_INPUTS = flow/eco.tcl
 
@@ -40,7 +40,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
 
 .PHONY: all synth floorplan place cts grt route final gds cases model-test bench early \
-	check-floorplan scan-sim clock-report selftest signoff function ci-layout ci FORCE
+	check-floorplan scan-sim clock-report mutant-checks selftest signoff function ci-layout ci FORCE
 all: gds
 
 # Content stamps, rewritten only when the hash of a stage's inputs changes. Each stage
@@ -151,6 +151,8 @@ clock-report: $(FINAL_ODB)
 	done; \
 	exit $$failed
 
+include flow/views.mk
+
 # Sign-off
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -168,9 +170,14 @@ signoff: $(FINAL_GDS)
 	$(PYTHON) scripts/check_reset_x.py || failed="$$failed check_reset_x"; \
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(FINAL_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory mutant-checks || failed="$$failed mutant-checks"; \
 	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# Bound checks for the mutants that no port can show, on every testbench run
+mutant-checks:
+	JOBS=$(NUM_CORES) bash tests/mutant_checks.sh build/mutant_checks
 
 # Show that each of the project's own checks fails on a bad input made from the results
 selftest:

@@ -218,8 +218,9 @@ the functional decisions.
      - No change in the block, because the neighbour has already broken the
        readout contract by then. The interface requires each readout within
        1,024 ``rx`` samples, which excludes both overruns and this case
-     - not covered by a run. The overrun run holds for 3,000 ``rx`` samples,
-       below this case
+     - ``+test=overrun`` (a readout held for 6,680 ``rx`` samples, the pending
+       phase reference symbol read out with 318 samples of the next symbol
+       and a valid tag, then tracked from), ``test_pending_symbol_overwritten``
    * - D3
      - A carrier group with no tag waiting gets strobe 0. Once referenced, its
        zero stream pushes due strobe 2 at any count. The set returned for it
@@ -245,9 +246,13 @@ the functional decisions.
        symbols in a row can also overwrite a waiting word. The model has
        neither effect
      - low
-     - No change yet. Such symbols break the carrier contract (1,536 carriers
-       a symbol), and the carrier processor sets ``carrier_order`` for them
-     - not covered by a run, and the RTL differs from the model there
+     - ``carrier_tready`` is low for the 7 cycles after every ``tlast`` beat,
+       so the short symbol's writes land before the next symbol's first read,
+       no word waits when the next symbol starts, and the RTL follows the
+       model. Such symbols still set ``carrier_order``
+     - ``+test=overrun`` (a phase reference symbol ended after three carriers,
+       a data symbol right behind it), the 7-cycle check in every run,
+       ``test_short_symbol_then_tracking``
    * - D6
      - Each imaginary lane term adds two floored products, so every non-zero
        tap biases ``Q`` low by about 1/8 LSB. At ``step`` 0 the closed loop

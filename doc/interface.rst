@@ -158,7 +158,9 @@ active carrier, or when the 1,536th comes without ``tlast``. A group ends at
 ``tlast`` on an active bin or at its 1,536th active carrier, whichever comes
 first. ``carrier_tvalid`` may have gaps of any pattern. ``carrier_tready``
 drops while the ``estimate_`` path could not absorb the carriers already
-accepted.
+accepted, and for the 7 cycles after every beat that carries
+``carrier_tlast``, so that a short group finishes its memory writes before the
+next group reads them.
 
 Each group is matched to the oldest tag of a finished readout. A group whose
 first active carrier arrives when no tag is waiting is accepted and dropped. No

@@ -391,7 +391,7 @@ Each kept sample goes to ring position ``wp`` (0 to 2559, reset 0, plus one per
 kept sample, wrapping). Position ``wp`` is word ``wp div 5``, slot ``wp mod 5``,
 bits ``[12 slot + 11 : 12 slot]``, with bits [63:60] zero. I goes to
 ``symbol_i`` and Q to ``symbol_q``. A word is written when the sample of its
-slot 4 arrives.
+slot 4 arrives, at the sixth ``clk`` edge after that sample's ``rx_`` transfer.
 
 A kept strobed sample opens symbol ``m`` at ``start = wp`` and records
 ``rx_tuser[1]`` as its reference flag. The symbol ends with its 2,552nd kept
@@ -418,6 +418,12 @@ presented. The beats not yet presented at that moment are then sent as zero, up
 to the 2,048th, which still carries ``tlast``. A beat already presented keeps
 its data. The readout thus always has 2,048 beats, and the invalid tag puts the
 carrier processor on hold until the next phase reference symbol.
+
+The pending symbol is not checked for overrun. Its readout reads the ring as it
+stands at that time. If the readout before it was stalled for more than about
+6,100 ``rx`` samples, the writer has already filled the first words of its range
+again, so its readout starts with samples of the next symbol, continues with its
+own and carries a valid tag.
 
 Carrier processor
 =================
@@ -498,11 +504,19 @@ content. Each port thus needs two accesses in three cycles. A write that meets
 a read waits one cycle in a holding register, and reads never wait, which holds
 for any pattern of gaps in ``carrier_tvalid``.
 
+Every symbol reads what the symbols before it wrote, however short they were.
+A symbol's last word is written 8 cycles after its last carrier is transferred,
+and the next symbol reads word 0 one cycle after its first carrier. To keep that
+order, ``carrier_tready`` is low for the 7 cycles after every beat that carries
+``carrier_tlast``, on a dropped bin too. Without the gap, a symbol cut short by
+``tlast`` within its first nine carriers would leave its last word unwritten
+when the symbol right behind it reads that word.
+
 One correction beat goes out per processed carrier, in position order, with
 ``estimate_tlast`` on the symbol's last carrier. With ``estimate_tready`` high,
 each beat is offered no more than 8 cycles after its carrier was accepted.
-``carrier_tready`` drops while the estimate path could not absorb the carriers
-in flight.
+``carrier_tready`` also drops while the estimate path could not absorb the
+carriers in flight.
 
 The stream is a correction, not an estimate of the whole path. For symbol ``m``
 the neighbour returns the taps that were in use during symbol ``m`` plus the
@@ -724,6 +738,9 @@ in, must be within 5 percent of the period before routing.
      - one cycle, less the clock gate's early clock
    * - products and lane sum
      - two stages of about 4 ns
+   * - differential detection
+     - the four products of ``dr`` and ``di`` in stage 4, from the read
+       register, and their sums and signs in stage 5
    * - crossings of both loops
      - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
        (8.51 ns), ``set_false_path -hold``
@@ -757,12 +774,16 @@ cases under ``tests/cases/`` (``make cases``). Its tests in
 ``tests/test_model.py`` (``make model-test``) include a closed-loop echo test
 over three frames at each step (``test_closed_loop_echo``), the due strobes
 (``test_due_strobes``), a scalar check of the carrier classes, replica and
-alignment (``test_carrier_processor_matches_scalar``) and a check that the
+alignment (``test_carrier_processor_matches_scalar``), a check that the
 boundary carriers of the ``carriers`` case expose each bit of the stored
-previous carrier (``test_boundary_carriers``). The self-checking
-testbench ``tb/melitaea_tb.sv`` is written from this specification and
-*Melitaea-ICS interface*, independently of the RTL, and checks all ports against
-the model. Every case except the workload starts at the strobe of its phase
+previous carrier (``test_boundary_carriers``), the readout of a pending symbol
+after a long stall (``test_pending_symbol_overwritten``) and a short symbol
+followed at once by a tracked one (``test_short_symbol_then_tracking``). The
+self-checking testbench ``tb/melitaea_tb.sv`` is written from this
+specification and *Melitaea-ICS interface*, independently of the RTL, and
+checks all ports against the model. Each run also checks that
+``carrier_tready`` is low for the 7 cycles after every ``tlast`` beat on
+``carrier_``. Every case except the workload starts at the strobe of its phase
 reference symbol and holds only the symbols that its run needs, because each
 symbol costs about 146,000 ``clk`` cycles of simulation. You select each run
 by name:
@@ -796,8 +817,12 @@ by name:
        in ``carrier_tvalid``
    * - ``+test=overrun``
      - a readout held after 400 beats for 1,500 ``rx`` samples, short of the
-       writer, then one held after 100 beats until the writer overtakes it.
-       The next carrier group is held back until two tags wait
+       writer, then one held after 100 beats until one cycle before the writer
+       overwrites the word of beats 101 to 103. A third readout is held for 6,680 ``rx`` samples, so the phase reference
+       symbol pending behind it starts with 318 samples of the next symbol.
+       Its group is held back until two tags wait and ends with ``tlast`` after
+       three carriers, turned by pi/2. The data symbol follows it at once and
+       reads the word it wrote
    * - ``+test=freeze_first``
      - ``freeze`` set before the first phase reference symbol
    * - ``+test=reset_clk``
@@ -853,29 +878,56 @@ TopMetal2. This specification states limits only. The measured figures are
 recorded with each run in ``runs/``, and those that rest on the abstract SRAM
 timing models are marked as estimates.
 
-Five mutants of the last mutation run at four lanes survive, within the bars.
-No test at the ports can see them, for these reasons:
+Five mutants survived the earlier mutation run at four lanes (numbered as in
+its draw). The overrun run now kills the first of them. The other four cannot
+be seen at any port, for the reasons in the table, and each reason is checked
+in simulation.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
    * - Mutant
      - Why no port-level test sees it
-   * - ``overrun_now`` stuck at 0 in ``capture``
-     - It changes only the beat loaded in the same cycle as the overrun write.
-       This specification does not fix the cycle in which a word is written
-       after its sample is accepted, so no test can single out that beat
-   * - read request on a write, and read register loading in every cycle, in
-       the SRAM wrappers
-     - The register differs only if ``A_DOUT`` changes without a read, and the
-       kit's model holds it through writes and idle cycles. Silicon is not
-       checked for this
-   * - second synchronizer stage without reset
+     - Answered by
+   * - ``overrun_now`` stuck at 0 in ``capture`` (3)
+     - It changes only the beat that the output register loads in the cycle
+       of the overrun write
+     - ``+test=overrun``, which releases its second readout one cycle before
+       that write, so beat 102 is loaded with it and must be zero
+   * - read request on a write in the tap bank's SRAM wrapper (6)
+     - The write-through data reaches only the read register of the bank
+       written, which is the shadow bank. A tap is loaded two cycles after a
+       read of the active bank, and a bank that becomes active is read before
+       its first tap load
+     - check ``taps``: no tap load of bank 0 meets a write to bank 0 that no
+       read has followed
+   * - read register loading in every cycle, in capture's SRAM wrapper (7)
+     - ``A_REN`` is low on every write, so ``A_DOUT`` changes only after a
+       read, and the register holds the same value from the first read on.
+       Capture uses it only two cycles after a read. This rests on the kit's
+       model of the macro, and silicon is not checked for it
+     - check ``sram``: ``A_DOUT`` of every macro stays still in every cycle
+       without a read, and no cycle requests a read and a write
+   * - second synchronizer stage without reset (11)
      - The clock runs during reset, so the stage takes the first stage's 0 at
-       the first edge of any ``rst_n`` of the minimum length
-   * - ``read_enable`` stuck at 1 in ``walk_control``'s last-read flag
-     - It adds ``last_step`` pulses while no walk runs, and ``last_step``
-       acts only with the walk enable set
+       the first edge of any reset of the minimum length
+     - check ``synchronizer``: every reset of every synchronizer sees a clock
+       edge
+   * - ``read_enable`` stuck at 1 in ``walk_control``'s last-read flag (109)
+     - It raises ``last_step`` four cycles after an idle cycle at read address
+       23, and ``last_step`` acts only with ``walk_enable`` or ``first_step``
+     - check ``walk``: both are low in those cycles
+
+The checks are in ``tb/mutant_checks.sv``. ``tests/mutant_checks.sh`` binds
+them into the design, builds the testbench with them and repeats all runs.
+Sign-off does not run it, because its bench may not reach inside the design.
+In its run for this revision all 12 runs passed, with 1,326,686 checked cycles
+for ``walk``, 625,440 tap loads for ``taps``, 33,571,678 cycles for ``sram``
+and 260 resets for ``synchronizer``. Each check was also seen to fail on a
+broken copy of the design: the walk enable one cycle early, writes reaching
+the active tap bank, a read request on every write, and ``hresetn`` pulses
+without an ``hclk`` edge.
 
 Risks
 =====

@@ -13,6 +13,8 @@ GUARD_KEPT = 504
 READOUT_BEATS = 2048
 ACTIVE = 1536
 DUE_DEPTH = 4
+CYCLES_PER_SAMPLE = 117.5 / 4.096
+WRITER_MARGIN = 3
 TAG_DEPTH = 2
 CONTROL_RESET = 0x02
 
@@ -289,12 +291,18 @@ class Capture:
         self.waiting.append(self.open)
         self.open = None
 
-    def readout(self, symbol, held=None, release=None):
+    def readout(self, symbol, held=None, release=None, begin=None):
         """The 2,048 beats of a symbol, I and Q arrays, and the rx index of an overrun or None.
 
         held is the number of beats transferred before the bench stalls, release the
         rx index at which it resumes. Every beat after the held one is zero once the
         writer overwrites its word before the release.
+
+        begin is the rx index at which the first beat is read, one beat a cycle. A beat
+        whose ring word the writer has filled again by then carries the newer sample,
+        as a pending symbol does after a long stall. A read that comes within
+        WRITER_MARGIN samples of the write of its word is refused, because the order
+        of the two then rests on cycles that the model does not keep.
         """
         start = symbol["start"] + GUARD_KEPT
         data_i = self.kept_i[start:start + READOUT_BEATS].copy()
@@ -309,6 +317,24 @@ class Capture:
                 overrun = int(self.kept_rx[rewrite])
                 data_i[held + 1:] = 0
                 data_q[held + 1:] = 0
+
+        # Take the newer samples of words written again before their read
+        if begin is not None:
+            for beat in range(held + 1 if overrun is not None else READOUT_BEATS):
+                if held is not None and beat > held:
+                    read_at = release + (beat - held) / CYCLES_PER_SAMPLE
+                else:
+                    read_at = begin + beat / CYCLES_PER_SAMPLE
+                newer = start + beat + RING
+                while newer - newer % 5 + 4 < self.kept:
+                    written_at = self.kept_rx[newer - newer % 5 + 4]
+                    if abs(written_at - read_at) < WRITER_MARGIN:
+                        raise RuntimeError(f"readout beat {beat} meets the writer at rx {written_at}")
+                    if written_at > read_at:
+                        break
+                    data_i[beat] = self.kept_i[newer]
+                    data_q[beat] = self.kept_q[newer]
+                    newer += RING
         return data_i, data_q, overrun
 
 
@@ -370,6 +396,9 @@ class CarrierProcessor:
         """Take carrier beats (bin, I, Q, last); returns finished estimate streams and order errors.
 
         A stream is a dict with the due strobe, its beats (I, Q, last) and the symbol class.
+        Every symbol reads what the symbols before it wrote, also right behind a symbol cut
+        short by tlast, because the block holds carrier_tready low for 7 cycles after a tlast
+        beat until those writes have landed.
         """
         streams = []
         order_errors = 0

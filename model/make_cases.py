@@ -38,6 +38,19 @@ BOUNDARY_STEP = 200
 ALIGNMENT_START = 600
 ALIGNMENT_COUNT = 48
 
+# Carriers of the short phase reference symbol in the overrun case. Its last
+# word then reaches memory just as the data symbol behind it reads that word.
+SHORT_REFERENCE = 3
+
+# rx samples from the start of readout 1 of the overrun case to its release,
+# just after the writer reaches the word of beat 101
+WRITER_STALL = 1230
+
+# rx samples of the long stall in the overrun case. The writer reaches the
+# pending symbol after about 6,100, and this value keeps the readout's first
+# reads of that symbol clear of the writer's word writes.
+PENDING_STALL = 6680
+
 # Cancelled samples that drive the half-band filter past both rails, placed in
 # the guard interval of the first symbol so that no readout carries them
 HALF_BAND_RAIL = (-2048, 0, 2047, 2047, 2047, 0, -2048)
@@ -162,14 +175,29 @@ def carriers(lanes):
                     set_hook=full_scale_taps), writes
 
 
-def overrun(lanes):
-    signal = DabSignal(["reference", "data", "data", "reference", "data"], seed=16)
+def short_reference(number, beats):
+    """End the second phase reference symbol after its first carriers, turned by pi/2."""
+    if number != 4:
+        return beats
+    short = [(bin_index, min(-imag, 511), real, False) for bin_index, real, imag, _ in beats[:SHORT_REFERENCE]]
+    short[-1] = short[-1][:3] + (True,)
+    return short
 
-    # Stall readout 0 short of the writer and readout 1 until the writer overtakes it. Hold back
-    # the carriers of symbol 3 until the phase reference symbol is read out, so that two tags
-    # wait. Its tap set would then be late, so sets end with the one due at strobe 4.
-    holds = {0: (400, 1500), 1: (100, 3000)}
-    return Repeater(signal, lanes, holds=holds, lags={2}, last_ordinal=4), []
+
+def overrun(lanes):
+    signal = DabSignal(["reference", "data", "data", "data", "reference", "data"], seed=16)
+
+    # Stall readout 0 short of the writer and readouts 1 and 3 until the writer overtakes them.
+    # The bench releases readout 1 one cycle before the writer overwrites beats 101 to 103, so
+    # beat 101 keeps its data and beat 102 is the first zero. Readout 3 waits so long that the
+    # writer also reaches the phase reference symbol pending behind it, which is then read out
+    # with samples of the next symbol and a valid tag. Hold back the carriers of that phase
+    # reference symbol until the data symbol after it is read out, so that two tags wait and the
+    # data symbol follows the short one at once. Later tap sets would be late, so sets end with
+    # the one due at strobe 4.
+    holds = {0: (400, 1500), 1: (101, WRITER_STALL), 3: (100, PENDING_STALL)}
+    return Repeater(signal, lanes, holds=holds, lags={4}, carrier_hook=short_reference,
+                    last_ordinal=4), []
 
 
 def freeze_first(lanes):

@@ -5,7 +5,7 @@ import heapq
 import numpy as np
 
 from model import neighbour
-from model.canceller import Block
+from model.canceller import CYCLES_PER_SAMPLE, READOUT_BEATS, Block
 
 # rx samples that the bench needs for each transaction at 28 cycles a sample
 READOUT_SAMPLES = 80
@@ -117,7 +117,7 @@ class Repeater:
             return
         self._start_readout(index, symbol)
 
-    def _start_readout(self, index, symbol):
+    def _start_readout(self, index, symbol, begin=None):
         number = len(self.readouts)
         held = release = None
         end = index + READOUT_SAMPLES
@@ -126,16 +126,17 @@ class Repeater:
             release = index + HOLD_START + stall
             end = release + READOUT_SAMPLES
         self.readout_busy = symbol
-        self.schedule(end, "readout_end", (number, symbol, index, held, release))
+        begin = index if begin is None else begin
+        self.schedule(end, "readout_end", (number, symbol, index, held, release, begin))
 
     def _readout_end(self, index, payload):
-        number, symbol, start, held, release = payload
+        number, symbol, start, held, release, begin = payload
         capture = self.block.capture
-        data_i, data_q, overrun = capture.readout(symbol, held, release)
+        data_i, data_q, overrun = capture.readout(symbol, held, release, begin)
         if overrun is not None:
             self.events.append((overrun, "readout_overrun"))
         self.readouts.append({"i": data_i, "q": data_q, "ordinal": symbol["ordinal"],
-                              "ready": start, "end": index, "overrun": overrun})
+                              "kept": symbol["start"], "ready": start, "end": index, "overrun": overrun})
         self.block.carriers.push_tag(overrun is None, symbol["reference"], symbol["strobe"])
         self.readout_busy = None
         if number in self.lags:
@@ -147,7 +148,11 @@ class Repeater:
             self.schedule(index, "carriers", number)
         if self.pending is not None:
             symbol, self.pending = self.pending, None
-            self._start_readout(index, symbol)
+            if held is None:
+                finish = begin + READOUT_BEATS / CYCLES_PER_SAMPLE
+            else:
+                finish = release + (READOUT_BEATS - held) / CYCLES_PER_SAMPLE
+            self._start_readout(index, symbol, finish)
 
     def _carriers(self, index, number):
         readout = self.readouts[number]

@@ -26,6 +26,7 @@ module carrier_processor (
     // transferred, which is 9 cycles at full rate, so 10 slots keep carrier_tready high.
     localparam logic [3:0] SLOTS = 4'd10;
     localparam int         QUEUE_DEPTH = 9;
+    localparam logic [2:0] SETTLE = 3'd7;
 
     typedef struct packed {
         logic [8:0] word;
@@ -460,7 +461,16 @@ module carrier_processor (
         endcase
     end
 
+    // Previous carrier of this position
+    logic signed [8:0] previous_real;
+    logic signed [8:0] previous_imag;
+
+    assign previous_real = previous_field[8:0];
+    assign previous_imag = previous_field[17:9];
+
     // Stage 4 registers
+    // The products of the differential detection are registered here and summed in
+    // stage 5. In one stage, the two products, their sum and the sign took the whole period.
     logic               stage4_clk;
     logic               stage4_valid;
     carrier_control     stage4_control;
@@ -470,8 +480,10 @@ module carrier_processor (
     logic [1:0]         stage4_phase;
     logic signed [18:0] stage4_sum_scaled;
     logic signed [18:0] stage4_difference_scaled;
-    logic signed [8:0]  stage4_previous_real;
-    logic signed [8:0]  stage4_previous_imag;
+    logic signed [18:0] stage4_product_real_real;
+    logic signed [18:0] stage4_product_imag_imag;
+    logic signed [18:0] stage4_product_imag_real;
+    logic signed [18:0] stage4_product_real_imag;
     logic [2:0]         stage4_previous_phase;
     logic [19:0]        stage4_estimate;
 
@@ -491,8 +503,10 @@ module carrier_processor (
             stage4_phase <= 2'd0;
             stage4_sum_scaled <= '0;
             stage4_difference_scaled <= '0;
-            stage4_previous_real <= '0;
-            stage4_previous_imag <= '0;
+            stage4_product_real_real <= '0;
+            stage4_product_imag_imag <= '0;
+            stage4_product_imag_real <= '0;
+            stage4_product_real_imag <= '0;
             stage4_previous_phase <= 3'd0;
             stage4_estimate <= 20'd0;
         end else begin
@@ -503,8 +517,10 @@ module carrier_processor (
             stage4_phase <= stage3_phase;
             stage4_sum_scaled <= stage3_sum_scaled;
             stage4_difference_scaled <= stage3_difference_scaled;
-            stage4_previous_real <= previous_field[8:0];
-            stage4_previous_imag <= previous_field[17:9];
+            stage4_product_real_real <= 19'(stage3_real) * 19'(previous_real);
+            stage4_product_imag_imag <= 19'(stage3_imag) * 19'(previous_imag);
+            stage4_product_imag_real <= 19'(stage3_imag) * 19'(previous_real);
+            stage4_product_real_imag <= 19'(stage3_real) * 19'(previous_imag);
             stage4_previous_phase <= previous_field[20:18];
             stage4_estimate <= estimate_field;
         end
@@ -569,10 +585,8 @@ module carrier_processor (
             stage5_phase <= stage4_phase;
             stage5_previous_phase <= stage4_previous_phase;
             stage5_estimate <= stage4_estimate;
-            stage5_detect_real_negative <= (20'(stage4_real) * 20'(stage4_previous_real)
-                                            + 20'(stage4_imag) * 20'(stage4_previous_imag)) < 20'sd0;
-            stage5_detect_imag_negative <= (20'(stage4_imag) * 20'(stage4_previous_real)
-                                            - 20'(stage4_real) * 20'(stage4_previous_imag)) < 20'sd0;
+            stage5_detect_real_negative <= (20'(stage4_product_real_real) + 20'(stage4_product_imag_imag)) < 20'sd0;
+            stage5_detect_imag_negative <= (20'(stage4_product_imag_real) - 20'(stage4_product_real_imag)) < 20'sd0;
             stage5_clamped_real <= saturate(12'(stage4_real));
             stage5_clamped_imag <= saturate(12'(stage4_imag));
             stage5_negated_real <= -saturate(12'(stage4_real));
@@ -814,8 +828,6 @@ module carrier_processor (
 
     // Word buffers for the memory writes
     // Two buffers let a finished word wait one cycle for a read while the next word fills.
-    // A symbol cut short by tlast within its first nine carriers can leave a word unwritten when a
-    // tracked symbol right behind it reads that word, which then sees the older content.
     logic        field_write;
     logic        word_done;
     logic        fill_buffer;
@@ -1090,15 +1102,28 @@ module carrier_processor (
                       + {1'b0, transfer_done};
     assign reserved_next = reserved + 4'(carrier_tready) - 4'(released);
 
+    // Hold carrier_tready low after a tlast beat
+    // A symbol's last word is written 8 cycles after its last carrier is transferred, and the next
+    // symbol reads word 0 one cycle after its first carrier. Seven cycles without a transfer let a
+    // symbol cut short by tlast finish its writes before the next symbol reads them.
+    logic       last_transfer;
+    logic [2:0] settle;
+    logic [2:0] settle_next;
+
+    assign last_transfer = carrier_tvalid & carrier_tready & carrier_tlast;
+    assign settle_next = last_transfer ? SETTLE : settle - 3'(settle != 3'd0);
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             transfer_done <= 1'b0;
             reserved <= 4'd0;
+            settle <= 3'd0;
             carrier_tready <= 1'b0;
         end else begin
             transfer_done <= estimate_tvalid & estimate_tready;
             reserved <= reserved_next;
-            carrier_tready <= reserved_next < SLOTS;
+            settle <= settle_next;
+            carrier_tready <= (reserved_next < SLOTS) & (settle_next == 3'd0);
         end
     end
 

@@ -12,6 +12,10 @@ module melitaea_tb;
     localparam int SAMPLE_INTERVAL = 28;
     localparam int SAMPLE_LATENCY = 1;
     localparam int ESTIMATE_DELAY = 8;
+    localparam int CARRIER_SETTLE = 7;
+    localparam int RING = 2560;
+    localparam int GUARD_KEPT = 504;
+    localparam int RING_WRITE_DELAY = 6;
     localparam int POLL_DELAY = 2000;
     localparam int ERROR_LIMIT = 4;
     // Accept the old value of a flag or count for two status loop round trips after its cause, and
@@ -237,6 +241,7 @@ module melitaea_tb;
     bit  carrier_injected_on_bus = 0;
     int  carrier_gap = 0;
     int  carrier_waiting = 0;
+    int  carrier_settle = 0;
     int  position = 0;
     int  position_bank = 0;
     int  position_count [0:1];
@@ -269,15 +274,24 @@ module melitaea_tb;
 
     // Readout stalls
     // The first stall ends before the writer reaches the held beat and must not overrun. The second
-    // lasts until the writer has overtaken the readout.
-    localparam int STALLS = 2;
-    localparam int STALL_READOUT [STALLS] = '{0, 1};
-    localparam int STALL_BEAT [STALLS] = '{400, 100};
-    localparam int STALL_SAMPLES [STALLS] = '{1500, 3000};
-    localparam bit STALL_OVERRUN [STALLS] = '{1'b0, 1'b1};
+    // ends one cycle before the writer overwrites the word of the next beat, so that the output
+    // register loads in the cycle of that write. The third also lets the writer reach the phase
+    // reference symbol pending behind the readout, which then starts with newer samples.
+    localparam int STALLS = 3;
+    localparam int STALL_READOUT [STALLS] = '{0, 1, 3};
+    localparam int STALL_BEAT [STALLS] = '{400, 100, 100};
+    localparam int STALL_SAMPLES [STALLS] = '{1500, 0, 6680};
+    localparam bit STALL_OVERRUN [STALLS] = '{1'b0, 1'b1, 1'b1};
     int  stall_index = 0;
     bit  stalling = 0;
     int  stall_until = 0;
+    int  stall_target = -1;
+    int  stall_release_cycle = -1;
+
+    // Ring positions of the kept samples
+    bit  ring_keep = 1;
+    int  ring_position = 0;
+    int  ring_starts [$];
 
     // Clock domain bookkeeping
     int  cycle = 0;
@@ -515,8 +529,9 @@ module melitaea_tb;
                 case_name = "overrun";
                 overrun_stall = 1'b1;
 
-                // Offer carrier group 2 only after readout 3, so that two tags wait
-                carrier_lag_group = 2;
+                // Offer carrier group 4 only after readout 5, so that two tags wait and group 5
+                // follows the short phase reference symbol of group 4 at once
+                carrier_lag_group = 4;
             end
             "freeze_first":
                 case_name = "freeze_first";
@@ -813,6 +828,10 @@ module melitaea_tb;
         carrier_injected_on_bus = 1'b0;
         carrier_gap = 0;
         carrier_waiting = 0;
+        carrier_settle = 0;
+        ring_keep = 1'b1;
+        ring_position = 0;
+        ring_starts.delete();
         position = 0;
         position_bank = 0;
         position_count[0] = 0;
@@ -969,6 +988,20 @@ module melitaea_tb;
         $display("%0.1f us: strobe %0d at sample %0d: %s", $realtime / 1000.0, strobes_sent, rx_sent, progress());
     endtask
 
+    // Follow the decimation and ring position of capture
+    function automatic void track_ring(bit strobe);
+        ring_keep = strobe || !ring_keep;
+        if (!ring_keep)
+            return;
+        if (strobe)
+            ring_starts.push_back(ring_position);
+        // Release for the edge before the ring write, so that the next beat is loaded there and the
+        // one after it at the write itself.
+        if (stalling && ring_position == stall_target)
+            stall_release_cycle = cycle + RING_WRITE_DELAY - 2;
+        ring_position = (ring_position + 1) % RING;
+    endfunction
+
     task automatic observe_rx();
         int gap;
         if (clk_quiet)
@@ -981,6 +1014,7 @@ module melitaea_tb;
                 interval_worst = gap;
             rx_cycle[rx_sent] = cycle;
             rx_last_cycle = cycle;
+            track_ring(rx_vector[rx_sent][24]);
             rx_accepted_once = 1'b1;
             rx_on_bus = -1;
             rx_waiting = 0;
@@ -1101,9 +1135,21 @@ module melitaea_tb;
     endfunction
 
     task automatic observe_carrier();
-        if (clk_quiet)
+        if (clk_quiet) begin
+            carrier_settle = 0;
             return;
+        end
+
+        // Expect carrier_tready low for the cycles after a tlast beat
+        if (carrier_settle > 0) begin
+            if (carrier_tready)
+                fail($sformatf("carrier_tready high %0d cycles after a tlast beat", CARRIER_SETTLE + 1 - carrier_settle));
+            carrier_settle--;
+        end
+
         if (carrier_tvalid && carrier_tready) begin
+            if (carrier_tlast)
+                carrier_settle = CARRIER_SETTLE;
             track_carrier({carrier_tlast, carrier_tuser, carrier_tdata});
             if (carrier_injected_on_bus) begin
                 carrier_inject_pending = 1'b0;
@@ -1282,18 +1328,42 @@ module melitaea_tb;
         end
     endtask
 
+    // Find the slot 4 position of the word that holds the next beat
+    // The beat after it must share the word, so that it is loaded in the cycle of the write. Every
+    // strobed symbol of the overrun case is read out, so readout n belongs to strobe n.
+    function automatic void aim_stall_release();
+        int next;
+        if (ring_starts.size() <= readouts_done) begin
+            fail($sformatf("no ring position recorded for readout %0d", readouts_done));
+            return;
+        end
+        next = (ring_starts[readouts_done] + GUARD_KEPT + symbol_beat + 1) % RING;
+        if (next % 5 > 3)
+            fail($sformatf("beat %0d is the last of its ring word, so no beat is loaded with its write", symbol_beat + 1));
+        stall_target = next - next % 5 + 4;
+        stall_until = 0;
+    endfunction
+
     task automatic drive_symbol();
         if (overrun_stall && !stalling && stall_index < STALLS && readouts_done == STALL_READOUT[stall_index]
             && symbol_beat == STALL_BEAT[stall_index]) begin
             stalling = 1'b1;
             stall_until = rx_sent + STALL_SAMPLES[stall_index];
+            stall_target = -1;
+            stall_release_cycle = -1;
+            if (STALL_SAMPLES[stall_index] == 0)
+                aim_stall_release();
             if (STALL_OVERRUN[stall_index])
                 flag_pending(READOUT_OVERRUN);
-            $display("%0.1f us: symbol_tready held low after beat %0d of readout %0d until sample %0d",
-                     $realtime / 1000.0, STALL_BEAT[stall_index], readouts_done, stall_until);
+            if (stall_target >= 0)
+                $display("%0.1f us: symbol_tready held low after beat %0d of readout %0d until the write of ring position %0d",
+                         $realtime / 1000.0, STALL_BEAT[stall_index], readouts_done, stall_target);
+            else
+                $display("%0.1f us: symbol_tready held low after beat %0d of readout %0d until sample %0d",
+                         $realtime / 1000.0, STALL_BEAT[stall_index], readouts_done, stall_until);
         end
         if (stalling) begin
-            if (rx_sent < stall_until) begin
+            if (stall_target >= 0 ? stall_release_cycle < 0 || cycle < stall_release_cycle : rx_sent < stall_until) begin
                 symbol_tready = 1'b0;
                 return;
             end

@@ -487,21 +487,80 @@ def test_overrun_hold(capsys):
     repeater.run()
     readout = repeater.readouts[1]
     assert readout["overrun"] is not None
-    assert readout["i"][100] != 0 or readout["q"][100] != 0
-    assert not readout["i"][101:].any() and not readout["q"][101:].any()
-    assert [stream["kind"] for stream in repeater.streams] == [1, 4, 2, 3]
+    assert readout["i"][101] != 0 or readout["q"][101] != 0
+    assert not readout["i"][102:].any() and not readout["q"][102:].any()
+    assert [stream["kind"] for stream in repeater.streams] == [1, 4, 1, 2, 3]
     zero = [not stream["real"].any() and not stream["imag"].any() for stream in repeater.streams]
-    assert zero == [True, True, False, False]
-    assert [kind for _, kind in repeater.events] == ["readout_overrun"]
+    assert zero == [True, True, True, False, False]
+    assert [kind for _, kind in repeater.events] == ["readout_overrun", "readout_overrun", "carrier_order"]
 
-    # the same case without the stall is not overrun
+    # the same case without the stalls is not overrun
     plain, _ = CASES["overrun"](3)
     plain.holds = {}
     plain.run()
     assert plain.readouts[1]["i"][101:].any()
-    assert [stream["kind"] for stream in plain.streams] == [3, 3, 2, 3]
+    assert [stream["kind"] for stream in plain.streams] == [3, 3, 3, 2, 3]
     lead = readout["overrun"] - readout["ready"]
-    report(capsys, f"overrun: writer overtakes {lead} rx samples into the stall, streams (class) 1, 4, 2, 3")
+    report(capsys, f"overrun: writer overtakes {lead} rx samples into the stall, streams (class) 1, 4, 1, 2, 3")
+
+
+def test_pending_symbol_overwritten(capsys):
+    from model.canceller import GUARD_KEPT, RING
+    from model.make_cases import PENDING_STALL
+    repeater, _ = CASES["overrun"](4)
+    repeater.run()
+    capture = repeater.block.capture
+    readout = repeater.readouts[4]
+    assert readout["overrun"] is None
+    first = readout["kept"] + GUARD_KEPT
+    older = (readout["i"] == capture.kept_i[first:first + 2048]) & (readout["q"] == capture.kept_q[first:first + 2048])
+    newer = (readout["i"] == capture.kept_i[first + RING:first + RING + 2048])
+    newer &= readout["q"] == capture.kept_q[first + RING:first + RING + 2048]
+    count = int(np.argmin(newer))
+    assert 100 < count < 1000
+    assert newer[:count].all() and older[count:].all()
+
+    # the valid tag makes a phase reference symbol of the mixed readout, which ends the hold
+    assert [stream["kind"] for stream in repeater.streams][-2:] == [2, 3]
+
+    # a stall that puts a read next to the write of its word is refused
+    meeting, _ = CASES["overrun"](4)
+    meeting.holds = {**meeting.holds, 3: (100, 6400)}
+    with pytest.raises(RuntimeError, match="meets the writer"):
+        meeting.run()
+    report(capsys, f"pending symbol: after a stall of {PENDING_STALL} rx samples its readout starts with "
+                   f"{count} samples of the next symbol, tag valid")
+
+
+def test_short_symbol_then_tracking(capsys):
+    from model.make_cases import SHORT_REFERENCE, short_reference
+    repeater, _ = CASES["overrun"](4)
+    repeater.run()
+    shape = [(stream["kind"], len(stream["real"])) for stream in repeater.streams]
+    assert shape == [(1, ACTIVE), (4, ACTIVE), (1, ACTIVE), (2, SHORT_REFERENCE), (3, ACTIVE)]
+
+    # Give the data symbol the words from before the short symbol, as if its writes came late
+    stale, _ = CASES["overrun"](4)
+    saved = {}
+
+    def late_writes(number, beats):
+        processor = stale.block.carriers
+        rows = slice(0, SHORT_REFERENCE)
+        if number == 4:
+            saved["rows"] = (processor.reference[rows].copy(), processor.previous[rows].copy(),
+                             processor.previous_phase[rows].copy())
+        if number == 5:
+            processor.reference[rows], processor.previous[rows], processor.previous_phase[rows] = saved["rows"]
+        return short_reference(number, beats)
+
+    stale.carrier_hook = late_writes
+    stale.run()
+    fresh = repeater.streams[4]
+    late = stale.streams[4]
+    differs = [(fresh["real"][n], fresh["imag"][n]) != (late["real"][n], late["imag"][n]) for n in range(ACTIVE)]
+    assert any(differs[:SHORT_REFERENCE]) and not any(differs[SHORT_REFERENCE:])
+    report(capsys, f"short symbol: {sum(differs)} of the first {SHORT_REFERENCE} corrections of the data "
+                   "symbol behind it change when its writes are late")
 
 
 def test_schedule_guard():
