@@ -68,3 +68,144 @@ if {$index != 48} {
 }
 puts [format "anchors: 48 estimate flops of lane 0 fixed east of x %.2f um, below y %.2f um" \
   [expr {double($gap_east) / $dbu}] [expr {double($bank_bottom - $mouth) / $dbu}]]
+
+# SRAM data registers
+# The specification registers SRAM data at the macro pins. Left free, the placer drew these
+# registers up to 330 um away, so that the read data loaded A_DOUT with up to 100 fF and
+# write data reached A_DIN with 1.3 ns of slew. Each register that only reads an A_DOUT
+# pin, or only drives an A_DIN pin, is fixed in the rows just outside the pin mouth. The
+# tap banks are left out: their pins face the lane band, whose rows lane 0 and the
+# correction registers need, and their read registers were never over a limit.
+proc single_load_flop {net skip} {
+  set found NULL
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $skip} {
+      continue
+    }
+    if {$found ne "NULL"} {
+      return NULL
+    }
+    set found $iterm
+  }
+  if {$found eq "NULL" || ![string match sg13g2_sdf* [[[$found getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return $found
+}
+
+# Find the first free x at or east of a position in a row, past fixed cells
+proc free_x {row x width} {
+  global fixed_boxes
+  set row_box [$row getBBox]
+  set x [expr {max($x, [$row_box xMin])}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $fixed_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$y_min >= [$row_box yMax] || $y_max <= [$row_box yMin]} {
+        continue
+      }
+      if {$x_min < $x + $width && $x_max > $x} {
+        set x $x_max
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$row_box xMax]} {
+    return -1
+  }
+  return $x
+}
+
+# Collect the cells fixed so far
+set ::fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set anchored 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || [string match *tap* [$macro getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_on_top [expr {[$macro getOrient] eq "MX"}]
+
+  # Find the flops of each data pin
+  set targets {}
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match A_DOUT* $name] && ![string match A_DIN* $name]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set flop [single_load_flop $net $iterm]
+    if {$flop eq "NULL" || ([string match A_DOUT* $name] && [[$flop getMTerm] getName] ne "D")
+        || ([string match A_DIN* $name] && [[$flop getMTerm] getName] ne "Q")} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend targets [list [expr {$x - [[[$flop getInst] getMaster] getWidth] / 2}] [$flop getInst]]
+  }
+  if {[llength $targets] == 0} {
+    continue
+  }
+
+  # Collect the first six rows outside the mouth, nearest first
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$pins_on_top} {
+      set distance [expr {[$row_box yMin] - [$box yMax]}]
+    } else {
+      set distance [expr {[$box yMin] - [$row_box yMax]}]
+    }
+    if {$distance >= $mouth && $distance < $mouth + 6 * [$row_box dy]} {
+      lappend rows [list $distance $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  if {[llength $rows] < 4} {
+    utl::error FLW 923 "anchors: [$macro getName] has [llength $rows] free rows at its pins"
+  }
+
+  # Put each flop in the nearest row with room within 30 um of its pin
+  foreach target [lsort -integer -index 0 $targets] {
+    lassign $target wanted inst
+    set wanted [expr {$wanted - ($wanted % $site)}]
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach entry $rows {
+      set row [lindex $entry 1]
+      set x [free_x $row $wanted $width]
+      if {$x < 0} {
+        continue
+      }
+      if {$best eq {} || abs($x - $wanted) < abs([lindex $best 0] - $wanted) - 30 * $dbu} {
+        set best [list $x $row]
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 924 "anchors: no room for [$inst getName] at [$macro getName]"
+    }
+    lassign $best x row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set placed [$inst getBBox]
+    lappend ::fixed_boxes [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]
+    incr anchored
+  }
+  puts [format "anchors: %-40s %3d data flops in %d rows" [$macro getName] [llength $targets] [llength $rows]]
+}
+puts "anchors: $anchored SRAM data flops fixed at their pins"

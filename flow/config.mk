@@ -27,13 +27,14 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/anchors.tcl
 export PLACE_DENSITY = 0.58
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Clock tree
 # The kit's Liberty limits every cell to a fanout of 8, clock buffers included
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export MELITAEA_FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SETUP_SLACK_MARGIN = 0.1

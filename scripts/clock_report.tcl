@@ -8,6 +8,7 @@ foreach name {CLOCK_DB CLOCK_SPEF CLOCK_LIBS CLOCK_SDC CLOCK_CORNER CLOCK_MODE} 
     exit 1
   }
 }
+# CLOCK_SPEF may instead name the platform's wire RC script, for a placed database
 foreach path [concat $::env(CLOCK_DB) $::env(CLOCK_SPEF) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)] {
   if {![file exists $path]} {
     puts "FAIL: $path does not exist"
@@ -22,7 +23,12 @@ read_db $::env(CLOCK_DB)
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
-read_spef $::env(CLOCK_SPEF)
+if {[string match *.spef $::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $::env(CLOCK_SPEF)
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 foreach sdc $::env(CLOCK_SDC) {
   read_sdc $sdc
@@ -78,6 +84,102 @@ foreach clock [all_clocks] {
     puts [format "%-12s %-5s %-40s %.3f ns, %.3f ns ahead of the flops' mean" \
       $label $name $pin $arrival [expr {$mean - $arrival}]]
   }
+}
+
+# Report the tree's depth and delay below each clock gate
+proc levels_below {net} {
+  set deepest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+        && [$output getNet] ne "NULL"} {
+      set deepest [expr {max($deepest, 1 + [levels_below [$output getNet]])}]
+    }
+  }
+  return $deepest
+}
+
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+      set found [concat $found [sinks_below [$output getNet]]]
+    } else {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+set depth_count [dict create]
+set gate_count 0
+set worst_gate ""
+set worst_lead 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set net [[$inst findITerm GCLK] getNet]
+  dict incr depth_count [levels_below $net]
+  set gate_arrival [pin_arrival [sta::find_pin "[$inst getName]/CLK"]]
+  foreach sink [sinks_below $net] {
+    set sink_pin [sta::find_pin $sink]
+    if {$sink_pin eq "NULL" || $gate_arrival eq ""} {
+      continue
+    }
+    set arrival [pin_arrival $sink_pin]
+    if {$arrival ne "" && $arrival - $gate_arrival > $worst_lead} {
+      set worst_lead [expr {$arrival - $gate_arrival}]
+      set worst_gate [$inst getName]
+    }
+  }
+}
+set histogram [lmap depth [lsort -integer [dict keys $depth_count]] {format "%d levels: %d" $depth [dict get $depth_count $depth]}]
+puts [format "%-12s clock gates %d, buffer levels below a gate: %s" $label $gate_count [join $histogram ", "]]
+if {$gate_count > 0} {
+  puts [format "%-12s largest gate-to-register delay %.3f ns, below %s" $label $worst_lead $worst_gate]
+}
+
+# Report where the launch and capture clocks of the worst setup paths part
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+  set launch [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
+  set capture_path [$path_end target_clk_path]
+  if {$capture_path eq "NULL" || $capture_path eq ""} {
+    continue
+  }
+  set capture [lreverse [lmap pin [$capture_path pins] {get_full_name $pin}]]
+  set clock_pins [lsearch -all -inline -glob $launch */CLK]
+  set end_pin [lindex $capture end]
+  if {$clock_pins eq ""} {
+    puts [format "%-12s path to %s starts at a port" $label $end_pin]
+    continue
+  }
+  set launch_clock_pin [lindex $clock_pins end]
+  set common ""
+  foreach launch_pin $launch capture_pin $capture {
+    if {$launch_pin ne $capture_pin} {
+      break
+    }
+    set common $launch_pin
+  }
+  if {$common eq ""} {
+    puts [format "%-12s path to %s: launch and capture clocks share no pin" $label $end_pin]
+    continue
+  }
+  set common_arrival [pin_arrival [sta::find_pin $common]]
+  puts [format "%-12s slack %.3f ns to %s: clocks part at %s (%.3f ns), then %.3f ns to the launch and %.3f ns to the capture register" \
+    $label [expr {[$path_end slack] * 1e9}] $end_pin $common $common_arrival \
+    [expr {[pin_arrival [sta::find_pin $launch_clock_pin]] - $common_arrival}] \
+    [expr {[pin_arrival [sta::find_pin $end_pin]] - $common_arrival}]]
 }
 
 # Report the skew of the registers on port paths
