@@ -170,6 +170,7 @@ signoff: $(FINAL_GDS)
 	$(PYTHON) scripts/check_reset_x.py || failed="$$failed check_reset_x"; \
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(FINAL_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory views-check LANES=$(LANES) || failed="$$failed views-check"; \
 	$(MAKE) --no-print-directory mutant-checks || failed="$$failed mutant-checks"; \
 	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

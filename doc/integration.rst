@@ -2,135 +2,435 @@
 Melitaea-ICS integration notes
 ==============================
 
-``melitaea`` is delivered as one flat hard macro on IHP SG13G2. Its wide
-stream interfaces leave on the north edge, where the transform and front-end
-block abuts. AHB-Lite, clocks, resets and scan are on the south edge. The
-outline is a rectangle of about 2:1 with the long edge north, and its size is
-fixed from the first synthesis. Take the size and the pin positions from the
-delivered LEF.
+``melitaea`` is delivered as one flat hard macro on IHP SG13G2. Its six stream
+interfaces leave on the north edge, where the transform and front-end block
+abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
+block's signals route on Metal1 to Metal5 and its supply grid ends on
+TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Pins
-====
+Every figure in these notes comes from the final layout of run route2-lanes4
+in ``runs/``, read from the views that ``make views`` wrote for it. That layout
+is not signed off. Its open items are listed in *Melitaea-ICS feedback
+canceller*, section Status. The figures will change with the next layout, and
+``scripts/integration_figures.py`` prints the tables below from a new set of
+views (section Hand-off views).
 
-The north pin order is the neighbour's, because that block has no room to
-reorder its pins. It is kept in ``flow/pin_order.txt``, which the floorplan
-reads and the hand-off includes. Each edge line names the edge and the pin
-layer, and each following line lists one interface. Interfaces and bus bits go
-from west to east in the order listed, bit 0 first.
+Outline and pins
+================
+
+The die is 2476.32 x 1251.18 um with its origin at the lower left corner, and
+the core is 2456.16 x 1228.50 um inside it. The abstract covers the whole die
+on Metal1 to Metal5 and on TopMetal1, except each pin and its spacing, so a
+route at the top reaches a pin from the block's edge. It contains no TopMetal2.
+
+Every signal pin is a Metal4 rectangle of 0.24 x 1.0 um that touches the die
+edge, centred on the 0.48 um Metal4 track grid. Within an interface the pins
+follow each other at 2.40 um (five tracks), in the order of the pin-order file
+``flow/pin_order.txt``, from west to east and bit 0 first. Each interface
+starts at the position in the table below, and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Layer
-     - Interfaces, west to east
-   * - north
-     - Metal4
-     - ``symbol_``, ``carrier_``, ``estimate_``, ``tap_``, ``rx_``, ``tx_``
-   * - south
-     - Metal4
-     - ``ahb_``, ``hclk`` and ``hresetn``, ``clk`` and ``rst_n``, ``scan_``,
-       ``test_mode``
+   * - Interface
+     - Edge
+     - Pins
+     - First pin x (um)
+     - Last pin x (um)
+   * - ``symbol_``
+     - north
+     - 27
+     - 371.52
+     - 433.92
+   * - ``carrier_``
+     - north
+     - 34
+     - 1011.84
+     - 1091.04
+   * - ``estimate_``
+     - north
+     - 23
+     - 1416.96
+     - 1469.76
+   * - ``tap_``
+     - north
+     - 27
+     - 1796.16
+     - 1858.56
+   * - ``rx_``
+     - north
+     - 28
+     - 2050.56
+     - 2115.36
+   * - ``tx_``
+     - north
+     - 26
+     - 2308.80
+     - 2368.80
+   * - ``ahb_``
+     - south
+     - 82
+     - 326.40
+     - 520.80
+   * - ``hclk``, ``hresetn``
+     - south
+     - 2
+     - 530.40
+     - 532.80
+   * - ``clk``, ``rst_n``
+     - south
+     - 2
+     - 1650.24
+     - 1652.64
+   * - ``scan_``
+     - south
+     - 17
+     - 1662.24
+     - 1700.64
+   * - ``test_mode``
+     - south
+     - 1
+     - 1710.72
+     - 1710.72
 
-Each interface of the neighbour's forward transform (``symbol_``,
-``carrier_``), inverse transform (``estimate_``, ``tap_``) and front end
-(``rx_``, ``tx_``) thus sits together. Each port is registered next to its
-pin, and no combinational path runs from an input to an output. The north
-ports are constrained with 3.4 ns outside the block, in and out, and the
-AHB-Lite ports with 10 ns. The budgets inside are derived in *Melitaea-ICS
-specification*, section Timing budgets.
+The north order is the neighbour's, because that block has no room to reorder
+its pins. Each interface of its forward transform (``symbol_``, ``carrier_``),
+inverse transform (``estimate_``, ``tap_``) and front end (``rx_``, ``tx_``)
+therefore stands together. The floorplan check holds the final layout to this
+order, to the layer and to the pitch, and it fails when an AHB-Lite, clock,
+reset or scan port is not on the south edge or a stream port is not on the
+north edge.
+
+The abstract carries no antenna figures, so a net that crosses the block's edge
+can break the antenna rule in the chip's GDS while the router's antenna check
+passes. Before global routing at the top, put an antenna diode
+(``sg13g2_antennanp``) beside each input pin of the block and beside each gate
+that a block output drives, and run the kit's antenna deck on the chip's GDS.
+
+Each port is registered next to its pin, and no combinational path runs from
+an input port to an output port. The north ports are constrained with 3.4 ns
+outside the block, in and out, and the AHB-Lite ports with 10 ns. The budgets
+inside are derived in *Melitaea-ICS specification*, section Timing budgets.
 
 Supplies
 ========
 
-``VDD`` and ``VSS`` are the TopMetal1 straps of the block's grid, which are its
-supply pins. You connect them from the chip's TopMetal2 grid. The block
-contains no TopMetal2 shape, so the chip can route its TopMetal2 straps over
-the block freely. Note that the chip's straps over the block must still keep
-5 um between TopMetal2 lines where one is wider than 5 um and they run side by
-side for more than 50 um (rule TM2.bR of the PDK).
+``VDD`` and ``VSS`` are the TopMetal1 straps of the block's grid. You connect
+them from the chip's TopMetal2 grid with TopVia2 where the straps cross it.
 
-The block's static IR drop limit is 3 percent on each rail, measured from its
-TopMetal1 pins. The drop in the chip's grid down to those pins adds to it, so
-the chip's share is its total budget less these 3 percent.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
-=================
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First strap x (um)
+     - Strap y (um)
+   * - ``VDD``
+     - 41
+     - 4.00
+     - 60.00
+     - 53.08
+     - 11.12 to 1240.47
+   * - ``VSS``
+     - 41
+     - 4.00
+     - 60.00
+     - 23.08
+     - 10.71 to 1240.06
+
+``VDD`` also has two TopMetal1 shapes of 2 um width at x = 1637.5 um, in the
+gap between the west and east tap macros, which are part of its pin. Note that
+the chip's straps over the block must keep 5 um between TopMetal2 lines where
+one is wider than 5 um and they run side by side for more than 50 um (rule
+TM2.bR of the PDK).
+
+The static IR-drop limit is 3 percent of the supply on each rail, from the
+chip's supply to every cell and macro pin of the block. Sign-off measured the
+block's own share from its TopMetal1 pins, fed ideally, at the workload power
+of 65.9 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
+to those pins at that power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Block drop
+     - Left to the chip
+   * - ``VDD``
+     - 0.113 % (1.36 mV)
+     - 2.887 % (34.6 mV)
+   * - ``VSS``
+     - 0.089 % (1.06 mV)
+     - 2.911 % (34.9 mV)
+
+Clocks, resets and modes
+========================
+
+Both clocks enter on the south edge and are asynchronous to each other. The
+tree of ``clk`` runs from its pin through the gap between the lower tap
+macros. The insertion delay below runs from the clock pin to the earliest and
+the latest register, without a driver at the pin. Your driver into the clock
+pin sees the pin capacitance and adds its own delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Requirement
+     - Frequency
+     - Insertion delay, slow (ns)
+     - Insertion delay, fast (ns)
+     - Pin capacitance, slow (pF)
    * - ``clk``
      - 117.5 MHz (8.51 ns) in function, 25 MHz in scan shift
+     - 1.821 to 3.019
+     - 0.836 to 1.405
+     - 0.139
    * - ``hclk``
-     - 50 MHz (20 ns) in function, asynchronous to ``clk``, 25 MHz in scan
-       shift
-   * - ``rst_n``
-     - active low, asserted at any time, at least 4 ``clk`` cycles. The block
-       synchronizes its release
-   * - ``hresetn``
-     - active low, at least 2 ``hclk`` cycles, released synchronously to
-       ``hclk`` by the fabric. The block uses it directly
-   * - ``test_mode``
-     - 0 in function, 1 in scan. Static in each mode
-   * - ``scan_enable``
-     - 0 in function, 1 in scan shift
+     - 50 MHz (20 ns) in function, 25 MHz in scan shift
+     - 0.645 to 0.679
+     - 0.285 to 0.308
+     - 0.050
 
-The clock tree of ``clk`` enters from its south pin through the gap between the
-lower tap macros. Each reset can be applied alone. What each one does at the
-ports is given in *Melitaea-ICS interface*, section Resets.
+The Liberty models carry the insertion delay as the clock tree path of each
+clock pin, and every arc of a port already contains it. Time the block with
+propagated clocks once the chip's tree is built. With ideal clocks, the timer
+takes the clock tree path off every arc, as for a tree that is yet to be
+balanced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Assertion and release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - active low, asserted at any time. The block synchronizes its release
+       through two flops, which ``test_mode`` bypasses
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - active low, released synchronously to ``hclk`` by the fabric, as AMBA
+       requires. The block uses it directly
+
+The lengths keep each crossing loop idle long enough for the other domain to
+see it. Each reset can be applied alone, and what it does at the ports is given
+in *Melitaea-ICS interface*, section Resets. In the Liberty models both resets
+have a setup arc and no hold arc. The block bounds their paths to one ``clk``
+period without clock latency and drops hold on them, and you should constrain
+them the same way at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_enable``
+     - ``clk`` and ``hclk``
+   * - ``func``
+     - 0
+     - 0
+     - 117.5 MHz and 50 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both at 25 MHz, in phase
+
+Both pins are static in each mode. You must change ``test_mode`` only while
+``rst_n`` is asserted, and assert ``rst_n`` again after you lower it.
+
+Port timing
+===========
+
+The table gives the worst arc of each interface in the functional models, with
+10 fF on each output. Clock to output and the setup and hold times count from
+the clock pin and include the insertion delay, and a negative setup time means
+that data may arrive after the edge at the pin. A hold time is the largest of
+the margins to the interface's registers, as the model writer keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock to output, slow (ns)
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Clock to output, fast (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - ``symbol_``
+     - 4.712
+     - 0.907
+     - 0.769
+     - 1.923
+     - 0.118
+     - 0.516
+   * - ``carrier_``
+     - 3.496
+     - -0.914
+     - 1.724
+     - 1.561
+     - -0.528
+     - 0.839
+   * - ``estimate_``
+     - 3.908
+     - 0.462
+     - 1.556
+     - 1.705
+     - -0.062
+     - 0.801
+   * - ``tap_``
+     - 4.002
+     - -1.353
+     - 1.883
+     - 1.752
+     - -0.747
+     - 0.871
+   * - ``rx_``
+     - 3.749
+     - -1.167
+     - 1.746
+     - 1.674
+     - -0.621
+     - 0.838
+   * - ``tx_``
+     - 4.008
+     - -1.224
+     - 1.546
+     - 1.686
+     - -0.681
+     - 0.802
+   * - ``ahb_``
+     - 1.314
+     - 1.482
+     - 0.304
+     - 0.557
+     - 0.495
+     - 0.144
 
 Contract with the neighbour
 ===========================
 
-The block and the neighbouring transform block form a loop, and the block
-relies on the neighbour for the following:
+The block and the neighbouring transform block form a loop. Every stream is
+AXI4-Stream on ``clk``. A beat is transferred at an edge where ``tvalid`` and
+``tready`` are both high, and the sender keeps ``tvalid`` and its payload still
+until then. The block's ``tvalid`` and ``tready`` outputs come from flops. Each
+of its inputs holds room for one beat that arrives in the cycle after it lowers
+``tready``, and ``rx_tready`` falls in the cycle after each transfer. The fields
+of each stream are given in *Melitaea-ICS interface*, section Streams.
+
+The block relies on the neighbour for the following:
 
 #. Each readout on ``symbol_`` is transferred within 1,024 ``rx`` samples
-   (250 us) of its symbol's completion. A slower readout is padded with zeros,
-   and a much slower one can corrupt the next readout without a flag.
-#. Exactly one carrier group goes back on ``carrier_`` for each readout, in
-   ascending bin order, with ``tlast`` on bin 2,047.
+   (250 us) of its symbol's completion. A later readout is padded with zeros
+   and flagged as ``readout_overrun``, and a readout still running about 6,100
+   samples after its symbol completed corrupts the next readout without a
+   flag.
+#. Exactly one carrier group goes back on ``carrier_`` for each readout, after
+   that readout's ``tlast``, in ascending bin order, with ``tlast`` on bin
+   2,047.
 #. For the corrections of symbol ``m`` on ``estimate_``, the tap set returned
    on ``tap_`` is the taps that were in use during symbol ``m`` plus the
    inverse transform of the corrections. Tap ``t`` weights the cancelled
    sample ``t+1`` samples back, at 4.096 MS/s.
-#. One tap set of exactly ``TAPS`` = 24 x ``LANES`` beats goes back for each
-   correction stream, in order, complete before the strobe that starts symbol
-   ``m+2``. A late set or one of the wrong length is discarded and flagged in
-   STATUS, and the next set is taken normally.
+#. One tap set of exactly ``TAPS`` = 24 x ``LANES`` = 96 beats goes back for
+   each correction stream, in the order of the streams.
 #. The neighbour restarts its side of the streams when ``rst_n`` is asserted.
 
-``model/neighbour.py`` is the model of the neighbour that the test vectors
-use, and you can take it as the reference for the transforms' scaling.
+The set for symbol ``m`` is due at the strobe that starts symbol ``m+2``
+(``rx_tuser[0]`` on an accepted sample, symbols counted modulo 16 by strobes
+only). It takes effect from that strobe's sample on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last tap of the set for symbol ``m``
+     - Outcome
+   * - transferred before the cycle in which strobe ``m+2`` is accepted
+     - the set waits in the shadow bank and swaps in at strobe ``m+2``.
+       ``tap_tready`` is low while it waits
+   * - transferred in that cycle or later
+     - the set is discarded and ``tap_late`` is set, once the first swap
+       since ``rst_n`` has taken place
+   * - with a count other than ``TAPS``
+     - the set is discarded, ``tap_length`` is set and the due strobe of that
+       stream is dropped
+
+In normal operation the corrections of symbol ``m`` stream during symbol
+``m+1``, and the set is complete long before strobe ``m+2``. Across the null
+symbol, the set from symbol 75 waits for the first strobe of the next frame.
+``model/neighbour.py`` is the model of the neighbour that the test vectors use,
+and you can take it as the reference for the transforms' scaling.
 
 Hand-off views
 ==============
+
+``make views`` writes the views from the final routed database into the
+``views`` folder next to the flow's results, one OpenROAD session for the
+abstract and one for each mode and corner of the timing models
+(``flow/views.tcl``). ``make views-commit`` copies the abstract and the two
+functional models into ``views/`` of the repository, and each copy starts with
+a line that names its generator.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``melitaea.gds``
      - the layout, with the SRAM macros
    * - LEF
-     - abstract with the pins and the TopMetal1 supply straps
+     - ``melitaea.lef``
+     - abstract with the signal pins, the TopMetal1 supply pins and the
+       obstructions on Metal1 to TopMetal1
    * - Liberty, slow
-     - 1.08 V, 125 C
+     - ``melitaea_func_slow_1p08V_125C.lib``
+     - 1.08 V, 125 C, maximum RC, functional mode
    * - Liberty, fast
-     - 1.32 V, -40 C
+     - ``melitaea_func_fast_1p32V_m40C.lib``
+     - 1.32 V, -40 C, minimum RC, functional mode
+   * - Liberty, scan shift
+     - ``melitaea_shift_slow_1p08V_125C.lib``, ``melitaea_shift_fast_1p32V_m40C.lib``
+     - as above, with ``test_mode`` and ``scan_enable`` at 1, which gives the
+       scan ports their arcs
    * - netlist
-     - Verilog with scan chains and clock gates
+     - ``melitaea.v``, ``melitaea.pg.v``
+     - Verilog with scan chains and clock gates, the second one with ``VDD``
+       and ``VSS``
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``melitaea_slow_1p08V_125C.spef``, ``melitaea_fast_1p32V_m40C.spef``
+     - parasitics extracted from the final layout, at maximum and minimum RC
    * - SDC
-     - the constraints of each mode (``func``, ``shift``)
+     - ``func.sdc``, ``shift.sdc``
+     - each mode's constraints as sign-off reads them. They source the
+       sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``)
    * - pin order
-     - ``flow/pin_order.txt``
+     - ``pin_order.txt``
+     - the contract with the neighbour
 
-Each view comes from the final routed database of a clean build. The state of
-sign-off, and any target that is not met yet, are given in the README and in
-``runs/``.
+The kit's OpenRCX rules hold one nominal corner. The SPEF of the slow corner
+takes its capacitance 12 percent up and the fast one 12 percent down, as
+sign-off's corners do. Each timing model is written from its mode's SDC without
+the driving cell on the inputs, because the model writer would count that cell
+into every arc. The models carry no derate, so you apply the chip's on-chip
+variation to them at the top.
+
+``scripts/integration_figures.py`` prints the tables of these notes from the
+views of a run and from sign-off's output of the same layout, with the run's
+name in their heading.
+
+``make views-check`` reads the views back (``scripts/check_views.py``). It
+compares the pins of the abstract and of every model with the netlist's ports,
+directions and the pin-order file's layers, and checks the supply pins and the
+obstructions. For each functional model, it times the model in a wrapper and
+the routed design with sign-off's parasitics, both without derate, and compares
+the clock to output of ``symbol_tdata[0]`` and the setup time of
+``rx_tdata[0]``. They must agree within 1 percent or 0.5 ps, the tolerance that
+sign-off allows a rebuilt Liberty figure. The routed session is also held to
+sign-off's own slack of both ports with the SDC as sign-off reads it. On run
+route2-lanes4 the model and the routed design were 0.22 ps apart at most, and
+the slacks equal sign-off's. The scan shift models are compared by their pins
+only.

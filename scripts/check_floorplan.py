@@ -70,15 +70,18 @@ def read_pin_order(path):
         words = line.split()
         if words[0] in ("north", "south"):
             edge = words[0]
-            edges[edge] = {"layer": words[1], "pins": []}
+            edges[edge] = {"layer": words[1], "pins": [], "groups": []}
             continue
+        group = []
         for word in words:
             bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", word)
             if bus:
                 first, last = int(bus.group(2)), int(bus.group(3))
-                edges[edge]["pins"] += [f"{bus.group(1)}[{bit}]" for bit in range(first, last + 1)]
+                group += [f"{bus.group(1)}[{bit}]" for bit in range(first, last + 1)]
             else:
-                edges[edge]["pins"].append(word)
+                group.append(word)
+        edges[edge]["pins"] += group
+        edges[edge]["groups"].append(group)
     return edges
 
 
@@ -245,6 +248,56 @@ for edge, listed in pin_order.items():
     check(f"{edge} pins", not wrong and in_order,
           f"{len(placed)} pins on the {edge} edge, {listed['layer']}, "
           f"{'in' if in_order else 'out of'} the pin-order file's order" + (f", {wrong[0]}" if wrong else ""))
+# Pin pitch within each interface
+# The neighbour's pins face these at five Metal4 tracks, as the integration notes state
+pin_pitch = int(round(2.40 * dbu))
+for edge, listed in pin_order.items():
+    uneven = []
+    for group in listed["groups"]:
+        centres = []
+        for name in group:
+            bterm = block.findBTerm(name)
+            boxes = [pin_box for pin in bterm.getBPins() for pin_box in pin.getBoxes()] if bterm else []
+            if len(boxes) == 1:
+                centres.append((name, (boxes[0].xMin() + boxes[0].xMax()) // 2))
+        for (first, first_x), (second, second_x) in zip(centres, centres[1:]):
+            if second_x - first_x != pin_pitch:
+                uneven.append(f"{first} to {second} {microns(second_x - first_x):.3f} um")
+        if len(centres) != len(group):
+            uneven.append(f"{len(group) - len(centres)} pins of {group[0]}'s interface not found")
+    check(f"{edge} pitch", not uneven,
+          f"{len(listed['groups'])} interfaces at {microns(pin_pitch):.2f} um from pin to pin"
+          + (f", {uneven[0]}" if uneven else ""))
+
+# Interface sides
+# Every stream faces the neighbour on the north edge. AHB-Lite, clocks, resets and scan
+# stay on the south edge, whatever the pin-order file lists.
+south_ports = re.compile(r"^(ahb_\w+|scan_\w+|test_mode|clk|hclk|rst_n|hresetn)(\[\d+\])?$")
+north_ports = re.compile(r"^(rx|tx|symbol|carrier|estimate|tap)_\w+(\[\d+\])?$")
+sides = {"north": 0, "south": 0}
+misplaced = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    boxes = [pin_box for pin in bterm.getBPins() for pin_box in pin.getBoxes()]
+    if boxes and all(pin_box.yMax() == die.yMax() for pin_box in boxes):
+        side = "north"
+    elif boxes and all(pin_box.yMin() == die.yMin() for pin_box in boxes):
+        side = "south"
+    else:
+        side = "no edge"
+    wanted = "south" if south_ports.match(name) else "north" if north_ports.match(name) else None
+    if wanted is None:
+        misplaced.append(f"{name} belongs to no interface")
+    elif side != wanted:
+        misplaced.append(f"{name} on the {side}, not the {wanted} edge")
+    else:
+        sides[side] += 1
+check("interface sides", not misplaced,
+      f"{sides['north']} stream ports on the north edge, {sides['south']} AHB-Lite, clock, reset and scan "
+      f"ports on the south edge" + (f", {misplaced[0]}" if misplaced else ""))
+
 listed_pins = {name for listed in pin_order.values() for name in listed["pins"]}
 others = [bterm.getName() for bterm in block.getBTerms()
           if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getName() not in listed_pins]

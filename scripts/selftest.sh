@@ -12,6 +12,8 @@ FINAL_NETLIST=${FINAL_NETLIST:-$RESULTS/6_final.v}
 FINAL_SPEF=${FINAL_SPEF:-$RESULTS/6_final.spef}
 FLOORPLAN_ODB=${FLOORPLAN_ODB:-$RESULTS/2_floorplan.odb}
 FUNC_SDC=${FUNC_SDC:-constraints/func.sdc}
+VIEWS_DIR=${VIEWS_DIR:-$RESULTS/views}
+SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/melitaea}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 NUM_CORES=${NUM_CORES:-4}
 PYTHON=${PYTHON:-python3}
@@ -23,12 +25,16 @@ SLOW_LIBS="$KIT_LIB/sg13g2_stdcell_slow_1p08V_125C.lib
   $KIT_LIB/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
   $KIT_LIB/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
 FINAL_SDC=${FINAL_ODB%.odb}.sdc
+TECH_LEF=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SLOW_VIEW=$VIEWS_DIR/melitaea_func_slow_1p08V_125C.lib
+SHIFT_VIEW=$VIEWS_DIR/melitaea_shift_slow_1p08V_125C.lib
 
 # Check the inputs
 echo "selftest: bad inputs from $RESULTS into $WORK"
 missing=0
 for path in "$FINAL_ODB" "$FINAL_SDC" "$FINAL_NETLIST" "$FINAL_SPEF" "$FLOORPLAN_ODB" "$FUNC_SDC" \
-    design.json flow/config.mk flow/pin_order.txt $SLOW_LIBS; do
+    design.json flow/config.mk flow/pin_order.txt $SLOW_LIBS "$TECH_LEF" "$VIEWS_DIR/melitaea.lef" \
+    "$SLOW_VIEW" "$SHIFT_VIEW" "$SIGNOFF_DIR/timing/func/slow_1p08V_125C/sta.tsv"; do
   if [ ! -f "$path" ]; then
     echo "selftest: $path does not exist"
     missing=1
@@ -134,6 +140,25 @@ elif fault == "top_metal2":
     wire = odb.dbSWire.create(supply, "ROUTED")
     odb.dbSBox.create(wire, layer, x, y, x + 10 * dbu, y + 10 * dbu, "STRIPE")
     print(f"top_metal2: 10 x 10 um on {supply.getName()} at the core centre")
+elif fault in ("pin_shift", "pin_side"):
+    # Replace the pin's one shape by a moved copy, one Metal4 track east or onto the
+    # north edge beyond the last stream pin
+    name = "tx_tdata[5]" if fault == "pin_shift" else "scan_enable"
+    bterm = block.findBTerm(name)
+    old_pin = bterm.getBPins()[0]
+    box = old_pin.getBoxes()[0]
+    layer = box.getTechLayer()
+    width, height = box.xMax() - box.xMin(), box.yMax() - box.yMin()
+    if fault == "pin_shift":
+        x, y = box.xMin() + int(0.48 * dbu), box.yMin()
+    else:
+        die = block.getDieArea()
+        x, y = die.xMax() - 20 * dbu, die.yMax() - height
+    odb.dbBPin.destroy(old_pin)
+    pin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(pin, layer, x, y, x + width, y + height)
+    pin.setPlacementStatus("PLACED")
+    print(f"{fault}: {name} moved to ({x / dbu:.2f}, {y / dbu:.2f})")
 elif fault == "cells":
     cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()]
@@ -227,6 +252,46 @@ floorplan_case() {
   floorplan_check "$folder/6_final.odb"
 }
 
+views_check() {
+  timeout "$TIME_LIMIT" "$PYTHON" scripts/check_views.py --views "$VIEWS_DIR" --db "$FINAL_ODB" \
+    --signoff "$SIGNOFF_DIR" --pin-order flow/pin_order.txt --kit-lib "$KIT_LIB" --tech-lef "$TECH_LEF" \
+    --jobs "$NUM_CORES" "$@"
+}
+
+# Copy a view with one line changed, and check the copy
+view_case() {
+  local name=$1 source=$2 script=$3
+  shift 3
+  local copy
+  copy=$WORK/views_$name/$(basename "$source")
+  mkdir -p "$WORK/views_$name"
+  sed -e "$script" "$source" > "$copy"
+  if cmp -s "$source" "$copy"; then
+    echo "the fault changed nothing in $copy"
+    return 1
+  fi
+  views_check --work "$WORK/views_$name" "$@" "$copy"
+}
+
+# Scale the slow model's clock to output of symbol_tdata[0] by 5 percent
+arc_case() {
+  mkdir -p "$WORK/views_arc"
+  local copy
+  copy=$WORK/views_arc/$(basename "$SLOW_VIEW")
+  "$PYTHON" - "$SLOW_VIEW" "$copy" << 'EOF' || return 1
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index('pin("symbol_tdata[0]")')
+found = re.compile(r'cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)').search(text, start)
+scaled = ",".join(f"{float(value) * 1.05:.5f}" for value in found.group(1).split(","))
+open(sys.argv[2], "w").write(text[:found.start(1)] + scaled + text[found.end(1):])
+print(f"arc: symbol_tdata[0] cell_rise {found.group(1)} to {scaled}")
+EOF
+  views_check --work "$WORK/views_arc" --liberty "$copy"
+}
+
 # Copy the functional SDC with a clock-path slew limit far below the tree
 slew_case() {
   mkdir -p "$WORK/clock_slew"
@@ -251,6 +316,7 @@ run_case floorplan-good pass '^0 missed' good_floorplan
 run_case scan-sim-good pass '^PASS' "$PYTHON" scripts/scan_shift_sim.py "$FINAL_NETLIST" \
   --work "$WORK/scan_good" --timeout "$TIME_LIMIT"
 run_case clock-report-good pass '^clock report func/slow: (the SDC sets no|[0-9]+ clock-tree pins)' clock_check "$FUNC_SDC"
+run_case views-good pass '^0 missed' views_check --work "$WORK/views_good"
 
 # Run the bad inputs
 run_case scan-sim-cut fail '^FAIL: chain 0 breaks' scan_case cut
@@ -260,6 +326,13 @@ run_case reset_x-tx_tvalid fail '^X/Z on tx_tvalid' reset_case
 run_case floorplan-flip fail '^MISS macro symbol_q' floorplan_case flip 6_final.odb
 run_case floorplan-topmetal2 fail '^MISS TopMetal2' floorplan_case top_metal2 6_final.odb
 run_case floorplan-utilization fail '^MISS utilization' floorplan_case cells 2_floorplan.odb
+run_case floorplan-pitch fail '^MISS north pitch' floorplan_case pin_shift 6_final.odb
+run_case floorplan-side fail '^MISS interface sides' floorplan_case pin_side 6_final.odb
+run_case views-arc fail '^MISS clock to output symbol_tdata\[0\] rise' arc_case
+run_case views-lef-layer fail '^MISS abstract pins' view_case lef_layer "$VIEWS_DIR/melitaea.lef" \
+  '/^  PIN tx_tdata\[3\]$/,/^  END/s/LAYER Metal4/LAYER Metal3/' --liberty "$SHIFT_VIEW" --lef
+run_case views-direction fail '^MISS model pins' view_case direction "$SHIFT_VIEW" \
+  '/pin("rx_tready")/,/direction/s/direction : output/direction : input/' --liberty
 run_case clock-report-slew fail '^MISS .* slew' slew_case
 run_case clock-report-skew fail '^MISS clk .* from the mean' skew_case
 

@@ -97,3 +97,12 @@ reason = "four-phase status loop from clk to hclk, request and acknowledge throu
 scheme = "qualified"
 from = ["u_registers.status_word"]
 reason = "the status snapshot stays still while the synchronized request loads the hclk copies"
+
+# Hand-off views, rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/melitaea.lef"
+built = "build/flow/results/ihp-sg13g2/melitaea/$variant/views/melitaea.lef"
+
+[[rebuilt]]
+committed = "views/melitaea_func_*.lib"
+built = "build/flow/results/ihp-sg13g2/melitaea/$variant/views/melitaea_func_*.lib"
