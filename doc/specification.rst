@@ -766,6 +766,17 @@ The clock tree places the macro clock pins about 0.7 ns ahead of the flops
 around them, which also gives the read path the same margin. Hold buffers on
 the inputs are the fallback if the tree cannot hold that offset.
 
+Every clock gate is copied after global placement, once for each group of at
+most 32 of its flops within 300 um, and each copy stands at its group's
+centroid. The gated tree below a copy is then two buffer levels deep, and the
+gate is clocked about 0.7 ns ahead of its flops. A gate whose enable comes from
+a port would then break the 0.5 ns port-register skew, so its copies serve
+groups of at most 8 flops within 80 um through one buffer, which the tree
+builder leaves alone. The gate is balanced as a sink of the tree, and its
+flops follow it by the gate and that buffer. After the tree, the loads of each
+clock buffer are grouped by place (8 within 200 um), and a far group gets a
+copy of its buffer, so that no clock pin hangs on a long leaf wire.
+
 Verification
 ============
 

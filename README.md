@@ -85,8 +85,12 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make route` | detailed routing, fill and the post-route ECO stage (`flow/eco.tcl`) |
 | `make final`, `make gds` | the final report and the GDS |
 | `make scan-sim`, `make clock-report` | the scan shift simulation and the clock report (insertion delay, port-register skew, clock-pin slew) on the final database |
+| `make views` | builds the hand-off views from the final database: abstract LEF, Liberty of each mode at the slow and fast corners, netlists with and without supply pins, SPEF at both corners and each mode's SDC |
+| `make views-commit` | copies the rebuilt LEF and the two functional Liberty files into `views/`, where sign-off holds them equal to the rebuilt ones |
+| `make views-check` | reads the views back against the netlist, the pin-order file and sign-off's port timing |
+| `make mutant-checks` | repeats the testbench runs with bound checks for the mutants that no port can show |
 | `make selftest` | builds a bad input for each of the project's own checks from the results and expects each check to fail on it |
-| `make signoff` | rebuilds every stage to GDS, then runs `signoff run` and the project's own checks (scan shift simulation, clock report, reset X check, floorplan check, self-tests) |
+| `make signoff` | rebuilds every stage to GDS and the views, then runs `signoff run --record` and the project's own checks (scan shift simulation, clock report, reset X check, floorplan check, view check, mutant checks, self-tests) |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
