@@ -112,7 +112,7 @@ database.
      - 3.303
      - 0.354, none over
      - 69.2 ps, none over
-     - see below
+     - overflow cleared in 14 extra iterations; -0.710 after repair; passed
 
 Causes and fixes
 ================
@@ -153,5 +153,6 @@ detect products in stage 4 (e4).
 Not run
 =======
 
-No trial ran detailed routing to the end. The run of e1b's detailed routing was
-stopped to free its cores for the third pass.
+No trial ran detailed routing to the end. The detailed routing of e1b and of e4
+was stopped to free cores for the third pass, which runs e4's inputs and gave
+the same figures as e4 through global routing (route3-lanes4).

@@ -71,3 +71,23 @@ from the flow's report, macros included.
      - 0 (router); sign-off drc passes
      - 1,770,024 (58.7%)
      - `route2-lanes4 <route2-lanes4.rst>`_, `worst path <route2-lanes4-setup.txt>`_
+   * - closure-trials (e1 to e4)
+     - 4
+     - clock tree and global routing, in trial folders
+     - +0.11 to +0.12 after the tree (e1a -0.441); -0.710 to -1.676 at global routing
+     - see record
+     - +0.06 after the tree
+     - cleared in extra iterations (e2b failed with GRT-0116)
+     - not run
+     - see record
+     - `closure-trials <closure-trials.rst>`_
+   * - route3-lanes4
+     - 4
+     - GDS, post-route ECO, views, sign-off, project checks
+     - -0.506 sign-off (GRT -0.710)
+     - -3.111 sign-off
+     - +0.017 sign-off
+     - 0 (after 15 extra GRT iterations)
+     - 0 (router)
+     - 1,817,518 (60%)
+     - `route3-lanes4 <route3-lanes4.rst>`_, `worst path <route3-lanes4-setup.txt>`_

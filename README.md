@@ -9,57 +9,68 @@ neighbouring transform block. The block is hardened flat on IHP SG13G2 at
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout at LANES = 4, second pass](runs/route2_lanes4.png)
+![Routed layout of the third pass, route3-lanes4](runs/route3_lanes4.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and `make signoff` has
-run on the frozen RTL in a clean checkout, from synthesis to GDS, through
-`signoff run` in both modes at every corner and the project's own checks
-([route2-lanes4](runs/route2-lanes4.rst)). Sign-off passed 26 checks, among
-them drc, lvs, equiv, crossings, antenna, routing, gatesim, power (65.9 mW)
-and ir (0.113%), with hold and port skew met. These items stay open with their
-figures in [signoff/pending](signoff/pending):
+**Release 1.0, not signed off.** Release 1.0 is the routed layout of run
+[route3-lanes4](runs/route3-lanes4.rst): `make gds views` and `signoff run
+--record` on a clean clone at commit 7e0a3db, with the project's own checks
+run after it. Its hand-off views are in `views/` and are described in
+[doc/integration.rst](doc/integration.rst). `signoff run` ended **SIGNOFF
+FAIL**: 26 checks pass, among them drc (0 violations), lvs, equiv, crossings,
+antenna, routing, grid, gatesim, power (74.4 mW), ir (0.223%), coverage,
+mutants, goals and rebuilt (the committed views equal the rebuilt ones), and
+hold meets at every corner in both modes (+0.017 ns). The lock check reads N/A
+in the clone, which has no lock beside it; `signoff run --only lock` in this
+checkout passes. These items stay open, with their figures and causes in
+[signoff/pending](signoff/pending):
 
-- setup at the slow corner, -0.267 ns on two carrier processor endpoints;
-- slew at 10 SRAM inputs (worst 1.280 ns) and load at 7 SRAM outputs (worst
-  99.92 fF);
-- no buffer between the scan-enable gate and each `scan_out` port (the fix is
-  in the stitcher for the next pass);
-- clock-pin slew at typical, 219.5 ps against 150 ps at 56 of 7,969 pins;
-- no row in `runs/signoff.csv`, because the run was made without `--record`
-  (`make signoff` now records);
-- the project's clock report, where three port-driven clock gates are clocked
-  up to 0.795 ns ahead of the port registers' mean (limit 0.5 ns).
+- setup at the slow corner, -0.506 ns on 12 carrier processor endpoints
+  (stage 3 slot select through the read-field multiplexer and the product
+  multiplier). The launch clock arrives 0.36 ns after the capture clock, the
+  clocks part at the root, and five buffers in series on the select cost
+  0.55 ns. This is the third attempt at setup (route-lanes4 -3.62 ns,
+  route2-lanes4 -0.267 ns, the best figure so far);
+- clock-pin slew at typical, 229.8 ps against 150 ps at 5 of 8,030 pins, where
+  one gated leaf net serves flops on both sides of `tap0_west`;
+- port-register skew at the slow corner, 0.518 ns against 0.5 ns at one
+  register (`u_sample_path.rx_valid`);
+- one buffer on the enables of a copied clock gate at 342.7 fF against 300 fF;
+- bench runs take 144 CPU s against the plan's 40 s.
 
-The hierarchy is flat, so flat timing across levels has nothing to judge.
+The SRAM pin slews and loads, the `scan_out` buffers, the record in
+`runs/signoff.csv` and the project's clock report, all open after
+route2-lanes4, now pass. `signoff run --release` was run on the same build; its
+verdict is below. The hierarchy is flat, so flat timing across levels has
+nothing to judge.
 
-**RTL freeze.** The RTL is frozen from commit 50108dd ("Freeze the RTL and the
-outline") on. The outline is fixed from the frozen netlist (766,123 um2 of
-cells after buffer removal and scan replacement, 802,366 um2 of macros, 52%
-utilization): core 2456.16 x 1228.50 um (3,017,392 um2), die 2476.32 x
-1251.18 um. A later RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit message.
+**RTL freeze.** The RTL was frozen at commit 50108dd ("Freeze the RTL and the
+outline"). Two changes followed, each named in its commit (9a729bd): the
+carrier input now pauses 7 cycles after every `tlast` beat (review finding D5),
+and the products of the differential detection are registered one stage
+earlier (the worst path of route2-lanes4). The outline is fixed from the frozen
+netlist: core 2456.16 x 1228.50 um (3,017,392 um2), die 2476.32 x 1251.18 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sample interval, rx offered every cycle | at most 28 cycles | 28 | bench `+test=throughput` |
 | Sample latency, input to output register | at most 4 cycles | 1 | bench, every run |
 | Tap set effect | exactly 2 symbols | 2 (every set, also across the null symbol) | bench `+test=workload`, `+test=late_taps` |
-| Size | about 33,000 cells, ceiling 66,000 | 34,239 logic cells at LANES = 4; 46,248 placed cells in the final layout, fill excluded (sign-off) | [synth-sweep](runs/synth-sweep.rst), [route2-lanes4](runs/route2-lanes4.rst) |
-| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [place-lanes4](runs/place-lanes4.rst) |
-| Starting utilization | 52% | 52.0% at the floorplan (frozen outline); 58.7% in the final layout | [route2-lanes4](runs/route2-lanes4.rst) |
-| Outline | about 2:1, long edge north | core 2456.16 x 1228.50 um, die 2476.32 x 1251.18 um | frozen at RTL freeze |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.56 ns at global route; -0.267 ns after routing and ECO (sign-off, 2 endpoints) | [route2-lanes4](runs/route2-lanes4.rst) |
-| Hold, 50 ps uncertainty, both corners | slack at least 0 | +0.043 ns (sign-off, both modes pass) | [route2-lanes4](runs/route2-lanes4.rst) |
-| Fabric clock hclk 50 MHz, I/O budgets | met | sign-off port skew 0.240 ns (at most 0.5); hclk paths meet with over 6 ns to spare | [route2-lanes4](runs/route2-lanes4.rst) |
-| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 7,969 of 7,969 flops; shift-mode hold passes | [route2-lanes4](runs/route2-lanes4.rst) |
-| Static IR drop | at most 3% per rail | 0.113% (1.36 mV) at 65.9 mW (sign-off) | [route2-lanes4](runs/route2-lanes4.rst) |
-| Signal layers | Metal2 to Metal5, no TopMetal2 | floorplan check passes on the placed database | [place-lanes4](runs/place-lanes4.rst) |
-| DRC, LVS, antennas | clean | sign-off drc (0 violations), lvs and antenna pass on the second pass; 0 router violations | [route2-lanes4](runs/route2-lanes4.rst), [route-lanes4](runs/route-lanes4.rst) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` at LANES = 4 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items), in CI from RTL freeze | `signoff --only coverage` at LANES = 4 |
-| Gate-level simulation | every run, from random and all-ones starts | every run passes on the final netlist of the second pass | [route2-lanes4](runs/route2-lanes4.rst) |
+| Size | about 33,000 cells, ceiling 66,000 | 34,154 logic cells; 48,624 placed cells in the final layout, fill excluded (sign-off) | [route3-lanes4](runs/route3-lanes4.rst) |
+| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [route3-lanes4](runs/route3-lanes4.rst) |
+| Starting utilization | 52% | 52% at the floorplan (frozen outline); 60.2% in the final layout | [route3-lanes4](runs/route3-lanes4.rst) |
+| Outline | about 2:1, long edge north; die at most 3,098,400 um2 | die 2476.32 x 1251.18 um (3,098,322 um2) | sign-off goals |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.710 ns at global route; -0.506 ns after routing and ECO (sign-off, 12 endpoints) | [route3-lanes4](runs/route3-lanes4.rst) |
+| Hold, 50 ps uncertainty, every corner | slack at least 0 | +0.017 ns (sign-off, both modes) | [route3-lanes4](runs/route3-lanes4.rst) |
+| Port-register skew | at most 0.5 ns | 0.518 ns at one register (sign-off, slow); 0.391 ns typical, 0.327 ns fast | [route3-lanes4](runs/route3-lanes4.rst) |
+| Clock-pin slew at typical | at most 150 ps | 229.8 ps at 5 of 8,030 pins | [route3-lanes4](runs/route3-lanes4.rst) |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 8,030 of 8,030 flops (scan shift simulation passes) | [route3-lanes4](runs/route3-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 0.223% (2.68 mV) at 74.4 mW (sign-off) | [route3-lanes4](runs/route3-lanes4.rst) |
+| DRC, LVS, antennas | clean | drc 0 violations, lvs and antenna pass; 0 router violations | [route3-lanes4](runs/route3-lanes4.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% (sign-off); the four unseen survivors have bound checks | [route3-lanes4](runs/route3-lanes4.rst) |
+| Coverage | 90% of lines and branches | 100% and 100% | [route3-lanes4](runs/route3-lanes4.rst) |
+| Gate-level simulation | every run, from random and all-ones starts | passes on the final netlist | [route3-lanes4](runs/route3-lanes4.rst) |
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
