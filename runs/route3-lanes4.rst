@@ -118,8 +118,10 @@ Project checks
      - pass, 0 missed
    * - mutant checks
      - pass, 12 runs
-   * - view check and self-tests
-     - see the sign-off section of the README
+   * - view check
+     - pass, 0 missed; models and routed design at most 0.47 ps apart
+   * - self-tests
+     - pass, 19 cases as expected (5 good inputs pass, 14 bad inputs fail)
 
 Clock structure
 ===============
@@ -141,8 +143,19 @@ before its repair. ``remove_buffers`` inside the incremental global route
 stopped with GRT-0703 (no segment connects to the pin position), and again with
 the wires of the affected nets destroyed first. The stage was left as it is.
 
+Release run
+===========
+
+``signoff run --release --out build/signoff/release`` ran on the same build and
+ended SIGNOFF FAIL, with 26 checks passed and slack, clocks, electrical and
+record failed. The record check failed on the ``melitaea:record`` row of
+``signoff/pending`` that the clone still held from route2-lanes4 (nothing
+fails under it any more), and the row is removed since.
+
 Not run
 =======
 
-``signoff run --release`` was not run on this build before the record was
-written; its verdict is in the README if it ran.
+The lock check reads N/A in the clone, which has no lock beside it.
+``signoff run --only lock`` in the main checkout, on the same limits file,
+passes. The kit's extra DRC rules and density were not run, as sign-off notes
+for a block over 10,000 cells.

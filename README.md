@@ -23,7 +23,9 @@ antenna, routing, grid, gatesim, power (74.4 mW), ir (0.223%), coverage,
 mutants, goals and rebuilt (the committed views equal the rebuilt ones), and
 hold meets at every corner in both modes (+0.017 ns). The lock check reads N/A
 in the clone, which has no lock beside it; `signoff run --only lock` in this
-checkout passes. These items stay open, with their figures and causes in
+checkout passes. The project's own checks all pass on this build: scan shift simulation,
+clock report, reset X check, floorplan check, view check, mutant checks and 19
+self-test cases. These items stay open, with their figures and causes in
 [signoff/pending](signoff/pending):
 
 - setup at the slow corner, -0.506 ns on 12 carrier processor endpoints
@@ -41,8 +43,10 @@ checkout passes. These items stay open, with their figures and causes in
 
 The SRAM pin slews and loads, the `scan_out` buffers, the record in
 `runs/signoff.csv` and the project's clock report, all open after
-route2-lanes4, now pass. `signoff run --release` was run on the same build; its
-verdict is below. The hierarchy is flat, so flat timing across levels has
+route2-lanes4, now pass. `signoff run --release` on the same build also ended **SIGNOFF FAIL**:
+26 checks pass, and slack, clocks, electrical and record fail. Release mode
+takes no pending rows, and its record check still read the `melitaea:record`
+row that the clone held from route2-lanes4, which this commit removes. The hierarchy is flat, so flat timing across levels has
 nothing to judge.
 
 **RTL freeze.** The RTL was frozen at commit 50108dd ("Freeze the RTL and the
