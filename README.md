@@ -76,6 +76,21 @@ netlist: core 2456.16 x 1228.50 um (3,017,392 um2), die 2476.32 x 1251.18 um.
 | Coverage | 90% of lines and branches | 100% and 100% | [route3-lanes4](runs/route3-lanes4.rst) |
 | Gate-level simulation | every run, from random and all-ones starts | passes on the final netlist | [route3-lanes4](runs/route3-lanes4.rst) |
 
+Known weaknesses, found in this work and not yet fixed:
+
+- The clock tree is still the tree builder's balanced tree over the gate
+  copies. The launch and capture clocks of the worst paths part at its root,
+  and it pads some branches with delay buffers (12 at the root of the register
+  tree), which costs setup through on-chip variation.
+- The product path of stage 4 starts at read registers spread over the width of
+  `previous`, and the flow keeps those fixed registers at drive 1.
+- The split of clock buffers by place ignores the macros between loads.
+- The view SPEF at each corner scales only capacitance, as sign-off's corners
+  do, and the Liberty models carry no derate (see the integration notes).
+- `make mutant-checks` is the project's own run, outside sign-off's bench.
+- `runs/signoff.csv` is written by `signoff run --record`, and holds the figures
+  of route3-lanes4.
+
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
 that covers each are in [doc/design_review.rst](doc/design_review.rst).
