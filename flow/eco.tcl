@@ -181,6 +181,10 @@ log_cmd estimate_parasitics -global_routing
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
 }
+# Repair capacitance to 20% under each limit. In route3-lanes4 a fanout buffer on the
+# enable of the capture filter's gate copies left this repair under its 300 fF limit and
+# read 342.7 fF at sign-off, after the antenna rounds had rerouted its net.
+set ::env(CAP_MARGIN) 20
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

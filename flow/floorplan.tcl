@@ -95,11 +95,16 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
-# Block the channel above tap0_east. Lane 0 spread into it, so that its own nets had to
-# detour around the macro, which no vertical track crosses. The channel above tap0_west
-# stays open for the carrier datapath.
+# Block the channel between previous and the upper tap macros. No vertical track crosses
+# a macro, so a net between this channel and the carrier channel north of previous, or
+# the lane band south of the tap macros, detours around a macro's end. Lane 0 spread into
+# the part above tap0_east in the first pass. In the third pass, route3-lanes4, the
+# carrier multiplier filled the part above tap0_west: its select and read data come from
+# the carrier channel, and its nets read 0.12 ns of setup slack on the placement estimate
+# and -3.0 ns once globally routed. The carrier datapath belongs in the carrier channel
+# and the east column, as the floorplan plan of the architecture puts it.
 odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr {$west_x + $macro_width}]] [ord::microns_to_dbu [expr {$tap0_y + $tap_height}]] \
+  [ord::microns_to_dbu $west_x] [ord::microns_to_dbu [expr {$tap0_y + $tap_height}]] \
   [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu $previous_y]
 
 # Keep the gaps between the tap macros for the lane buses and the clock trunk
