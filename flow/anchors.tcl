@@ -209,3 +209,69 @@ foreach macro [$block getInsts] {
   puts [format "anchors: %-40s %3d data flops in %d rows" [$macro getName] [llength $targets] [llength $rows]]
 }
 puts "anchors: $anchored SRAM data flops fixed at their pins"
+
+# Detect product registers of the carrier processor
+# The stage-4 products multiply the read field of previous by the carrier, and stage 5
+# sums them in the east column. Left free, the placer spread these 76 registers and the
+# multipliers before them south of previous (route3-lanes4), and into the lane band once
+# the channel south of previous was blocked, so that the read data and the field select
+# crossed previous or tap0_west, which no vertical track crosses. The registers are fixed
+# in the east column at the north-east corner of previous, next to the rest of stage 4,
+# so that the multipliers stay north of the macro.
+set products {}
+foreach inst [$block getInsts] {
+  if {[string match {u_carrier_processor.stage4_product_*} [$inst getName]]} {
+    lappend products $inst
+  }
+}
+if {[llength $products] != 76} {
+  utl::error FLW 925 "anchors: found [llength $products] stage-4 product registers, not 76"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *previous* [$inst getName]]} {
+    set previous $inst
+  }
+}
+set corner_x [expr {[[$previous getBBox] xMax] + 20 * $dbu}]
+set corner_y [[$previous getBBox] yMax]
+
+# Eight rows below the level of the carrier channel, ten registers to a row, one
+# register width apart
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $corner_y && [$box yMin] >= $corner_y - 10 * [$box dy]
+      && [$box xMin] <= $corner_x && [$box xMax] >= $corner_x + 300 * $dbu} {
+    lappend rows [list [$box yMin] $row]
+  }
+}
+set rows [lsort -integer -decreasing -index 0 $rows]
+if {[llength $rows] < 8} {
+  utl::error FLW 926 "anchors: [llength $rows] rows east of previous for the product registers"
+}
+set products [lsort -dictionary [lmap inst $products {$inst getName}]]
+set index 0
+foreach entry [lrange $rows 0 7] {
+  set row [lindex $entry 1]
+  set x [expr {$corner_x - ($corner_x % $site)}]
+  for {set column 0} {$column < 10 && $index < 76} {incr column} {
+    set inst [$block findInst [lindex $products $index]]
+    set width [[$inst getMaster] getWidth]
+    set x [free_x $row $x $width]
+    if {$x < 0} {
+      utl::error FLW 927 "anchors: no room in a row for [$inst getName]"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set placed [$inst getBBox]
+    lappend ::fixed_boxes [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]
+    set x [expr {$x + 2 * $width}]
+    incr index
+  }
+}
+if {$index != 76} {
+  utl::error FLW 928 "anchors: placed $index of 76 product registers"
+}
+puts [format "anchors: 76 stage-4 product registers fixed east of x %.2f um, below y %.2f um" \
+  [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}]]
