@@ -125,6 +125,11 @@ foreach clock {clk hclk} {
 read_sdc $::env(MELITAEA_FLOW_SDC)
 estimate_parasitics -placement
 
+# Bring the port registers within the skew limit of their mean clock arrival
+source [file join [file dirname [info script]] port_skew.tcl]
+balance_port_registers 0.3
+estimate_parasitics -placement
+
 # Buffer the scan enable, which the placement constraints held constant, so that the
 # resizer left its 8,000 loads on one net
 repair_design_helper
@@ -166,7 +171,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
+# Setup read 0.6 to 0.8 ns worse at global routing than on this placement estimate in
+# the trial of the product anchors (-0.76 ns before repair, after +0.02 here), so setup
+# is repaired here with 0.5 ns of margin and global routing starts near its target.
+set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

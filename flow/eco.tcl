@@ -181,6 +181,46 @@ log_cmd estimate_parasitics -global_routing
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
 }
+# Bring the port registers within the skew limit of their mean clock arrival, on the
+# extracted parasitics, and hold the clock nets that changed as they now are. A buffer
+# left with no load is removed, so the held and locked objects are found again by name.
+source [file join [file dirname [info script]] port_skew.tcl]
+set held_names [lmap object $held_objects {
+  list [expr {[string match *dbNet* $object] ? "net" : "inst"}] [$object getName]
+}]
+set locked_names [lmap inst $locked {$inst getName}]
+foreach object $held_objects {
+  $object setDoNotTouch 0
+}
+set moved_nets [balance_port_registers 0.3]
+set held_objects [lmap entry $held_names {
+  lassign $entry kind name
+  set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+  expr {$object eq "NULL" ? [continue] : $object}
+}]
+set locked [lmap name $locked_names {
+  set inst [$block findInst $name]
+  expr {$inst eq "NULL" ? [continue] : $inst}
+}]
+foreach object $held_objects {
+  $object setDoNotTouch 1
+}
+set held_pins {}
+foreach {name pins} $clock_pins {
+  if {$name ni $moved_nets && [$block findNet $name] ne "NULL"} {
+    lappend held_pins $name $pins
+  }
+}
+foreach name $moved_nets {
+  set net [$block findNet $name]
+  lappend held_pins $name [net_pins $net]
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_objects $net
+  }
+}
+set clock_pins $held_pins
+
 # Repair capacitance to 20% under each limit. In route3-lanes4 a fanout buffer on the
 # enable of the capture filter's gate copies left this repair under its 300 fF limit and
 # read 342.7 fF at sign-off, after the antenna rounds had rerouted its net.
