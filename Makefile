@@ -30,7 +30,7 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/synth.mk constraints/func.sdc $(KIT_SR
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/rows.tcl flow/pdn.tcl flow/supply_check.tcl
 PLACE_INPUTS = flow/anchors.tcl flow/post_place.tcl flow/clock_gates.tcl flow/sram_buffers.tcl flow/scan_chains.tcl
-CTS_INPUTS = flow/cts_setup.tcl flow/clock_tree.tcl flow/port_skew.tcl constraints/flow.sdc $(SRAM_LIBS)
+CTS_INPUTS = flow/cts_setup.tcl flow/clock_tree.tcl flow/port_skew.tcl flow/product_skew.tcl constraints/flow.sdc $(SRAM_LIBS)
 ROUTE_INPUTS = flow/global_route.tcl
 ECO_INPUTS = flow/eco.tcl flow/port_skew.tcl
 

@@ -128,6 +128,11 @@ estimate_parasitics -placement
 # Bring the port registers within the skew limit of their mean clock arrival
 source [file join [file dirname [info script]] port_skew.tcl]
 balance_port_registers 0.3
+
+# Clock the detect product registers later
+source [file join [file dirname [info script]] product_skew.tcl]
+delay_product_clocks
+global_connect
 estimate_parasitics -placement
 
 # Buffer the scan enable, which the placement constraints held constant, so that the
