@@ -174,16 +174,12 @@ foreach net [$block getNets] {
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 
-# Estimate the nets that the repair changes from their global routes. Without an
-# estimate the resizer falls back to wire load models (EST-0027) and never buffers a
-# long wire. The extraction is then read again for every net left as routed.
-log_cmd estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
-}
 # Bring the port registers within the skew limit of their mean clock arrival, on the
-# extracted parasitics, and hold the clock nets that changed as they now are. A buffer
-# left with no load is removed, so the held and locked objects are found again by name.
+# extracted parasitics, and hold the clock nets that changed as they now are. This runs
+# inside the incremental global route, so that it routes the changed nets again, and
+# before the global-route estimate: moved after the extraction was read back, it left
+# the estimator inconsistent (EST-0104 at repair_design). A buffer left with no load is
+# removed, so the held and locked objects are found again by name.
 source [file join [file dirname [info script]] port_skew.tcl]
 set held_names [lmap object $held_objects {
   list [expr {[string match *dbNet* $object] ? "net" : "inst"}] [$object getName]
@@ -220,6 +216,14 @@ foreach name $moved_nets {
   }
 }
 set clock_pins $held_pins
+
+# Estimate the nets that the repair changes from their global routes. Without an
+# estimate the resizer falls back to wire load models (EST-0027) and never buffers a
+# long wire. The extraction is then read again for every net left as routed.
+log_cmd estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
+}
 
 # Repair capacitance to 20% under each limit. In route3-lanes4 a fanout buffer on the
 # enable of the capture filter's gate copies left this repair under its 300 fF limit and
