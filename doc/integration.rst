@@ -8,9 +8,9 @@ abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
 block's signals route on Metal1 to Metal5 and its supply grid ends on
 TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Every figure in these notes comes from the final layout of run route3-lanes4
-in ``runs/``, read from the views that ``make views`` wrote for it. That layout
-is not signed off. Its open items are listed in *Melitaea-ICS feedback
+Every figure in these notes comes from the final layout of run route4-lanes4
+in ``runs/`` (release 1.1), read from the views that ``make views`` wrote for
+it. That layout is not signed off. Its open items are listed in *Melitaea-ICS feedback
 canceller*, section Status. The figures will change with the next layout, and
 ``scripts/integration_figures.py`` prints the tables below from a new set of
 views (section Hand-off views).
@@ -149,7 +149,7 @@ TM2.bR of the PDK).
 The static IR-drop limit is 3 percent of the supply on each rail, from the
 chip's supply to every cell and macro pin of the block. Sign-off measured the
 block's own share from its TopMetal1 pins, fed ideally, at the workload power
-of 74.4 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
+of 73.9 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
 to those pins at that power.
 
 .. list-table::
@@ -159,11 +159,11 @@ to those pins at that power.
      - Block drop
      - Left to the chip
    * - ``VDD``
-     - 0.223 % (2.68 mV)
-     - 2.777 % (33.3 mV)
+     - 0.063 % (0.751 mV)
+     - 2.937 % (35.2 mV)
    * - ``VSS``
-     - 0.183 % (2.2 mV)
-     - 2.817 % (33.8 mV)
+     - 0.100 % (1.2 mV)
+     - 2.900 % (34.8 mV)
 
 Clocks, resets and modes
 ========================
@@ -184,14 +184,14 @@ pin sees the pin capacitance and adds its own delay.
      - Pin capacitance, slow (pF)
    * - ``clk``
      - 117.5 MHz (8.51 ns) in function, 25 MHz in scan shift
-     - 1.552 to 3.489
-     - 0.724 to 1.638
-     - 0.152
+     - 1.623 to 3.341
+     - 0.751 to 1.519
+     - 0.133
    * - ``hclk``
      - 50 MHz (20 ns) in function, 25 MHz in scan shift
-     - 0.602 to 0.711
-     - 0.266 to 0.312
-     - 0.045
+     - 0.606 to 0.694
+     - 0.270 to 0.308
+     - 0.052
 
 The Liberty models carry the insertion delay as the clock tree path of each
 clock pin, and every arc of a port already contains it. Time the block with
@@ -260,54 +260,54 @@ the margins to the interface's registers, as the model writer keeps it.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``symbol_``
-     - 3.916
-     - 0.651
-     - 1.221
-     - 1.686
-     - -0.004
-     - 0.725
+     - 3.977
+     - -0.107
+     - 1.916
+     - 1.699
+     - -0.226
+     - 0.898
    * - ``carrier_``
-     - 3.510
-     - -0.145
-     - 1.523
-     - 1.552
-     - -0.221
-     - 0.758
-   * - ``estimate_``
-     - 3.642
-     - 1.295
-     - 1.595
-     - 1.646
-     - 0.231
-     - 0.839
-   * - ``tap_``
-     - 3.639
-     - -0.663
+     - 3.809
+     - -0.407
+     - 1.682
      - 1.677
-     - 1.622
-     - -0.470
-     - 0.775
+     - -0.286
+     - 0.828
+   * - ``estimate_``
+     - 3.740
+     - 1.324
+     - 0.700
+     - 1.627
+     - 0.202
+     - 0.430
+   * - ``tap_``
+     - 3.530
+     - -1.205
+     - 1.597
+     - 1.565
+     - -0.653
+     - 0.807
    * - ``rx_``
-     - 5.251
-     - 0.076
-     - 1.726
-     - 2.293
-     - -0.132
-     - 0.799
+     - 2.938
+     - -1.069
+     - 1.516
+     - 1.333
+     - -0.579
+     - 0.746
    * - ``tx_``
-     - 4.096
-     - -0.610
-     - 1.534
-     - 1.852
-     - -0.447
-     - 0.820
+     - 5.445
+     - -1.307
+     - 1.515
+     - 2.145
+     - -0.695
+     - 0.772
    * - ``ahb_``
-     - 1.374
-     - 1.631
-     - 0.312
-     - 0.578
-     - 0.571
-     - 0.149
+     - 1.342
+     - 1.481
+     - 0.280
+     - 0.560
+     - 0.509
+     - 0.139
 
 Contract with the neighbour
 ===========================
@@ -431,6 +431,6 @@ the clock to output of ``symbol_tdata[0]`` and the setup time of
 ``rx_tdata[0]``. They must agree within 1 percent or 0.5 ps, the tolerance that
 sign-off allows a rebuilt Liberty figure. The routed session is also held to
 sign-off's own slack of both ports with the SDC as sign-off reads it. On run
-route3-lanes4 the model and the routed design were 0.47 ps apart at most, and
+route4-lanes4 the model and the routed design were 0.49 ps apart at most, and
 the slacks equal sign-off's. The scan shift models are compared by their pins
 only.

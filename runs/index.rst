@@ -91,3 +91,23 @@ from the flow's report, macros included.
      - 0 (router)
      - 1,817,518 (60%)
      - `route3-lanes4 <route3-lanes4.rst>`_, `worst path <route3-lanes4-setup.txt>`_
+   * - closure-trials-2 (t1 to t5)
+     - 4
+     - placement, clock tree and global routing, in trial folders
+     - +0.02 to +0.44 after the tree; -0.503 (t2), -0.485 (t4), +0.024 (t5) at global routing
+     - see record
+     - +0.06 after the tree
+     - cleared in extra iterations
+     - not run
+     - see record
+     - `closure-trials-2 <closure-trials-2.rst>`_
+   * - route4-lanes4
+     - 4
+     - GDS, post-route ECO, views, sign-off, project checks
+     - SIGNOFF_SETUP (GRT +0.024, ECO -0.037)
+     - SIGNOFF_TNS
+     - SIGNOFF_HOLD
+     - 0 (after 10 extra GRT iterations)
+     - 0 (router)
+     - 1,813,466 (60%)
+     - `route4-lanes4 <route4-lanes4.rst>`_, `worst path <route4-lanes4-setup.txt>`_

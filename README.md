@@ -9,45 +9,54 @@ neighbouring transform block. The block is hardened flat on IHP SG13G2 at
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the third pass, route3-lanes4](runs/route3_lanes4.png)
+![Routed layout of the fourth pass, route4-lanes4](runs/route4_lanes4.png)
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is the routed layout of run
-[route3-lanes4](runs/route3-lanes4.rst): `make gds views` and `signoff run
---record` on a clean clone at commit 7e0a3db, with the project's own checks
-run after it. Its hand-off views are in `views/` and are described in
-[doc/integration.rst](doc/integration.rst). `signoff run` ended **SIGNOFF
-FAIL**: 26 checks pass, among them drc (0 violations), lvs, equiv, crossings,
-antenna, routing, grid, gatesim, power (74.4 mW), ir (0.223%), coverage,
-mutants, goals and rebuilt (the committed views equal the rebuilt ones), and
-hold meets at every corner in both modes (+0.017 ns). The lock check reads N/A
-in the clone, which has no lock beside it; `signoff run --only lock` in this
-checkout passes. The project's own checks all pass on this build: scan shift simulation,
-clock report, reset X check, floorplan check, view check, mutant checks and 19
-self-test cases. These items stay open, with their figures and causes in
+**Release 1.1, not signed off.** Release 1.1 is the routed layout of run
+[route4-lanes4](runs/route4-lanes4.rst), built by `make signoff` in a clean
+clone: the flow of commit c7dd7f1 (stages before the ECO from a5dd4e4, whose
+inputs to those stages are the same), and sign-off on commit 489391d, which
+holds the views rebuilt from this layout. The record of the run says where
+`make signoff` was stopped and started again. Its hand-off views are in
+`views/` and are described in [doc/integration.rst](doc/integration.rst).
+
+`signoff run --record` ended **SIGNOFF FAIL**: 26 checks pass, among them drc
+(0 violations), lvs, equiv, crossings, antenna, routing, grid, gatesim, power
+(73.9 mW), ir (0.100%), coverage, mutants, goals and rebuilt (the committed
+views equal the rebuilt ones), and hold meets at every corner in both modes
+(+0.050 ns). The clock-pin slew (53.9 ps at typical) and the port-register
+skew (0.416 ns at the slow corner) now pass; the clocks check failed only on
+the two pending rows that route3-lanes4 had left for them, which this commit
+removes. Two items stay open, with their figures and causes in
 [signoff/pending](signoff/pending):
 
-- setup at the slow corner, -0.506 ns on 12 carrier processor endpoints
-  (stage 3 slot select through the read-field multiplexer and the product
-  multiplier). The launch clock arrives 0.36 ns after the capture clock, the
-  clocks part at the root, and five buffers in series on the select cost
-  0.55 ns. This is the third attempt at setup (route-lanes4 -3.62 ns,
-  route2-lanes4 -0.267 ns, the best figure so far);
-- clock-pin slew at typical, 229.8 ps against 150 ps at 5 of 8,030 pins, where
-  one gated leaf net serves flops on both sides of `tap0_west`;
-- port-register skew at the slow corner, 0.518 ns against 0.5 ns at one
-  register (`u_sample_path.rx_valid`);
-- one buffer on the enables of a copied clock gate at 342.7 fF against 300 fF;
+- setup at the slow corner, -0.037 ns on 2 carrier processor endpoints (the
+  stage-3 slot select through the read-field multiplexer and the product
+  multiplier). An `o21ai_1` of the multiplexer drives 77 fF with 1.18 ns of
+  slew before its first buffer; the kit has no stronger `o21ai`, and the
+  repair did not restructure it. The ECO met setup (+0.110 ns)
+  before its antenna round and rerouting. This is the fourth attempt and the
+  best figure (route-lanes4 -3.62 ns, route2-lanes4 -0.267 ns, route3-lanes4
+  -0.506 ns);
+- capacitance at two `sg13g2_buf_1` outputs, 333.9 fF and 304.6 fF against
+  300 fF at the slow corner: the enable buffer of the capture filter's clock
+  gate copies, and a buffer whose net crosses `tap0_east`. Both were over
+  before the ECO, whose `repair_design` ran with a 20% margin and left the
+  first one as it was; why was not found;
 - bench runs take 144 CPU s against the plan's 40 s.
 
-The SRAM pin slews and loads, the `scan_out` buffers, the record in
-`runs/signoff.csv` and the project's clock report, all open after
-route2-lanes4, now pass. `signoff run --release` on the same build also ended **SIGNOFF FAIL**:
-26 checks pass, and slack, clocks, electrical and record fail. Release mode
-takes no pending rows, and its record check still read the `melitaea:record`
-row that the clone held from route2-lanes4, which this commit removes. The hierarchy is flat, so flat timing across levels has
+The project's own checks pass on this build (see the run record).
+`signoff run --release` ran beside it on the same build and ended **SIGNOFF
+FAIL**: 26 checks pass, and slack, clocks, electrical and record fail; its
+record check compared against `runs/signoff.csv` of route3-lanes4, since the
+`--record` run beside it had not yet written the new row. The lock check reads
+N/A in the clone, which has no lock beside it; `signoff run --only lock` in
+this checkout passes. The hierarchy is flat, so flat timing across levels has
 nothing to judge.
+
+Release 1.0 was the routed layout of route3-lanes4 (commit 7e0a3db), also not
+signed off; its figures are in that run's record.
 
 **RTL freeze.** The RTL was frozen at commit 50108dd ("Freeze the RTL and the
 outline"). Two changes followed, each named in its commit (9a729bd): the
@@ -61,20 +70,20 @@ netlist: core 2456.16 x 1228.50 um (3,017,392 um2), die 2476.32 x 1251.18 um.
 | Sample interval, rx offered every cycle | at most 28 cycles | 28 | bench `+test=throughput` |
 | Sample latency, input to output register | at most 4 cycles | 1 | bench, every run |
 | Tap set effect | exactly 2 symbols | 2 (every set, also across the null symbol) | bench `+test=workload`, `+test=late_taps` |
-| Size | about 33,000 cells, ceiling 66,000 | 34,154 logic cells; 48,624 placed cells in the final layout, fill excluded (sign-off) | [route3-lanes4](runs/route3-lanes4.rst) |
-| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [route3-lanes4](runs/route3-lanes4.rst) |
-| Starting utilization | 52% | 52% at the floorplan (frozen outline); 60.2% in the final layout | [route3-lanes4](runs/route3-lanes4.rst) |
+| Size | about 33,000 cells, ceiling 66,000 | 34,154 logic cells; 48,648 placed cells in the final layout, fill excluded (sign-off) | [route4-lanes4](runs/route4-lanes4.rst) |
+| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [route4-lanes4](runs/route4-lanes4.rst) |
+| Starting utilization | 52% | 52% at the floorplan (frozen outline); 60.1% in the final layout | [route4-lanes4](runs/route4-lanes4.rst) |
 | Outline | about 2:1, long edge north; die at most 3,098,400 um2 | die 2476.32 x 1251.18 um (3,098,322 um2) | sign-off goals |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | -0.710 ns at global route; -0.506 ns after routing and ECO (sign-off, 12 endpoints) | [route3-lanes4](runs/route3-lanes4.rst) |
-| Hold, 50 ps uncertainty, every corner | slack at least 0 | +0.017 ns (sign-off, both modes) | [route3-lanes4](runs/route3-lanes4.rst) |
-| Port-register skew | at most 0.5 ns | 0.518 ns at one register (sign-off, slow); 0.391 ns typical, 0.327 ns fast | [route3-lanes4](runs/route3-lanes4.rst) |
-| Clock-pin slew at typical | at most 150 ps | 229.8 ps at 5 of 8,030 pins | [route3-lanes4](runs/route3-lanes4.rst) |
-| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 8,030 of 8,030 flops (scan shift simulation passes) | [route3-lanes4](runs/route3-lanes4.rst) |
-| Static IR drop | at most 3% per rail | 0.223% (2.68 mV) at 74.4 mW (sign-off) | [route3-lanes4](runs/route3-lanes4.rst) |
-| DRC, LVS, antennas | clean | drc 0 violations, lvs and antenna pass; 0 router violations | [route3-lanes4](runs/route3-lanes4.rst) |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% (sign-off); the four unseen survivors have bound checks | [route3-lanes4](runs/route3-lanes4.rst) |
-| Coverage | 90% of lines and branches | 100% and 100% | [route3-lanes4](runs/route3-lanes4.rst) |
-| Gate-level simulation | every run, from random and all-ones starts | passes on the final netlist | [route3-lanes4](runs/route3-lanes4.rst) |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | +0.024 ns at global route; -0.037 ns after routing and ECO (sign-off, 2 endpoints) | [route4-lanes4](runs/route4-lanes4.rst) |
+| Hold, 50 ps uncertainty, every corner | slack at least 0 | +0.050 ns (sign-off, both modes) | [route4-lanes4](runs/route4-lanes4.rst) |
+| Port-register skew | at most 0.5 ns | 0.416 ns (sign-off, slow); 0.241 ns typical, 0.154 ns fast | [route4-lanes4](runs/route4-lanes4.rst) |
+| Clock-pin slew at typical | at most 150 ps | 53.9 ps, 0 of 8,030 pins over (sign-off) | [route4-lanes4](runs/route4-lanes4.rst) |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 8,030 of 8,030 flops (scan shift simulation passes) | [route4-lanes4](runs/route4-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 0.100% (1.21 mV) at 73.9 mW (sign-off) | [route4-lanes4](runs/route4-lanes4.rst) |
+| DRC, LVS, antennas | clean | drc 0 violations, lvs and antenna pass; 0 router violations | [route4-lanes4](runs/route4-lanes4.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% (sign-off); the four unseen survivors have bound checks | [route4-lanes4](runs/route4-lanes4.rst) |
+| Coverage | 90% of lines and branches | 100% and 100% | [route4-lanes4](runs/route4-lanes4.rst) |
+| Gate-level simulation | every run, from random and all-ones starts | passes on the final netlist | [route4-lanes4](runs/route4-lanes4.rst) |
 
 Known weaknesses, found in this work and not yet fixed:
 
@@ -83,13 +92,22 @@ Known weaknesses, found in this work and not yet fixed:
   and it pads some branches with delay buffers (12 at the root of the register
   tree), which costs setup through on-chip variation.
 - The product path of stage 4 starts at read registers spread over the width of
-  `previous`, and the flow keeps those fixed registers at drive 1.
+  `previous`, and the flow keeps those fixed registers at drive 1. Its last
+  37 ps come from an `o21ai_1` that drives a long net, and the ECO's antenna
+  round and rerouting cost 0.15 ns after its repair.
+- The product registers are clocked later through one delay cell per clock
+  net (useful skew), which only holds while the stage-5 paths have their
+  present 3.5 ns to spare.
+- The port-register balance moves flip-flops between clock nets by the arrival
+  it reads; clock gates stay where they are, and a register with no better net
+  within 250 um stays (in this layout `tx_tvalid`, 0.416 ns before the mean at
+  sign-off, the worst port register).
 - The split of clock buffers by place ignores the macros between loads.
 - The view SPEF at each corner scales only capacitance, as sign-off's corners
   do, and the Liberty models carry no derate (see the integration notes).
 - `make mutant-checks` is the project's own run, outside sign-off's bench.
 - `runs/signoff.csv` is written by `signoff run --record`, and holds the figures
-  of route3-lanes4.
+  of route4-lanes4.
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
