@@ -104,9 +104,9 @@ from the flow's report, macros included.
    * - route4-lanes4
      - 4
      - GDS, post-route ECO, views, sign-off, project checks
-     - SIGNOFF_SETUP (GRT +0.024, ECO -0.037)
-     - SIGNOFF_TNS
-     - SIGNOFF_HOLD
+     - -0.037 sign-off (GRT +0.024)
+     - -0.062 sign-off
+     - +0.050 sign-off
      - 0 (after 10 extra GRT iterations)
      - 0 (router)
      - 1,813,466 (60%)

@@ -142,6 +142,53 @@ footprint rule did not stop it.
 ``route4_lanes4.png`` is the routed layout, with the blocked channel south of
 ``previous`` empty, and ``route4_lanes4_clock.png`` shows the clock nets.
 
+Project checks
+==============
+
+``make signoff`` ran each of them after sign-off; its log was read, and every
+one passed. ``make signoff`` itself ended with ``signoff: failed: signoff``,
+from the sign-off verdict above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift simulation
+     - pass, 8 chains, 8,030 of 8,030 flops
+   * - clock report, both modes and corners
+     - pass, port-register skew 0.405 ns (slow) and 0.210 ns (fast) from the
+       mean of 134 registers; 537 gates, 483 of them with two buffer levels
+       below
+   * - reset X check
+     - pass
+   * - floorplan check on the final database
+     - pass, 0 missed
+   * - view check
+     - pass, 0 missed; models and routed design at most 0.49 ps apart
+   * - mutant checks
+     - pass, 12 runs
+   * - self-tests
+     - pass, 19 cases as expected
+
+Clock structure
+===============
+
+The clock report at the slow corner gives a mean ``clk`` insertion delay of
+3.13 ns (2.69 to 3.89 ns) at 7,973 flops, and 0.91 ns for ``hclk``. The
+largest gate-to-register delay is 1.370 ns, below copy 2 of
+``u_capture.u_history_gate``. The launch and capture clocks of the worst paths
+part at the root buffer, 0.56 ns from the clock pin.
+
+Confirming run
+==============
+
+With the two stale rows removed (commit 712c427), ``signoff run --only
+clocks,slack,electrical --out build/signoff/confirm`` on the same build ended
+SIGNOFF PARTIAL: clocks passes (16 of 16 items), and slack and electrical are
+open under their pending rows. A whole sign-off run with these rows was not
+repeated.
+
 Release run
 ===========
 
@@ -152,3 +199,13 @@ record check compared against the row of route3-lanes4 in
 ``runs/signoff.csv``, since the record run beside it had not yet written the
 new one (setup -0.037 against -0.506 ns recorded, wire length 2.614 against
 2.668 M um).
+
+Not run
+=======
+
+The lock check reads N/A in the clone, which has no lock beside it.
+``signoff run --only lock`` in the main checkout, on the same limits file,
+passes. The kit's extra DRC rules and density were not run, as sign-off notes
+for a block over 10,000 cells. A local CI trial of this commit was not run; the
+placed database of this pass passed ``signoff run --early`` and the floorplan
+check, which are CI's layout half.

@@ -27,8 +27,9 @@ holds the views rebuilt from this layout. The record of the run says where
 views equal the rebuilt ones), and hold meets at every corner in both modes
 (+0.050 ns). The clock-pin slew (53.9 ps at typical) and the port-register
 skew (0.416 ns at the slow corner) now pass; the clocks check failed only on
-the two pending rows that route3-lanes4 had left for them, which this commit
-removes. Two items stay open, with their figures and causes in
+the two pending rows that route3-lanes4 had left for them, which are now
+removed; `signoff run --only clocks,slack,electrical` on the same build then
+passed clocks and left slack and electrical open. Two items stay open, with their figures and causes in
 [signoff/pending](signoff/pending):
 
 - setup at the slow corner, -0.037 ns on 2 carrier processor endpoints (the
