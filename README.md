@@ -29,8 +29,8 @@ views equal the rebuilt ones), and hold meets at every corner in both modes
 skew (0.416 ns at the slow corner) now pass; the clocks check failed only on
 the two pending rows that route3-lanes4 had left for them, which are now
 removed; `signoff run --only clocks,slack,electrical` on the same build then
-passed clocks and left slack and electrical open. Two items stay open, with their figures and causes in
-[signoff/pending](signoff/pending):
+passed clocks and left slack and electrical open. These items stay open, with
+their figures and causes in [signoff/pending](signoff/pending):
 
 - setup at the slow corner, -0.037 ns on 2 carrier processor endpoints (the
   stage-3 slot select through the read-field multiplexer and the product
