@@ -206,6 +206,9 @@ Not run
 The lock check reads N/A in the clone, which has no lock beside it.
 ``signoff run --only lock`` in the main checkout, on the same limits file,
 passes. The kit's extra DRC rules and density were not run, as sign-off notes
-for a block over 10,000 cells. A local CI trial of this commit was not run; the
-placed database of this pass passed ``signoff run --early`` and the floorplan
-check, which are CI's layout half.
+for a block over 10,000 cells.
+
+A local CI trial (``.ci/run`` in a clean clone of 84bd8dd with an empty HOME,
+at its default of 7 cores) passed in about 11 minutes: the function run and
+``signoff run --early`` ended SIGNOFF PARTIAL with nothing failed, and the
+floorplan check missed nothing.
