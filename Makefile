@@ -96,10 +96,22 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair the routed design on its own extracted parasitics and route the changes
+# Post-route ECO in rounds, each in a session of its own, until a round meets setup, hold,
+# slew and capacitance on its extraction, three rounds at most
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
-	ECO_INPUT=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_INPUT_SDC=$(CURDIR)/$(RESULTS)/5_1_grt.sdc \
-	ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_route.odb ECO_OUTPUT_SDC=$(CURDIR)/$(RESULTS)/5_route.sdc \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(RESULTS)/5_4_eco_*
+	@input=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb; \
+	for round in 1 2 3; do \
+		output=$(CURDIR)/$(RESULTS)/5_4_eco_$$round; \
+		ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output.odb \
+		ECO_OUTPUT_SDC=$$output.sdc ECO_STATUS=$$output.status \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+		input=$$output.odb; \
+		if grep -qx met $$output.status; then break; fi; \
+		if [ $$round = 3 ]; then echo "eco: misses remain after three rounds"; fi; \
+	done; \
+	cp $${input%.odb}.sdc $(RESULTS)/5_route.sdc; \
+	cp $$input $@
 
 $(FINAL_ODB): $(RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -51,6 +51,86 @@ proc report_figures {when} {
     lappend counts [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
   }
   puts [format "eco: %s: %d slew, %d capacitance and %d fanout violations" $when {*}$counts]
+
+  # The figures that end the repair rounds: worst setup and hold over both corners, and
+  # the slew and capacitance violators
+  set setup [expr {min([sta::worst_slack_scene [sta::find_scene slow] max],
+    [sta::worst_slack_scene [sta::find_scene fast] max])}]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+    [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  return [list $setup $hold [lindex $counts 0] [lindex $counts 1]]
+}
+
+# Output capacitance limits of the kit's cells at the slow corner, read from its Liberty,
+# since the timer gives no Tcl access to a port's limit
+proc output_capacitance_limits {lib} {
+  set limits [dict create]
+  set in [open $lib]
+  set cell ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && ![dict exists $limits $cell]
+              && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell $value
+    }
+  }
+  close $in
+  if {![dict exists $limits sg13g2_buf_1]} {
+    error "eco: no output capacitance limits read from $lib"
+  }
+  return $limits
+}
+
+# Upsize each buffer and inverter whose output load is above (100 - margin)% of its limit,
+# within its footprint, to the smallest size that holds the load under that share. In
+# route4-lanes4, repair_design with a 20% capacitance margin left two such buf_1 outputs
+# at 330 fF against 300 fF (fanout14867 on the capture filter's gate enables, place13662
+# across tap0_east), and they were still over at sign-off.
+proc upsize_overloaded_drivers {limits margin} {
+  set share [expr {1.0 - $margin / 100.0}]
+  set scene [sta::find_scene slow]
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]
+        || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || [$output getSigType] eq "CLOCK" || [$output isDoNotTouch]} {
+      continue
+    }
+    set load [[get_nets [$output getName]] capacitance $scene max]
+    set limit [expr {[dict get $limits $master] * 1e-12}]
+    if {$load <= $share * $limit} {
+      continue
+    }
+    set choice ""
+    foreach bigger {2 4 8 16} {
+      set candidate ${family}_$bigger
+      if {$bigger <= $size || ![dict exists $limits $candidate]} {
+        continue
+      }
+      set choice $candidate
+      if {$load <= $share * [dict get $limits $candidate] * 1e-12} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      continue
+    }
+    puts [format "eco: %s %s drives %.1f fF against %.0f fF, now %s" [$inst getName] \
+      $master [expr {$load * 1e15}] [expr {$limit * 1e15}] $choice]
+    replace_cell [$inst getName] $choice
+    incr upsized
+  }
+  puts "eco: $upsized buffers and inverters upsized for their load"
 }
 
 # Each pin of a net, with the master, location and orientation of its instance
@@ -102,10 +182,12 @@ set block [ord::get_db_block]
 # Read the flow constraints once the parasitics are in, so that the port delays count
 # from this layout's mean clock arrival. The routed SDC is left unread, because its
 # port delays have reference pins, and the timer crashed on them once they were unset.
-read_extracted $::env(ECO_INPUT) eco_before
+set round $::env(ECO_ROUND)
+puts "eco: repair round $round"
+read_extracted $::env(ECO_INPUT) eco_${round}_before
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(MELITAEA_FLOW_SDC)
-report_figures before
+report_figures "before round $round"
 
 # Hold the clock trees
 # The nets and the buffers between them are dont_touch. Registers and clock gates are
@@ -219,10 +301,16 @@ set clock_pins $held_pins
 
 # Estimate the nets that the repair changes from their global routes. Without an
 # estimate the resizer falls back to wire load models (EST-0027) and never buffers a
-# long wire. The extraction is then read again for every net left as routed.
-log_cmd estimate_parasitics -global_routing
+# long wire. The extraction is then read again for every net left as routed. From the
+# second round on, the guides that the database holds miss the pins of cells that the
+# round before resized (RSZ-0074), so the changed nets are estimated from placement.
+if {$round == 1} {
+  log_cmd estimate_parasitics -global_routing
+} else {
+  log_cmd estimate_parasitics -placement
+}
 foreach corner {slow fast} {
-  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_${round}_before_$corner.spef
 }
 
 # Repair capacitance to 20% under each limit. In route3-lanes4 a fanout buffer on the
@@ -230,6 +318,12 @@ foreach corner {slow fast} {
 # read 342.7 fF at sign-off, after the antenna rounds had rerouted its net.
 set ::env(CAP_MARGIN) 20
 repair_design_helper
+upsize_overloaded_drivers [output_capacitance_limits \
+  $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $::env(CAP_MARGIN)
+
+# Repair setup to 0.2 ns, because routing the changes took back 0.15 ns in
+# route4-lanes4
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -267,22 +361,22 @@ puts "eco: wires removed from $rewired nets"
 
 # Route the changed nets
 log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
 
 # Repair antennas, two rounds at most
-# Each round routes the whole design again (about 20 minutes here). Whatever is left is
+# Each round routes the whole design again (about 10 minutes here). Whatever is left is
 # written out for sign-off's antenna and routing checks to report, rather than stopping
 # the build before them.
-set round 0
+set antenna_round 0
 while {[check_antennas]} {
-  if {[incr round] > 2} {
+  if {[incr antenna_round] > 2} {
     utl::warn FLW 941 "eco: antenna violations remain after two rounds"
     break
   }
-  puts "eco: antenna round $round"
+  puts "eco: antenna round $antenna_round"
   repair_antennas
   log_cmd detailed_route {*}$route_args
 }
@@ -316,6 +410,18 @@ foreach object $held_objects {
 log_cmd write_db $::env(ECO_OUTPUT)
 log_cmd write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
 
-# Compare on the written database
-read_extracted $::env(ECO_OUTPUT) eco_after
-report_figures after
+# Judge the round on the written database
+# The build runs another round from this one while setup, hold, slew or capacitance
+# still misses. In route4-lanes4 a single round reached +0.110 ns on its estimates and
+# read -0.037 ns once routed.
+read_extracted $::env(ECO_OUTPUT) eco_${round}_after
+lassign [report_figures "after round $round"] setup hold slews caps
+if {$setup >= 0.005e-9 && $hold >= 0.005e-9 && $slews == 0 && $caps == 0} {
+  set status met
+} else {
+  set status open
+}
+puts "eco: round $round $status"
+set out [open $::env(ECO_STATUS) w]
+puts $out $status
+close $out
