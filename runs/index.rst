@@ -111,3 +111,13 @@ from the flow's report, macros included.
      - 0 (router)
      - 1,813,466 (60%)
      - `route4-lanes4 <route4-lanes4.rst>`_, `worst path <route4-lanes4-setup.txt>`_
+   * - closure-trials-3 (t6)
+     - 4
+     - post-route ECO on route4-lanes4's fill database, in a trial folder
+     - -0.071 after ECO round 1, +0.061 after round 2 (ECO's own extraction)
+     - 0 after round 2
+     - +0.059 after round 2
+     - n/a
+     - 0 (router)
+     - see record
+     - `closure-trials-3 <closure-trials-3.rst>`_
