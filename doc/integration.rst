@@ -8,10 +8,9 @@ abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
 block's signals route on Metal1 to Metal5 and its supply grid ends on
 TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Every figure in these notes comes from the final layout of run route4-lanes4
-in ``runs/`` (release 1.1), read from the views that ``make views`` wrote for
-it. That layout is not signed off. Its open items are listed in *Melitaea-ICS feedback
-canceller*, section Status. The figures will change with the next layout, and
+Every figure in these notes comes from the final layout of run route5-lanes4
+in ``runs/`` (release 1.2, signed off), read from the views that ``make views``
+wrote for it. The figures will change with the next layout, and
 ``scripts/integration_figures.py`` prints the tables below from a new set of
 views (section Hand-off views).
 
@@ -184,9 +183,9 @@ pin sees the pin capacitance and adds its own delay.
      - Pin capacitance, slow (pF)
    * - ``clk``
      - 117.5 MHz (8.51 ns) in function, 25 MHz in scan shift
-     - 1.623 to 3.341
-     - 0.751 to 1.519
-     - 0.133
+     - 1.625 to 3.352
+     - 0.753 to 1.528
+     - 0.134
    * - ``hclk``
      - 50 MHz (20 ns) in function, 25 MHz in scan shift
      - 0.606 to 0.694
@@ -260,50 +259,50 @@ the margins to the interface's registers, as the model writer keeps it.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``symbol_``
-     - 3.977
-     - -0.107
-     - 1.916
+     - 3.978
+     - -0.106
+     - 1.915
      - 1.699
-     - -0.226
-     - 0.898
+     - -0.225
+     - 0.897
    * - ``carrier_``
-     - 3.809
+     - 3.811
      - -0.407
-     - 1.682
-     - 1.677
-     - -0.286
-     - 0.828
+     - 1.678
+     - 1.678
+     - -0.287
+     - 0.824
    * - ``estimate_``
-     - 3.740
-     - 1.324
-     - 0.700
-     - 1.627
-     - 0.202
-     - 0.430
+     - 3.742
+     - 1.315
+     - 0.702
+     - 1.629
+     - 0.201
+     - 0.432
    * - ``tap_``
-     - 3.530
-     - -1.205
-     - 1.597
-     - 1.565
-     - -0.653
-     - 0.807
+     - 3.538
+     - -1.215
+     - 1.605
+     - 1.569
+     - -0.661
+     - 0.812
    * - ``rx_``
-     - 2.938
-     - -1.069
-     - 1.516
-     - 1.333
-     - -0.579
-     - 0.746
+     - 2.931
+     - -1.065
+     - 1.528
+     - 1.327
+     - -0.575
+     - 0.755
    * - ``tx_``
-     - 5.445
-     - -1.307
-     - 1.515
-     - 2.145
-     - -0.695
-     - 0.772
+     - 5.451
+     - -1.300
+     - 1.508
+     - 2.149
+     - -0.689
+     - 0.766
    * - ``ahb_``
      - 1.342
-     - 1.481
+     - 1.479
      - 0.280
      - 0.560
      - 0.509
@@ -431,6 +430,6 @@ the clock to output of ``symbol_tdata[0]`` and the setup time of
 ``rx_tdata[0]``. They must agree within 1 percent or 0.5 ps, the tolerance that
 sign-off allows a rebuilt Liberty figure. The routed session is also held to
 sign-off's own slack of both ports with the SDC as sign-off reads it. On run
-route4-lanes4 the model and the routed design were 0.49 ps apart at most, and
+route5-lanes4 the model and the routed design were 0.49 ps apart at most, and
 the slacks equal sign-off's. The scan shift models are compared by their pins
 only.

@@ -121,3 +121,13 @@ from the flow's report, macros included.
      - 0 (router)
      - see record
      - `closure-trials-3 <closure-trials-3.rst>`_
+   * - route5-lanes4
+     - 4
+     - GDS, post-route ECO in two rounds, views, sign-off, project checks
+     - +0.061 sign-off (GRT +0.024)
+     - 0 sign-off
+     - +0.059 sign-off
+     - 0 (after 10 extra GRT iterations)
+     - 0 (router)
+     - 1,814,092 (60%)
+     - `route5-lanes4 <route5-lanes4.rst>`_, `worst path <route5-lanes4-setup.txt>`_

@@ -9,55 +9,40 @@ neighbouring transform block. The block is hardened flat on IHP SG13G2 at
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the fourth pass, route4-lanes4](runs/route4_lanes4.png)
+![Routed layout of the fifth pass, route5-lanes4](runs/route5_lanes4.png)
 
 ## Status
 
-**Release 1.1, not signed off.** Release 1.1 is the routed layout of run
-[route4-lanes4](runs/route4-lanes4.rst), built by `make signoff` in a clean
-clone: the flow of commit c7dd7f1 (stages before the ECO from a5dd4e4, whose
-inputs to those stages are the same), and sign-off on commit 489391d, which
-holds the views rebuilt from this layout. The record of the run says where
-`make signoff` was stopped and started again. Its hand-off views are in
-`views/` and are described in [doc/integration.rst](doc/integration.rst).
+**Release 1.2, signed off.** Release 1.2 is the routed layout of run
+[route5-lanes4](runs/route5-lanes4.rst), built by one `make signoff` in a
+clean clone of commit 54b5187, which the clone followed to bc37559 during
+routing (that update holds only the rebuilt Liberty views, the pending list
+and run records). Its hand-off views are in `views/` and are described in
+[doc/integration.rst](doc/integration.rst).
 
-`signoff run --record` ended **SIGNOFF FAIL**: 26 checks pass, among them drc
-(0 violations), lvs, equiv, crossings, antenna, routing, grid, gatesim, power
-(73.9 mW), ir (0.100%), coverage, mutants, goals and rebuilt (the committed
-views equal the rebuilt ones), and hold meets at every corner in both modes
-(+0.050 ns). The clock-pin slew (53.9 ps at typical) and the port-register
-skew (0.416 ns at the slow corner) now pass; the clocks check failed only on
-the two pending rows that route3-lanes4 had left for them, which are now
-removed; `signoff run --only clocks,slack,electrical` on the same build then
-passed clocks and left slack and electrical open. These items stay open, with
-their figures and causes in [signoff/pending](signoff/pending):
+`signoff run --record` ended **SIGNOFF PASS**: 29 checks pass, among them
+slack (setup +0.061 ns, hold +0.059 ns, both modes at every corner), clocks,
+electrical, drc (0 violations), lvs, equiv, crossings, antenna, routing, grid,
+gatesim, power (73.9 mW), ir (0.100%), coverage, mutants, goals and rebuilt
+(the committed views equal the rebuilt ones). Lock, frozen, levels, faults and
+record read N/A: a clone has no lock beside it, the configuration freezes
+nothing, the design is flat, no fault list is given, and the record run writes
+its figures rather than comparing them. `signoff run --release` on a second
+clean clone (c1, whose database, netlist, views and layout equal the release
+build's) ended **SIGNOFF PASS** with 30 checks. The project's own
+checks pass on the release build (see the run record). `signoff run --only
+lock` in this checkout passes. The hierarchy is flat, so flat timing across
+levels has nothing to judge.
 
-- setup at the slow corner, -0.037 ns on 2 carrier processor endpoints (the
-  stage-3 slot select through the read-field multiplexer and the product
-  multiplier). An `o21ai_1` of the multiplexer drives 77 fF with 1.18 ns of
-  slew before its first buffer; the kit has no stronger `o21ai`, and the
-  repair did not restructure it. The ECO met setup (+0.110 ns)
-  before its antenna round and rerouting. This is the fourth attempt and the
-  best figure (route-lanes4 -3.62 ns, route2-lanes4 -0.267 ns, route3-lanes4
-  -0.506 ns);
-- capacitance at two `sg13g2_buf_1` outputs, 333.9 fF and 304.6 fF against
-  300 fF at the slow corner: the enable buffer of the capture filter's clock
-  gate copies, and a buffer whose net crosses `tap0_east`. Both were over
-  before the ECO, whose `repair_design` ran with a 20% margin and left the
-  first one as it was; why was not found;
-- bench runs take 144 CPU s against the plan's 40 s.
+One item of the requirements stays open in [signoff/pending](signoff/pending),
+outside sign-off's checks: the twelve bench runs take 105 s in all in
+sign-off's bench check, against the 40 s that the specification allows all
+runs together. The workload run alone needs 1.48 M clock cycles (about 19 s),
+because a mode I frame with its null symbol is needed to show the tap effect
+across a frame boundary.
 
-The project's own checks pass on this build (see the run record).
-`signoff run --release` ran beside it on the same build and ended **SIGNOFF
-FAIL**: 26 checks pass, and slack, clocks, electrical and record fail; its
-record check compared against `runs/signoff.csv` of route3-lanes4, since the
-`--record` run beside it had not yet written the new row. The lock check reads
-N/A in the clone, which has no lock beside it; `signoff run --only lock` in
-this checkout passes. The hierarchy is flat, so flat timing across levels has
-nothing to judge.
-
-Release 1.0 was the routed layout of route3-lanes4 (commit 7e0a3db), also not
-signed off; its figures are in that run's record.
+Release 1.1 (route4-lanes4) and release 1.0 (route3-lanes4) were not signed
+off; their figures are in those runs' records.
 
 **RTL freeze.** The RTL was frozen at commit 50108dd ("Freeze the RTL and the
 outline"). Two changes followed, each named in its commit (9a729bd): the
@@ -71,20 +56,20 @@ netlist: core 2456.16 x 1228.50 um (3,017,392 um2), die 2476.32 x 1251.18 um.
 | Sample interval, rx offered every cycle | at most 28 cycles | 28 | bench `+test=throughput` |
 | Sample latency, input to output register | at most 4 cycles | 1 | bench, every run |
 | Tap set effect | exactly 2 symbols | 2 (every set, also across the null symbol) | bench `+test=workload`, `+test=late_taps` |
-| Size | about 33,000 cells, ceiling 66,000 | 34,154 logic cells; 48,648 placed cells in the final layout, fill excluded (sign-off) | [route4-lanes4](runs/route4-lanes4.rst) |
-| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [route4-lanes4](runs/route4-lanes4.rst) |
-| Starting utilization | 52% | 52% at the floorplan (frozen outline); 60.1% in the final layout | [route4-lanes4](runs/route4-lanes4.rst) |
+| Size | about 33,000 cells, ceiling 66,000 | 34,154 logic cells; 48,692 placed cells in the final layout, fill and macros excluded | [route5-lanes4](runs/route5-lanes4.rst) |
+| Macro area | at least 802,000 um2 | 802,366 um2 (8 macros) | [route5-lanes4](runs/route5-lanes4.rst) |
+| Starting utilization | 52% | 52% at the floorplan (frozen outline); 60.1% in the final layout | [route5-lanes4](runs/route5-lanes4.rst) |
 | Outline | about 2:1, long edge north; die at most 3,098,400 um2 | die 2476.32 x 1251.18 um (3,098,322 um2) | sign-off goals |
-| Setup, clk 8.51 ns, slow corner | slack at least 0 | +0.024 ns at global route; -0.037 ns after routing and ECO (sign-off, 2 endpoints) | [route4-lanes4](runs/route4-lanes4.rst) |
-| Hold, 50 ps uncertainty, every corner | slack at least 0 | +0.050 ns (sign-off, both modes) | [route4-lanes4](runs/route4-lanes4.rst) |
-| Port-register skew | at most 0.5 ns | 0.416 ns (sign-off, slow); 0.241 ns typical, 0.154 ns fast | [route4-lanes4](runs/route4-lanes4.rst) |
-| Clock-pin slew at typical | at most 150 ps | 53.9 ps, 0 of 8,030 pins over (sign-off) | [route4-lanes4](runs/route4-lanes4.rst) |
-| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 8,030 of 8,030 flops (scan shift simulation passes) | [route4-lanes4](runs/route4-lanes4.rst) |
-| Static IR drop | at most 3% per rail | 0.100% (1.21 mV) at 73.9 mW (sign-off) | [route4-lanes4](runs/route4-lanes4.rst) |
-| DRC, LVS, antennas | clean | drc 0 violations, lvs and antenna pass; 0 router violations | [route4-lanes4](runs/route4-lanes4.rst) |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% (sign-off); the four unseen survivors have bound checks | [route4-lanes4](runs/route4-lanes4.rst) |
-| Coverage | 90% of lines and branches | 100% and 100% | [route4-lanes4](runs/route4-lanes4.rst) |
-| Gate-level simulation | every run, from random and all-ones starts | passes on the final netlist | [route4-lanes4](runs/route4-lanes4.rst) |
+| Setup, clk 8.51 ns, slow corner | slack at least 0 | +0.024 ns at global route; +0.061 ns after routing and two ECO rounds (sign-off) | [route5-lanes4](runs/route5-lanes4.rst) |
+| Hold, 50 ps uncertainty, every corner | slack at least 0 | +0.059 ns (sign-off, both modes) | [route5-lanes4](runs/route5-lanes4.rst) |
+| Port-register skew | at most 0.5 ns | 0.423 ns (sign-off, slow); 0.248 ns typical, 0.153 ns fast | [route5-lanes4](runs/route5-lanes4.rst) |
+| Clock-pin slew at typical | at most 150 ps | 53.9 ps, 0 of 8,030 pins over (sign-off) | [route5-lanes4](runs/route5-lanes4.rst) |
+| Scan shift at 25 MHz, full scan | every flop on a chain | 8 chains, 8,030 of 8,030 flops (scan shift simulation passes) | [route5-lanes4](runs/route5-lanes4.rst) |
+| Static IR drop | at most 3% per rail | 0.100% (1.2 mV) at 73.9 mW (sign-off) | [route5-lanes4](runs/route5-lanes4.rst) |
+| DRC, LVS, antennas | clean | drc 0 violations, lvs and antenna pass; 0 router violations | [route5-lanes4](runs/route5-lanes4.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% (sign-off); the four unseen survivors have bound checks | [route5-lanes4](runs/route5-lanes4.rst) |
+| Coverage | 90% of lines and branches | 100% and 100% | [route5-lanes4](runs/route5-lanes4.rst) |
+| Gate-level simulation | every run, from random and all-ones starts | passes on the final netlist | [route5-lanes4](runs/route5-lanes4.rst) |
 
 Known weaknesses, found in this work and not yet fixed:
 
@@ -93,22 +78,25 @@ Known weaknesses, found in this work and not yet fixed:
   and it pads some branches with delay buffers (12 at the root of the register
   tree), which costs setup through on-chip variation.
 - The product path of stage 4 starts at read registers spread over the width of
-  `previous`, and the flow keeps those fixed registers at drive 1. Its last
-  37 ps come from an `o21ai_1` that drives a long net, and the ECO's antenna
-  round and rerouting cost 0.15 ns after its repair.
+  `previous`, and the flow keeps those fixed registers at drive 1. It meets
+  setup with 61 ps to spare only after a second ECO round, because the first
+  round's rerouting takes back about 0.11 ns of its repair.
+- The ECO's second and third rounds estimate the nets that they change from
+  placement, since the guides written by the round before miss the pins of
+  resized cells (RSZ-0074 on the global-route estimate).
 - The product registers are clocked later through one delay cell per clock
   net (useful skew), which only holds while the stage-5 paths have their
   present 3.5 ns to spare.
 - The port-register balance moves flip-flops between clock nets by the arrival
   it reads; clock gates stay where they are, and a register with no better net
-  within 250 um stays (in this layout `tx_tvalid`, 0.416 ns before the mean at
+  within 250 um stays (in this layout `tx_tvalid`, 0.423 ns before the mean at
   sign-off, the worst port register).
 - The split of clock buffers by place ignores the macros between loads.
 - The view SPEF at each corner scales only capacitance, as sign-off's corners
   do, and the Liberty models carry no derate (see the integration notes).
 - `make mutant-checks` is the project's own run, outside sign-off's bench.
 - `runs/signoff.csv` is written by `signoff run --record`, and holds the figures
-  of route4-lanes4.
+  of route5-lanes4.
 
 The open items and their figures are listed in
 [signoff/pending](signoff/pending). The review findings and the test or run
@@ -131,7 +119,7 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt` | the clock trees and global routing |
-| `make route` | detailed routing, fill and the post-route ECO stage (`flow/eco.tcl`) |
+| `make route` | detailed routing, fill and the post-route ECO (`flow/eco.tcl`), in up to three rounds that stop at the first to meet setup, hold, slew and capacitance |
 | `make final`, `make gds` | the final report and the GDS |
 | `make scan-sim`, `make clock-report` | the scan shift simulation and the clock report (insertion delay, port-register skew, clock-pin slew) on the final database |
 | `make views` | builds the hand-off views from the final database: abstract LEF, Liberty of each mode at the slow and fast corners, netlists with and without supply pins, SPEF at both corners and each mode's SDC |
