@@ -165,6 +165,13 @@ are the same files, the SPEF differs only in its date line, and KLayout's
 layout comparison finds the two GDS files identical. The record rows that the
 two ``--record`` runs wrote are the same.
 
+Release 1.2 is this build at commit bc37559. ``make views`` built the abstract
+LEF, the Liberty models of both modes at the slow and fast corners, the
+netlists with and without supply pins, the SPEF at both corners, each mode's
+SDC, the GDS and the pin-order file. The LEF and the two functional Liberty
+models are committed in ``views/``, and sign-off's rebuilt check holds them
+equal to the rebuilt ones.
+
 Not run
 =======
 
