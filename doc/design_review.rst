@@ -364,3 +364,85 @@ recomputed its figures from the kit's Liberty.
      - low
      - Filled from trial run k4 and the power estimate
      - This specification
+
+Review of the release 1.4 ECO plan
+==================================
+
+The ECO plan (specification, section Release 1.4 ECO) was read against the
+requirements, the floorplan, the clock structure and *Melitaea-ICS interface*
+by a reviewer who had no part in it, after the first draft of the ECO scripts
+and before any ECO run was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The plan named no model, testbench or case change. No sample clamps
+       before the first swap, since ``c = r`` then, and no listed run clamps
+       after one, so mutants and coverage on ``clip_event``, ``sticky[4]``
+       and ``ahb_hrdata[5]`` would go unseen, and so would the resets alone
+     - high
+     - Model and testbench patches in ``eco/``, a run that clamps I alone, Q
+       alone and both, in bursts and singly, with a clearing write in the
+       cycle of a carried event and each reset alone in mid-burst, and a
+       STATUS[5] check at the end of every run
+     - ``+test=registers +clip`` and every other run of the ECO's bench,
+       its mutants and coverage, run eco-clip
+   * - E2
+     - A gated register placed at the mean of its whole unit, and clocked by
+       any leaf of its clock, could load on the wrong enable, or land 100 um
+       from its leaf and slow the other flops on it
+     - medium
+     - The plan now takes the clock net from the new netlist, so a gated
+       register only joins a leaf of its own gate or a copy of it, and places
+       each register at the mean of the registers on that clock net
+     - Sign-off equivalence (clock and enable of every register), clock-pin
+       slew and hold, the clock report, run eco-clip
+   * - E3
+     - The 11 removed cells were thought to come from the two synthesized
+       netlists, while the database also holds the flow's buffers, so more
+       cells could drive nothing after the move
+     - medium
+     - The 11 are counted on release 1.3's database by the script's sweep,
+       which removes every cell left driving nothing. The goal stays 11
+     - Sign-off ``frozen`` figure ``cells_removed`` and its goal, run eco-clip
+   * - E4
+     - The estimate of rerouted nets left out the 72 operand bits of the two
+       copied sums, the fourth clock leaf and the inputs of the removed cells,
+       about 450 against 350
+     - low
+     - Estimate raised to 450 and the goal to 675
+     - Sign-off ``frozen`` figure ``nets_rerouted`` and its goal, run eco-clip
+   * - E5
+     - Random patterns can miss a change that a rare input shows, about 5
+       percent for a 10-literal condition, and such an endpoint would stay
+       out of the patch
+     - low
+     - No SAT check was added. A missed endpoint fails sign-off's equivalence
+       check of the patched layout, which is the proof
+     - Sign-off ``equiv`` against the resynthesized netlist, run eco-clip
+   * - E6
+     - The plan said that four chains grow by one and that the ``hclk`` chain
+       keeps every ``hclk`` flop, and took the neighbour's scan enable with
+       no load check
+     - low
+     - Text corrected. Each register follows its nearest neighbour on the
+       same clock net, and takes the nearest scan enable net with fewer than
+       8 loads
+     - Scan shift simulation, sign-off hold in shift mode, electrical check,
+       run eco-clip
+   * - E7
+     - The plan held every clock net ``dont_touch`` but rerouted four leaves,
+       without saying on which layers or what the frozen clock tree then
+       compares
+     - low
+     - The trunk variant's global-route settings are applied before the
+       incremental route, so the leaves stay on Metal4 and Metal5. The four
+       added sinks are listed under ``except`` of the frozen check
+     - Sign-off ``frozen`` (``clock_tree``), run eco-clip

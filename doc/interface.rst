@@ -354,6 +354,12 @@ Registers
      - W1C
      - 0
      - ``carrier_order``
+   * -
+     -
+     - [5]
+     - W1C
+     - 0
+     - ``output_clip``
    * - 0x08
      - SWAPS
      - [15:0]
@@ -370,7 +376,7 @@ Registers
      -
      - [15:8]
      - RO
-     - 0x01
+     - 0x02
      - version
    * -
      -
@@ -381,13 +387,41 @@ Registers
 
 Bits not listed read 0 and ignore writes, and so do offsets 0x10 to 0xFF.
 Because ``haddr[1:0]`` is ignored, a byte address such as 0x01 reaches CONTROL
-and writes the whole field. ID reads 0x4D430104 at four lanes. A write of 0 to
+and writes the whole field. ID reads 0x4D430204 at four lanes. A write of 0 to
 a W1C bit leaves it unchanged.
 
 ``step`` and ``freeze`` reach the ``clk`` domain within one round trip of the
 crossing loop, at most 300 ns after the write. The carrier processor takes them
 at the first active carrier of each group. STATUS ``active_bank``, the STATUS
 flags and SWAPS follow the ``clk`` domain within the same 300 ns.
+
+Output clip flag
+----------------
+
+``output_clip`` shows that the subtract has clamped a cancelled sample. It is
+set when a sample whose I or Q part was clamped by ``sat12`` is loaded into
+the ``tx_`` output register. A part is clamped when its rounded difference
+``rne((8 * r - S) / 8)`` lies outside [-2048, 2047]. A difference of exactly
+-2048 or 2047 is not clamped, and a clamp of I alone, of Q alone or of both
+gives the same single event.
+
+The event is taken in the ``clk`` cycle after the edge that loads the sample
+(the edge after which ``tx_tvalid`` is 1 with that sample on ``tx_tdata``),
+collected with the other four events and carried to ``hclk`` by the same
+snapshot. A read of STATUS that starts 300 ns or more after that edge returns
+``output_clip`` as 1, and a read before that edge returns the old value. A write
+of 1 to bit 5 clears the flag, and a snapshot that carries a new clip event in
+the same ``hclk`` cycle as the clearing write leaves it set. Many clamped samples
+within one round trip give one flag. The flag does not show which part was
+clamped or how many samples were.
+
+A reset of one domain alone clears what that domain holds of a clip event.
+``rst_n`` drops a clip event that the ``clk`` domain has collected but no
+snapshot has carried yet, an event in a snapshot that the ``hclk`` end has not
+yet taken can be lost, and a set ``output_clip`` stays set. ``hresetn``
+clears ``output_clip``, and an event carried in the round trip around the reset
+can be lost. A sample clamped after the release of either reset sets the flag
+again within 300 ns.
 
 Resets
 ======

@@ -722,7 +722,7 @@ CONTROL reaches ``clk`` through a four-phase request and acknowledge loop that
 runs all the time and resends the held word. The ``clk`` copy therefore equals
 the read-back value within one round trip after any write or either reset,
 whatever the reset did to the other end. A second loop from ``clk`` to ``hclk``
-carries a snapshot of ``active_bank``, ``swap_count`` and four event flags. The
+carries a snapshot of ``active_bank``, ``swap_count`` and five event flags. The
 ``clk`` end collects each event in a flag until the snapshot that carried it is
 acknowledged, and the ``hclk`` end ORs the carried flags into the sticky STATUS
 bits. Both ends of both loops reset to idle, and the ``clk`` copy of CONTROL
@@ -952,6 +952,201 @@ at least 0.8 ns ahead of the mean arrival at the registers, which also gives
 the read path the same margin. Hold buffers on the inputs cover the rest of
 the macros' hold.
 
+Release 1.4 ECO
+===============
+
+Release 1.4 adds the output clip flag (STATUS[5], see *Melitaea-ICS interface*,
+section Output clip flag) and reads version 0x02 in ID. It is made as an ECO on
+the routed layout of release 1.3 (run route6-trunk), not by a new
+implementation. The RTL, model and testbench in ``rtl/``, ``model/`` and ``tb/``
+stay those of release 1.3, so that ``make`` still rebuilds its database. The
+change is held as patches in ``eco/`` that ``make`` applies to a copy under
+``build/eco``.
+
+RTL change
+----------
+
+``sample_path`` gets one register, ``clip_event``, on the plain ``clk`` with
+``reset_n``. It loads ``sample_accept`` ANDed with the clamp of either part, so
+it is 1 for one cycle after each clamped sample enters ``tx_tdata``. The clamp
+of a part is tested on its own, not taken from inside the subtract. A
+correction outside 13 bits always clamps, because the received part has only
+12, so the test is the sign test of the correction's upper ten bits and a
+14-bit sum of the received part, the lower 13 correction bits and the rounding
+carry. It has about half the depth of the 23-bit sum that the subtract uses.
+In ``registers``, the event joins the other four as bit 4 of the event vector,
+so ``pending_events[4]``, ``sticky[4]`` and the pending gate's enable follow
+from the existing code. The snapshot gets its clip bit as ``status_word[21]``,
+above ``active_bank``, so that every existing snapshot register keeps its name
+and place. The write of STATUS clears ``sticky[4]`` from ``ahb_hwdata[5]``, and
+the read returns it as bit 5. No port, timing budget or latency changes.
+
+Netlist difference
+------------------
+
+The changed RTL is synthesized by the same script as release 1.3, and
+``eco/netlist_patch.py`` compares the two synthesized netlists. Registers keep
+their names, but gate and net names do not, and ABC maps the whole flat design
+again, so 1,788 register, gate and macro inputs get a cone of a different
+structure. The script therefore compares function. It drives every register
+output, macro output and input port with the same 4,096 random patterns in both
+netlists, in groups with bit densities from 1/64 to 63/64 so that narrow sums
+and wide ANDs take both values, and compares the value at every register, gate
+and macro input and at every output port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Difference
+     - Objects
+   * - registers added
+     - ``u_sample_path.clip_event``, ``u_registers.pending_events[4]``,
+       ``u_registers.status_word[21]``, ``u_registers.sticky[4]``
+   * - inputs whose logic changed
+     - D of ``u_registers.ahb_hrdata[5]``, ``[8]`` and ``[9]`` (STATUS bit 5,
+       and the version bits 8 and 9 of ID), the enable of
+       ``u_registers.u_pending_gate``
+   * - registers removed
+     - none
+   * - output ports changed
+     - none
+
+Equal values on random patterns do not prove that an input is unchanged. A
+change that only a rare pattern shows could be missed here, and would then
+fail sign-off's equivalence check of the patched layout against the
+resynthesized netlist, which is the proof.
+
+Patch
+-----
+
+``eco/clip.tcl`` runs on release 1.3's final database and finds every object
+by name or by query. It copies, from the new netlist, the cone of each added
+register input and changed input back to registers, ports and constants, with
+the synthesis buffers left out. A signal of the cone is not copied but taken
+from the database where the frozen netlist has a signal whose cone has the same
+cells and pins in the same order, and the database still has that net on the
+same driver. Equal structure proves equal logic, so only such signals are
+reused. The rest of the cone is copied. A first trial that tested the clamp
+on the full 23-bit sum copied 236 gates, and its test missed setup by 3.5 ns on
+the placement estimate (31 logic levels from ``rx_data`` to ``clip_event``),
+which the repair left at -1.0 ns. The 14-bit test replaced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Count
+     - Notes
+   * - scan flops added
+     - 4
+     - ``sg13g2_sdfrbpq_1``, the scan twin, as the flow's scan replacement
+   * - gates added
+     - 236
+     - 235 logic cells of the clamp test, the read path and the gate enable,
+       and one tie cell for ``status_word[21]``, which has no reset
+   * - signals reused
+     - 54
+     - equal cone structure and the same driver in the database
+   * - endpoints moved
+     - 4
+     - the three read data inputs and the pending gate's enable
+   * - cells removed
+     - 11
+     - the old read path of bits 5, 8 and 9 and the old gate enable, which
+       drive nothing once the endpoints move
+   * - repair cells
+     - about 20
+     - buffers on the ``clip_event`` net across the die and hold buffers on
+       the scan inputs, estimated
+
+Each new register is placed at the mean of the registers of its unit that
+share its clock net in the new netlist, that is the output of the same gate or
+the ungated ``clk``. This puts ``clip_event`` beside ``sample_path``'s control
+flops in the north-east and the other three beside the flops of their gates in
+the registers region in the south-west. Each new gate is placed at the mean of the pins that it connects
+to. Detailed placement then legalizes the new cells into free sites with every
+frozen cell locked, so no start cell moves. The filler cells are removed first
+and placed again at the end.
+
+Each new register's clock and reset pins go to the nearest net that serves a
+register on the same clock or reset net of the new netlist and has fewer than 8
+loads, the kit's fanout limit. A gated register therefore only joins a leaf of
+its own gate or of a copy of it. ``clip_event`` joins a leaf of the ungated ``clk`` registers of
+its region, ``pending_events[4]`` the leaf of ``u_pending_gate``,
+``status_word[21]`` a leaf of a copy of ``u_status_word_gate``, and
+``sticky[4]`` the leaf of ``u_sticky_gate`` on ``hclk``. No clock buffer is
+added or moved. Each new register is stitched into the chain of its nearest
+register on the same clock net, right after it, so that it shifts on the
+clock of its neighbour. Its scan enable is the nearest scan enable net of those
+registers with fewer than 8 loads. A chain grows by one flop for each new
+register stitched into it. Shift-mode hold on the new scan inputs is timed by
+sign-off at both corners, and the scan shift simulation reads the chains from
+the final netlist.
+
+Repair and routing
+------------------
+
+Every instance and net that the patch does not touch is set ``dont_touch``, and
+so are all clock nets. Repair of slew, capacitance, fanout and wire length
+(400 um), setup repair where slack is negative and hold repair then work only on
+the new cells and the nets that changed, with their drivers and loads. Setup is
+not repaired to a margin, because release 1.3 has paths at +0.1 ns through
+the freed drivers and loads. Hold buffers count as added cells. The new cells
+are legalized before each repair reads the wires, and the repairs time the
+changed nets on placement estimates and every other net on the extraction of
+release 1.3's layout. Global routing runs
+incrementally over the nets whose pins changed, after their wires are removed,
+and detailed routing routes them. The trunk variant's global-route settings
+are applied first, so that the clock leaves that gain a register are routed
+again on Metal4 and Metal5 only. The constraints are read after the patch,
+because the crossing exceptions of the status loop must bind the pins of
+``status_word[21]`` and ``sticky[4]``. The ECO repairs antennas in at most two
+rounds and fills the free sites again.
+
+The nets whose wires change are the new nets (about 250), the reused signals
+and register outputs that gain a load (up to about 130, the 54 reused signals
+and the 72 operand bits of the two copied sums), the four clock leaves, the
+reset and scan enable nets, the scan nets of the four insertion points and the
+input nets of the removed cells, about 410 in all. The detailed router also
+reroutes some neighbours, so the estimate is taken as 450. The 11 removed cells
+are counted on release 1.3's database, by sweeping the cells that drive nothing
+once the endpoints have moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure of the frozen check
+     - Estimate
+     - Goal in the ECO's sign-off
+   * - cells added
+     - 260
+     - at most 390
+   * - cells removed
+     - 11
+     - at most 11
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 450
+     - at most 675
+
+The model and testbench changes are patches in ``eco/`` too, written from
+*Melitaea-ICS interface* by someone other than the author of the RTL patch.
+The registers run gets the clip case after its own checks (``+test=registers
++clip``, because sign-off takes twelve runs at most), and every run reads
+STATUS[5] at its end against the clamps that the model counted (see
+Verification).
+
+The ECO's sign-off configuration is ``signoff/melitaea-clip.toml``. It has the
+same locked limits, a ``[frozen]`` table whose start is release 1.3's final
+database, with ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``
+and ``clock_tree`` kept, and the resynthesized changed RTL as the netlist that
+equivalence proves the layout against.
+
 Verification
 ============
 
@@ -969,8 +1164,11 @@ self-checking testbench ``tb/melitaea_tb.sv`` is written from this
 specification and *Melitaea-ICS interface*, independently of the RTL, and
 checks all ports against the model. Each run also checks that
 ``carrier_tready`` is low for the 7 cycles after every ``tlast`` beat on
-``carrier_``. Every case except the workload starts at the strobe of its phase
-reference symbol and holds only the symbols that its run needs, because each
+``carrier_``. At its end, every run reads ``output_clip`` in STATUS and compares
+it with the samples that the model clamps in the run's case, so the flag must
+read 0 where the case has no clamp. Every case except the workload starts at
+the strobe of its phase reference symbol and holds only the symbols that its
+run needs, because each
 symbol costs about 146,000 ``clk`` cycles of simulation. You select each run
 by name:
 
@@ -1025,6 +1223,14 @@ by name:
        unmapped offsets, an access in the first cycle after each reset, with
        no ``rx_`` traffic. At the end, the ``test_mode`` rule of
        *Melitaea-ICS interface*, section Scan and test
+   * - ``+test=registers +clip``
+     - the registers run, then both resets and the clip case. The case holds
+       a tap set of tap 0 alone, then rounded differences at both rails that
+       do not clamp, single clamps and bursts of 12 of I alone, Q alone and
+       both, with STATUS read in every ``hclk`` cycle around the first load.
+       A write of 1 to clear in a burst, ``hresetn`` in a burst, 32 clearing
+       writes swept across the carry of a single clamp, and ``rst_n`` at the
+       load of a clamped sample, with the flag read and cleared in the reset
 
 The runs must take less than 40 seconds together. Sign-off repeats each run
 on the netlists, from three random starts and from all ones. The bench prints
