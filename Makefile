@@ -30,6 +30,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C
 KIT_SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(foreach corner,$(SRAM_CORNERS),\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(name)_$(corner).lib))
@@ -43,10 +44,35 @@ CTS_INPUTS = flow/cts_setup.tcl flow/clock_tree.tcl flow/port_skew.tcl flow/prod
 ROUTE_INPUTS = flow/global_route.tcl flow/global_route_trunk.tcl flow/global_route_chains.tcl flow/buffer_chains.tcl
 ECO_INPUTS = flow/eco.tcl flow/port_skew.tcl flow/buffer_chains.tcl
 
-SIGNOFF = signoff run -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) signoff/melitaea.toml
 PLACED_ODB = $(RESULTS)/3_place.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
+
+# The release that sign-off, the project's checks and the views read: the ECO on release
+# 1.3 (ECO=clip, release 1.4) or release 1.3 itself (ECO=none)
+ECO ?= clip
+ECO_VARIANT = $(FLOW_VARIANT)-$(ECO)
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/melitaea/$(ECO_VARIANT)
+ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
+ECO_SOURCE = build/eco
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ifeq ($(ECO),none)
+CHECK_RESULTS = $(RESULTS)
+CHECK_ODB = $(FINAL_ODB)
+CHECK_GDS = $(FINAL_GDS)
+CHECK_DESIGN = design.json
+SIGNOFF_OUT = build/signoff/melitaea
+SIGNOFF = signoff run -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) signoff/melitaea.toml
+else
+CHECK_RESULTS = $(ECO_RESULTS)
+CHECK_ODB = $(ECO_ODB)
+CHECK_GDS = $(ECO_GDS)
+CHECK_DESIGN = $(ECO_SOURCE)/design.json
+SIGNOFF_OUT = build/signoff/melitaea-$(ECO)
+SIGNOFF = signoff run -j $(NUM_CORES) -D variant=$(ECO_VARIANT) -D start=$(FLOW_VARIANT) \
+	signoff/melitaea-$(ECO).toml
+endif
 
 .PHONY: all synth floorplan place cts grt route final gds cases model-test bench early \
 	check-floorplan scan-sim clock-report mutant-checks selftest signoff function ci-layout ci FORCE
@@ -128,6 +154,74 @@ $(FINAL_ODB): $(RESULTS)/5_route.odb
 $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
 
+# ECO on release 1.3: the output clip flag
+# The patches in eco/ apply to a copy of the RTL, model and testbench under build/eco, whose
+# synthesized netlist the ECO copies its new logic from.
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+
+ORFS_ECO = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(CURDIR)/$(ECO_SOURCE)/design.json \
+	WORK_HOME=$(CURDIR)/$(WORK_HOME) \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	LANES=$(LANES) \
+	CLOCK_STRUCTURE=$(CLOCK) \
+	NUM_CORES=$(NUM_CORES)
+
+$(ECO_STAMPS)/source.sum: $(ECO_PATCHES) eco/design.py design.json $(RTL) tb/melitaea_tb.sv \
+		$(wildcard model/*.py) FORCE
+	$(stamp)
+
+# Copy and patch the sources, and make the patched model's cases
+$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	$(PYTHON) $(ECO_SOURCE)/model/make_cases.py --out $(ECO_SOURCE)/cases
+	$(PYTHON) eco/design.py design.json $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+# Synthesize the patched RTL, which only the RTL patch changes
+$(ECO_STAMPS)/synth.sum: eco/rtl.patch $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.sum | $(ECO_SOURCE)/design.json $(SRAM_LIBS)
+	$(ORFS_ECO) do-yosys-canonicalize do-yosys
+
+$(ECO_STAMPS)/eco.sum: eco/clip.tcl eco/netlist_patch.py FORCE
+	$(stamp)
+
+# Patch the frozen routed database with the logic that the changed RTL adds, then finish
+# it as the flow does
+ECO_LIBERTY = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach name,$(SRAM_NAMES),$(KIT_LIB)/$(name)_slow_1p08V_125C.lib)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sum $(FINAL_ODB) $(ECO_RESULTS)/1_2_yosys.v
+	$(PYTHON) eco/netlist_patch.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+		$(RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
+		--tcl $(ECO_RESULTS)/eco_patch.tcl --summary $(ECO_RESULTS)/eco_patch.json
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_START=$(CURDIR)/$(FINAL_ODB) ECO_PATCH=$(CURDIR)/$(ECO_RESULTS)/eco_patch.tcl \
+		ECO_OUTPUT=$(CURDIR)/$@.new \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/clip.tcl RUN_LOG_NAME_STEM=6_0_eco_clip
+	mv $@.new $@
+
+# The floorplan check reads the floorplan beside the final database, and the ECO leaves
+# release 1.3's floorplan as it is
+$(ECO_ODB): $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	ln -sf ../$(FLOW_VARIANT)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
+
+$(ECO_GDS): $(ECO_ODB)
+	$(ORFS_ECO) do-gds
+
+eco-source: $(ECO_SOURCE)/design.json
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+eco-patch: $(ECO_RESULTS)/6_1_fill.odb
+eco: $(ECO_GDS)
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
@@ -153,19 +247,18 @@ check-floorplan: $(PLACED_ODB)
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(PLACED_ODB) flow/config.mk flow/pin_order.txt
 
-scan-sim: $(FINAL_ODB)
-	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v
+scan-sim: $(CHECK_ODB)
+	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_RESULTS)/6_final.v
 
-KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CLOCK_LIBS_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach name,$(SRAM_NAMES),$(KIT_LIB)/$(name)_slow_1p08V_125C.lib)
 CLOCK_LIBS_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach name,$(SRAM_NAMES),$(KIT_LIB)/$(name)_fast_1p32V_m55C.lib)
 
-clock-report: $(FINAL_ODB)
+clock-report: $(CHECK_ODB)
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; else libs="$(CLOCK_LIBS_fast)"; fi; \
-			CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=constraints/$$mode.sdc \
+			CLOCK_DB=$(CHECK_ODB) CLOCK_SPEF=$(CHECK_RESULTS)/6_final.spef CLOCK_SDC=constraints/$$mode.sdc \
 			CLOCK_LIBS="$$libs" CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 			openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl || failed=1; \
 		done; \
@@ -175,39 +268,41 @@ clock-report: $(FINAL_ODB)
 include flow/views.mk
 
 # Sign-off
-bench:
+bench: $(CHECK_DESIGN)
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+# The ECO places nothing, so the early check reads release 1.3's placement
 early: $(PLACED_ODB)
-	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) signoff/melitaea.toml \
+		--early $(PLACED_ODB) --out build/signoff/early
 
 # Rebuild every stage to GDS, then run the command and the project's own checks. Each
 # check runs even when one before it fails, and make fails at the end on any miss.
-signoff: $(FINAL_GDS)
+signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	@failed=""; \
 	$(SIGNOFF) --record || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory scan-sim LANES=$(LANES) || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory clock-report LANES=$(LANES) || failed="$$failed clock-report"; \
-	$(PYTHON) scripts/check_reset_x.py || failed="$$failed check_reset_x"; \
+	$(MAKE) --no-print-directory scan-sim LANES=$(LANES) ECO=$(ECO) || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory clock-report LANES=$(LANES) ECO=$(ECO) || failed="$$failed clock-report"; \
+	$(PYTHON) scripts/check_reset_x.py --design $(CHECK_DESIGN) || failed="$$failed check_reset_x"; \
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
-		$(FINAL_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
-	$(MAKE) --no-print-directory views-check LANES=$(LANES) || failed="$$failed views-check"; \
-	$(MAKE) --no-print-directory mutant-checks || failed="$$failed mutant-checks"; \
-	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
+		$(CHECK_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory views-check LANES=$(LANES) ECO=$(ECO) || failed="$$failed views-check"; \
+	$(MAKE) --no-print-directory mutant-checks ECO=$(ECO) || failed="$$failed mutant-checks"; \
+	$(MAKE) --no-print-directory selftest LANES=$(LANES) ECO=$(ECO) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
 # Bound checks for the mutants that no port can show, on every testbench run
-mutant-checks:
-	JOBS=$(NUM_CORES) bash tests/mutant_checks.sh build/mutant_checks
+mutant-checks: $(CHECK_DESIGN)
+	JOBS=$(NUM_CORES) DESIGN_JSON=$(CHECK_DESIGN) bash tests/mutant_checks.sh build/mutant_checks
 
 # Show that each of the project's own checks fails on a bad input made from the results
 selftest:
-	RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+	RESULTS=$(CHECK_RESULTS) NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
 		bash scripts/selftest.sh
 
 # What CI runs: the function checks beside the flow through placement
-function:
+function: $(CHECK_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 ci-layout: place early check-floorplan

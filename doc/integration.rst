@@ -14,6 +14,17 @@ wrote for it. The figures will change with the next layout, and
 ``scripts/integration_figures.py`` prints the tables below from a new set of
 views (section Hand-off views).
 
+Changes in release 1.4
+======================
+
+Release 1.4 is release 1.3's routed layout with one functional ECO. STATUS[5]
+is the new ``output_clip`` flag, set when a cancelled sample was clamped at the
+subtract, and ID reads version 0x02 (0x4D430204 at four lanes). Writing 1 to
+bit 5 of STATUS clears the flag, so ``ahb_hwdata[5]`` is now read, and the
+functional models carry its setup and hold arcs. No pin, pin position, budget,
+latency or sample value changed. *Melitaea-ICS interface*, section Output clip
+flag, gives the flag's timing and what each reset does to it.
+
 Outline and pins
 ================
 

@@ -104,6 +104,7 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of the control outputs")
     parser.add_argument("--root", default=str(pathlib.Path(__file__).resolve().parent.parent))
     parser.add_argument("--work", default=None)
+    parser.add_argument("--design", default="design.json", help="design file, relative to the root")
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
 
@@ -112,7 +113,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Collect sources
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((root / args.design).read_text())
     sources = [root / name for name in design["files"]]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:

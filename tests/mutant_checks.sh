@@ -19,7 +19,10 @@ endmodule
 EOF
 
 # Build the bench with the checks bound in
-RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON="${DESIGN_JSON:-design.json}"
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON")
+BENCH=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN_JSON")
+CHECKS="$(dirname "${BENCH%% *}")/mutant_checks.sv"
 echo "mutant checks: building in $OUT"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
@@ -27,11 +30,11 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     "$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$OUT/cells.sv" $RTL tb/melitaea_tb.sv tb/mutant_checks.sv > "$OUT/build.log" 2>&1 \
+    "$OUT/cells.sv" $RTL $BENCH "$CHECKS" > "$OUT/build.log" 2>&1 \
     || { tail -20 "$OUT/build.log"; echo "mutant checks: FAIL, the bench did not build"; exit 1; }
 
 # Run every bench run
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$OUT/runs.txt"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN_JSON" > "$OUT/runs.txt"
 run_one() {
     local name
     name=$(echo "$1" | tr -d '+' | tr ' ' ',')
