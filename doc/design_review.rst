@@ -417,7 +417,9 @@ and before any ECO run was judged.
        copied sums, the fourth clock leaf and the inputs of the removed cells,
        about 450 against 350
      - low
-     - Estimate raised to 450 and the goal to 675
+     - The operand bits, the fourth leaf and the removed cells' inputs are
+       counted. With the shorter clamp test of trial e2 the estimate is 350
+       and the goal 525
      - Sign-off ``frozen`` figure ``nets_rerouted`` and its goal, run eco-clip
    * - E5
      - Random patterns can miss a change that a rare input shows, about 5

@@ -971,9 +971,11 @@ RTL change
 it is 1 for one cycle after each clamped sample enters ``tx_tdata``. The clamp
 of a part is tested on its own, not taken from inside the subtract. A
 correction outside 13 bits always clamps, because the received part has only
-12, so the test is the sign test of the correction's upper ten bits and a
-14-bit sum of the received part, the lower 13 correction bits and the rounding
-carry. It has about half the depth of the 23-bit sum that the subtract uses.
+12. Otherwise the part is in range when the sign bit of the received part, the
+two correction bits above bit 10 and the carry out of the low 11 bits of the sum
+add up to -1 or 0. The test is therefore a sign test of the correction's upper
+ten bits, an 11-bit carry and a 3-bit sum, about half the depth of the 23-bit
+sum that the subtract uses.
 In ``registers``, the event joins the other four as bit 4 of the event vector,
 so ``pending_events[4]``, ``sticky[4]`` and the pending gate's enable follow
 from the existing code. The snapshot gets its clip bit as ``status_word[21]``,
@@ -1030,7 +1032,8 @@ same driver. Equal structure proves equal logic, so only such signals are
 reused. The rest of the cone is copied. A first trial that tested the clamp
 on the full 23-bit sum copied 236 gates, and its test missed setup by 3.5 ns on
 the placement estimate (31 logic levels from ``rx_data`` to ``clip_event``),
-which the repair left at -1.0 ns. The 14-bit test replaced it.
+which the repair left at -1.0 ns. A 14-bit sum still missed by 1.5 ns, and the
+11-bit carry replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -1043,11 +1046,11 @@ which the repair left at -1.0 ns. The 14-bit test replaced it.
      - 4
      - ``sg13g2_sdfrbpq_1``, the scan twin, as the flow's scan replacement
    * - gates added
-     - 236
-     - 235 logic cells of the clamp test, the read path and the gate enable,
+     - 132
+     - 131 logic cells of the clamp test, the read path and the gate enable,
        and one tie cell for ``status_word[21]``, which has no reset
    * - signals reused
-     - 54
+     - 25
      - equal cone structure and the same driver in the database
    * - endpoints moved
      - 4
@@ -1057,9 +1060,10 @@ which the repair left at -1.0 ns. The 14-bit test replaced it.
      - the old read path of bits 5, 8 and 9 and the old gate enable, which
        drive nothing once the endpoints move
    * - repair cells
-     - about 20
-     - buffers on the ``clip_event`` net across the die and hold buffers on
-       the scan inputs, estimated
+     - about 60
+     - buffers on the long wires from the ``rx_`` registers at the north edge
+       to the clamp test and from ``clip_event`` to the registers region,
+       hold buffers and antenna diodes, estimated
 
 Each new register is placed at the mean of the registers of its unit that
 share its clock net in the new netlist, that is the output of the same gate or
@@ -1105,12 +1109,13 @@ because the crossing exceptions of the status loop must bind the pins of
 ``status_word[21]`` and ``sticky[4]``. The ECO repairs antennas in at most two
 rounds and fills the free sites again.
 
-The nets whose wires change are the new nets (about 250), the reused signals
-and register outputs that gain a load (up to about 130, the 54 reused signals
-and the 72 operand bits of the two copied sums), the four clock leaves, the
-reset and scan enable nets, the scan nets of the four insertion points and the
-input nets of the removed cells, about 410 in all. The detailed router also
-reroutes some neighbours, so the estimate is taken as 450. The 11 removed cells
+The nets whose wires change are the new nets (about 200, one for each new
+cell), the reused signals and register outputs that gain a load (up to about
+100, the 25 reused signals and the 72 operand bits of the two clamp tests), the
+four clock leaves, the reset and scan enable nets, the scan nets of the four
+insertion points and the input nets of the removed cells, about 330 in all. The
+detailed router also reroutes some neighbours, so the estimate is taken as
+350. The 11 removed cells
 are counted on release 1.3's database, by sweeping the cells that drive nothing
 once the endpoints have moved.
 
@@ -1122,8 +1127,8 @@ once the endpoints have moved.
      - Estimate
      - Goal in the ECO's sign-off
    * - cells added
-     - 260
-     - at most 390
+     - 200
+     - at most 300
    * - cells removed
      - 11
      - at most 11
@@ -1131,8 +1136,8 @@ once the endpoints have moved.
      - 0
      - 0
    * - nets rerouted
-     - 450
-     - at most 675
+     - 350
+     - at most 525
 
 The model and testbench changes are patches in ``eco/`` too, written from
 *Melitaea-ICS interface* by someone other than the author of the RTL patch.

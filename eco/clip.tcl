@@ -127,12 +127,32 @@ proc eco_net {kind args} {
       return $net
     }
     port {
+      # Take the port's input buffer, as the flow gives every port one, and give the
+      # port one where it had no load before
       lassign $args name index width
       set bterm [$::block findBTerm [expr {$width > 1 ? "$name\[$index\]" : $name}]]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco: port $name $index has no net"
       }
-      return [$bterm getNet]
+      set port_net [$bterm getNet]
+      foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          return [[$inst findITerm X] getNet]
+        }
+      }
+      if {[llength [$port_net getITerms]]} {
+        error "eco: port $name $index drives logic without a buffer"
+      }
+      set buffer eco_clip_input_[incr ::eco_inputs]
+      eco_cell $buffer sg13g2_buf_1
+      set box [$bterm getBBox]
+      set ::port_place($buffer) [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+      [[$::block findInst $buffer] findITerm A] connect $port_net
+      set net [eco_net net ${buffer}_net]
+      [[$::block findInst $buffer] findITerm X] connect $net
+      return $net
     }
     existing {
       foreach name [lindex $args 0] {
@@ -223,6 +243,7 @@ set eco_attachments {}
 set eco_released {}
 set eco_endpoints {}
 set eco_ties 0
+set eco_inputs 0
 source $::env(ECO_PATCH)
 puts "eco: [llength $eco_cells] cells added, [llength $eco_registers] of them registers"
 puts "eco: endpoints moved to the new logic: $eco_endpoints"
@@ -241,6 +262,13 @@ foreach entry $eco_attachments {
   set xs {}
   set ys {}
   foreach reference $place_inputs($name) {
+    if {[lindex $reference 0] eq "port"} {
+      lassign $reference kind port_name index width
+      set box [[$block findBTerm [expr {$width > 1 ? "$port_name\[$index\]" : $port_name}]] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      continue
+    }
     set net [eco_net {*}$reference]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -279,7 +307,9 @@ foreach name $eco_cells {
     continue
   }
   set anchor_name $anchor($name)
-  if {[info exists place($anchor_name)]} {
+  if {[info exists port_place($name)]} {
+    set place($name) $port_place($name)
+  } elseif {[info exists place($anchor_name)]} {
     set place($name) $place($anchor_name)
   } elseif {$anchor_name ne "" && [$block findInst $anchor_name] ne "NULL"} {
     set place($name) [center [$block findInst $anchor_name]]

@@ -21,6 +21,8 @@ gds = "build/flow/results/ihp-sg13g2/melitaea/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/melitaea/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_56557_", "_56558_", "_56559_", "_56563_", "_56564_", "_56565_", "_56572_", "_56573_", "_56574_", "_62514_", "_62515_", "u_registers.pending_events[4]$_DFF_PN0_", "u_registers.status_word[21]$_DFF_P_", "u_registers.sticky[4]$_DFF_PN0_", "u_sample_path.clip_event$_DFF_PN0_"]
+reason = "The ECO removes the eleven cells of the old read path of STATUS bit 5 and ID bits 8 and 9 and of the old pending gate enable, which drive nothing once those inputs take the new logic. The four added registers are new sinks of existing clock leaves."
 
 # Targets of the ECO, from the plan in the specification (section Release 1.4 ECO)
 [[goal]]
@@ -29,7 +31,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 390
+max = 300
 
 [[goal]]
 figure = "cells_removed"
@@ -37,7 +39,7 @@ max = 11
 
 [[goal]]
 figure = "nets_rerouted"
-max = 675
+max = 525
 
 [[mode]]
 name = "func"
