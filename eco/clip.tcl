@@ -358,8 +358,7 @@ foreach entry $eco_attachments {
   attach_nearest {*}$entry
 }
 
-# Stitch each new register into the chain of its nearest sibling on the same clock net,
-# right after that sibling, and take a scan enable net with room near it
+# Scan input that a net reaches, through buffers and delay cells
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
@@ -382,6 +381,52 @@ proc scan_successor {net} {
   return ""
 }
 
+# Clock port that reaches a register, through the tree's buffers and gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 64} {incr level} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input {CLK A} {
+          set pin [[$iterm getInst] findITerm $input]
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            set next [$pin getNet]
+            break
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  error "eco: no clock port reaches [$inst getName]"
+}
+
+# Trace the chains from the scan_in ports
+set chain_count 0
+while {[$block findBTerm scan_in\[$chain_count\]] ne "NULL"} {
+  set net [[$block findBTerm scan_in\[$chain_count\]] getNet]
+  set length 0
+  while {[set load [scan_successor $net]] ne ""} {
+    set flop [$load getInst]
+    set chain_of([$flop getName]) $chain_count
+    incr length
+    set net [[$flop findITerm Q] getNet]
+  }
+  set chain_length($chain_count) $length
+  set chain_clock($chain_count) [clock_root $flop]
+  incr chain_count
+}
+foreach index [lsort -integer [array names chain_length]] {
+  puts "eco: chain $index, $chain_length($index) flops on $chain_clock($index)"
+}
+
 # One scan enable tree serves every flop, so any of its nets will do
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -390,19 +435,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Stitch each new register after the nearest flop of the shortest chain on its clock, so
+# that the chains of each clock stay within one flop of each other
 foreach entry $eco_attachments {
   lassign $entry name pin siblings
   if {$pin ne "CLK"} {
     continue
   }
   set inst [$block findInst $name]
+  set clock [clock_root $inst]
+  set shortest ""
+  foreach index [array names chain_length] {
+    if {$chain_clock($index) eq $clock
+        && ($shortest eq "" || $chain_length($index) < $chain_length($shortest))} {
+      set shortest $index
+    }
+  }
+  if {$shortest eq ""} {
+    error "eco: no chain on $clock for $name"
+  }
   lassign [center $inst] x y
   set previous ""
-  foreach sibling $siblings {
-    set candidate [$block findInst $sibling]
-    if {$candidate eq "NULL" || ![string match sg13g2_sdf* [[$candidate getMaster] getName]]} {
+  foreach flop [array names chain_of] {
+    if {$chain_of($flop) != $shortest} {
       continue
     }
+    set candidate [$block findInst $flop]
     lassign [center $candidate] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$previous eq "" || $distance < $previous_distance} {
@@ -410,6 +468,8 @@ foreach entry $eco_attachments {
       set previous_distance $distance
     }
   }
+  incr chain_length($shortest)
+  set chain_of($name) $shortest
   set chain_net [[$previous findITerm Q] getNet]
   set successor [scan_successor $chain_net]
   set output [[$inst findITerm Q] getNet]
@@ -432,7 +492,7 @@ foreach entry $eco_attachments {
     }
   }
   [$inst findITerm SCD] connect $chain_net
-  puts "eco: $name stitched between [$previous getName] and $next"
+  puts "eco: $name stitched into chain $shortest between [$previous getName] and $next"
   attach_nearest $name SCE $scan_flops
 }
 
