@@ -16,3 +16,20 @@ melitaea,setup_slack_ns,0.098042
 melitaea,synth_cells,40448
 melitaea,timed_endpoints,51428
 melitaea,wire_length_um,2.57379e+06
+melitaea-clip,bench_cycles,1.48177e+06
+melitaea-clip,bench_sample_interval_cycles,28
+melitaea-clip,bench_sample_latency_cycles,1
+melitaea-clip,bench_tap_effect_symbols,2
+melitaea-clip,cell_area_um2,915595
+melitaea-clip,core_area_um2,3.01739e+06
+melitaea-clip,die_area_um2,3.09832e+06
+melitaea-clip,excepted_endpoints,14084
+melitaea-clip,exceptions,24
+melitaea-clip,hold_slack_ns,0.035274
+melitaea-clip,max_delays_ns,8.51
+melitaea-clip,period_ns,8.51
+melitaea-clip,power_mw,45.3712
+melitaea-clip,setup_slack_ns,0.050272
+melitaea-clip,synth_cells,40811
+melitaea-clip,timed_endpoints,51450
+melitaea-clip,wire_length_um,2.60715e+06
