@@ -298,8 +298,8 @@ mutant-checks: $(CHECK_DESIGN)
 
 # Show that each of the project's own checks fails on a bad input made from the results
 selftest:
-	RESULTS=$(CHECK_RESULTS) NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
-		bash scripts/selftest.sh
+	RESULTS=$(CHECK_RESULTS) SIGNOFF_DIR=$(SIGNOFF_OUT) NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
+		FLOW_HOME=$(FLOW_HOME) bash scripts/selftest.sh
 
 # What CI runs: the function checks beside the flow through placement
 function: $(CHECK_DESIGN)
