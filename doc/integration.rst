@@ -8,9 +8,8 @@ abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
 block's signals route on Metal1 to Metal5 and its supply grid ends on
 TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Every figure in these notes comes from the final layout of run route6-trunk
-in ``runs/`` (release 1.3, signed off), read from the views that ``make views``
-wrote for it. The figures will change with the next layout, and
+Every figure in these notes comes from the final layout of run eco-clip in
+``runs/`` (release 1.4), read from the views that ``make views`` wrote for it. The figures will change with the next layout, and
 ``scripts/integration_figures.py`` prints the tables below from a new set of
 views (section Hand-off views).
 
@@ -159,7 +158,7 @@ TM2.bR of the PDK).
 The static IR-drop limit is 3 percent of the supply on each rail, from the
 chip's supply to every cell and macro pin of the block. Sign-off measured the
 block's own share from its TopMetal1 pins, fed ideally, at the workload power
-of 45.3 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
+of 45.4 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
 to those pins at that power.
 
 .. list-table::
@@ -169,11 +168,11 @@ to those pins at that power.
      - Block drop
      - Left to the chip
    * - ``VDD``
-     - 0.049 % (0.588 mV)
-     - 2.951 % (35.4 mV)
+     - 0.048 % (0.572 mV)
+     - 2.952 % (35.4 mV)
    * - ``VSS``
-     - 0.036 % (0.427 mV)
-     - 2.964 % (35.6 mV)
+     - 0.042 % (0.502 mV)
+     - 2.958 % (35.5 mV)
 
 Clocks, resets and modes
 ========================
@@ -186,8 +185,10 @@ pin. The insertion delay below runs from the clock pin to the earliest and the
 latest register, without a driver at the pin. Your driver into the clock pin
 sees the pin capacitance and adds its own delay. The project's clock report on
 the routed layout gives a mean ``clk`` insertion of 1.93 ns at the slow corner
-and 0.88 ns at the fast corner over 7,973 flops, and sign-off gives 16.9 mW for
-the clock network at the workload, of 45.3 mW for the block.
+over 7,976 flops. For release 1.3 (route6-trunk), whose clock tree the ECO kept,
+sign-off's power gave 16.9 mW for the clock network at the workload, of 45.3 mW
+for the block. That split was not measured again for release 1.4, which reads
+45.4 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -199,13 +200,13 @@ the clock network at the workload, of 45.3 mW for the block.
      - Pin capacitance, slow (pF)
    * - ``clk``
      - 117.5 MHz (8.51 ns) in function, 25 MHz in scan shift
-     - 0.760 to 2.699
-     - 0.344 to 1.160
+     - 0.761 to 2.683
+     - 0.344 to 1.153
      - 0.036
    * - ``hclk``
      - 50 MHz (20 ns) in function, 25 MHz in scan shift
-     - 0.477 to 0.589
-     - 0.206 to 0.247
+     - 0.479 to 0.593
+     - 0.207 to 0.248
      - 0.031
 
 The Liberty models carry the insertion delay as the clock tree path of each
@@ -275,53 +276,53 @@ the margins to the interface's registers, as the model writer keeps it.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``symbol_``
-     - 3.408
-     - 0.993
-     - 1.153
-     - 1.384
-     - 0.253
-     - 0.536
+     - 3.392
+     - 1.009
+     - 1.137
+     - 1.377
+     - 0.260
+     - 0.529
    * - ``carrier_``
-     - 2.521
-     - -0.072
-     - 1.418
+     - 2.522
+     - -0.074
+     - 1.416
      - 1.070
      - -0.094
-     - 0.603
+     - 0.602
    * - ``estimate_``
-     - 2.688
-     - 1.701
-     - 1.074
-     - 1.120
-     - 0.406
-     - 0.488
+     - 2.651
+     - 1.715
+     - 1.072
+     - 1.114
+     - 0.412
+     - 0.487
    * - ``tap_``
-     - 2.393
-     - -0.730
-     - 1.111
-     - 0.977
-     - -0.336
-     - 0.485
+     - 2.396
+     - -0.681
+     - 1.116
+     - 0.978
+     - -0.320
+     - 0.487
    * - ``rx_``
-     - 2.384
-     - -0.667
-     - 1.289
-     - 0.999
-     - -0.317
-     - 0.562
+     - 2.345
+     - -0.629
+     - 1.250
+     - 0.985
+     - -0.303
+     - 0.548
    * - ``tx_``
-     - 4.164
-     - -0.709
-     - 1.011
-     - 1.663
-     - -0.344
-     - 0.459
+     - 4.188
+     - -0.671
+     - 0.972
+     - 1.682
+     - -0.330
+     - 0.445
    * - ``ahb_``
-     - 1.272
-     - 1.571
-     - 0.225
-     - 0.523
-     - 0.566
+     - 1.291
+     - 1.733
+     - 0.227
+     - 0.528
+     - 0.601
      - 0.097
 
 Contract with the neighbour
@@ -446,6 +447,6 @@ the clock to output of ``symbol_tdata[0]`` and the setup time of
 ``rx_tdata[0]``. They must agree within 1 percent or 0.5 ps, the tolerance that
 sign-off allows a rebuilt Liberty figure. The routed session is also held to
 sign-off's own slack of both ports with the SDC as sign-off reads it. On run
-route6-trunk the model and the routed design were 0.40 ps apart at most, and
+eco-clip the model and the routed design were 0.39 ps apart at most, and
 the slacks equal sign-off's. The scan shift models are compared by their pins
 only.

@@ -151,3 +151,13 @@ from the flow's report, macros included.
      - 0 (router)
      - 1,715,516 (57%)
      - `route6-trunk <route6-trunk.rst>`_, `worst path <route6-trunk-setup.txt>`_
+   * - eco-clip
+     - 4
+     - release 1.4: functional ECO on route6-trunk's final database (trials e1 and e2 first), GDS, views, sign-off, project checks
+     - +0.050 sign-off (ECO's own extraction +0.050)
+     - 0 sign-off
+     - +0.035 sign-off
+     - 0
+     - 0 (router)
+     - 1,717,961 (57%)
+     - `eco-clip <eco-clip.rst>`_
