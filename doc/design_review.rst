@@ -400,8 +400,9 @@ and before any ECO run was judged.
        from its leaf and slow the other flops on it
      - medium
      - The plan now takes the clock net from the new netlist, so a gated
-       register only joins a leaf of its own gate or a copy of it, and places
-       each register at the mean of the registers on that clock net
+       register only joins a leaf of its own gate or a copy of it. Each
+       register is placed at the median of the frozen signals that its cone
+       reads, which is beside its gate's flops for the three gated ones
      - Sign-off equivalence (clock and enable of every register), clock-pin
        slew and hold, the clock report, run eco-clip
    * - E3
@@ -434,11 +435,13 @@ and before any ECO run was judged.
        keeps every ``hclk`` flop, and took the neighbour's scan enable with
        no load check
      - low
-     - Text corrected. Each register follows its nearest neighbour on the
-       same clock net, and takes the nearest scan enable net with fewer than
-       8 loads
-     - Scan shift simulation, sign-off hold in shift mode, electrical check,
-       run eco-clip
+     - Text corrected. Each register follows the nearest flop of the
+       shortest chain on its clock, and takes the nearest scan enable net with
+       fewer than 8 loads. Trial e2 had followed the nearest register on the
+       same clock net, and the floorplan check failed on clk chains of 1,139
+       to 1,141 flops
+     - Scan shift simulation, floorplan check, sign-off hold in shift mode,
+       electrical check, run eco-clip
    * - E7
      - The plan held every clock net ``dont_touch`` but rerouted four leaves,
        without saying on which layers or what the frozen clock tree then

@@ -1065,29 +1065,37 @@ which the repair left at -1.0 ns. A 14-bit sum still missed by 1.5 ns, and the
        to the clamp test and from ``clip_event`` to the registers region,
        hold buffers and antenna diodes, estimated
 
-Each new register is placed at the mean of the registers of its unit that
-share its clock net in the new netlist, that is the output of the same gate or
-the ungated ``clk``. This puts ``clip_event`` beside ``sample_path``'s control
-flops in the north-east and the other three beside the flops of their gates in
-the registers region in the south-west. Each new gate is placed at the mean of the pins that it connects
-to. Detailed placement then legalizes the new cells into free sites with every
-frozen cell locked, so no start cell moves. The filler cells are removed first
-and placed again at the end.
+Each new register is placed at the median of the frozen signals that its cone
+reads, each at its driver or port, or, where its cone reads none, at the mean
+of the registers of its unit on the same clock net. Each new gate is placed at
+the register or endpoint that it feeds. This keeps each cone on one side of the
+macro rows, so that only its inputs cross them, and puts ``clip_event`` and the
+clamp test beside the correction registers under ``tap0_east`` and the other
+three registers with their logic in the registers region in the south-west. A
+first trial that placed each gate at the mean of its pins straddled the
+``tap0_east`` row and its blocked channel, and its nets ran around the macro (up
+to 0.40 pF). Detailed placement legalizes the new cells into free sites with
+every frozen cell locked, so no start cell moves. The filler cells are removed
+first and placed again at the end. A port that the cone reads is taken at its
+input buffer, and ``ahb_hwdata[5]``, which had no load, gets a buffer of its
+own, because sign-off wants a buffer between every port and its logic.
 
 Each new register's clock and reset pins go to the nearest net that serves a
 register on the same clock or reset net of the new netlist and has fewer than 8
 loads, the kit's fanout limit. A gated register therefore only joins a leaf of
-its own gate or of a copy of it. ``clip_event`` joins a leaf of the ungated ``clk`` registers of
-its region, ``pending_events[4]`` the leaf of ``u_pending_gate``,
-``status_word[21]`` a leaf of a copy of ``u_status_word_gate``, and
-``sticky[4]`` the leaf of ``u_sticky_gate`` on ``hclk``. No clock buffer is
-added or moved. Each new register is stitched into the chain of its nearest
-register on the same clock net, right after it, so that it shifts on the
-clock of its neighbour. Its scan enable is the nearest scan enable net of those
-registers with fewer than 8 loads. A chain grows by one flop for each new
-register stitched into it. Shift-mode hold on the new scan inputs is timed by
-sign-off at both corners, and the scan shift simulation reads the chains from
-the final netlist.
+its own gate or of a copy of it. ``clip_event`` joins the nearest leaf of the
+ungated ``clk`` registers with room, ``pending_events[4]`` the leaf of
+``u_pending_gate``, ``status_word[21]`` a leaf of a copy of
+``u_status_word_gate``, and ``sticky[4]`` the leaf of ``u_sticky_gate`` on
+``hclk``. No clock buffer is added or moved.
+
+The script traces the eight chains from ``scan_in`` and the clock port of each,
+and stitches each new register after the nearest flop of the shortest chain on
+its clock, so that the chains of each clock stay within one flop of each other
+(seven ``clk`` chains of 1,139 flops and one ``hclk`` chain of 57 before the
+ECO). Its scan enable is the nearest scan enable net with fewer than 8 loads.
+Shift-mode hold on the new scan inputs is timed by sign-off at both corners, and
+the scan shift simulation reads the chains from the final netlist.
 
 Repair and routing
 ------------------
