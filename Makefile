@@ -20,7 +20,10 @@ REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/melitaea/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's stage goals (do-yosys-canonicalize do-yosys do-1_synth and the like) have no
+# order among themselves, so under a parent's -j they would run side by side: -j1 runs them
+# in the order given.
+ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
 	WORK_HOME=$(CURDIR)/$(WORK_HOME) \
@@ -159,7 +162,7 @@ $(FINAL_GDS): $(FINAL_ODB)
 # synthesized netlist the ECO copies its new logic from.
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
 
-ORFS_ECO = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ECO = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(CURDIR)/$(ECO_SOURCE)/design.json \
 	WORK_HOME=$(CURDIR)/$(WORK_HOME) \
