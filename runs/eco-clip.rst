@@ -199,14 +199,29 @@ apart at most) and the mutant checks on the twelve patched runs passed. The
 self-tests failed before they began, because they read sign-off's timing from
 ``build/signoff/melitaea``, the folder of release 1.3's configuration
 (``selftest: FAIL, inputs missing``). After 7bde435, ``make selftest`` on the
-same build passed its 19 cases. ``make signoff`` was not run again in one piece
-after that fix.
+same build passed its 19 cases.
+
+At 66d81da ``make signoff`` ran again in one piece on the same build, with
+nothing rebuilt (the stages' content stamps were unchanged). Sign-off ended
+SIGNOFF PASS with 31 checks passed and the recorded figures unchanged
+(``runs/signoff.csv`` was written equal), and every project check passed, the
+self-tests included (19 cases as expected). It took 84 minutes at 7 threads.
+
+Continuous integration
+======================
+
+CI failed on d6174a0 after 718 s (exit 2). ``make ci`` runs its two parts with
+``-j2``, and the flow's own make inherited the job slots, so that
+``do-yosys-canonicalize``, ``do-yosys`` and ``do-1_synth`` ran side by side and
+``do-1_synth`` found no ``1_2_yosys.v``. Under ``-j2`` the outcome depends on
+which part holds the job slots when the flow starts; the local trial of c2b57f0
+passed, and why it did was not traced. Since 66d81da every call of the flow
+passes ``-j1``. A local CI trial of 66d81da (``.ci/run`` in a clean clone, empty
+home folder, ``env -i``) passed in 13 minutes 6 seconds.
 
 Not checked
 ===========
 
 The clock network's share of the power was not measured again. The random
 patterns that find the netlist difference are not a proof (review finding E5);
-sign-off's equivalence check is. A local CI trial (clean clone of c2b57f0,
-empty home folder, 4 cores, run beside the sign-off) passed; the later commits
-change the views, records, documents and the self-tests' folder.
+sign-off's equivalence check is.

@@ -39,7 +39,11 @@ record read N/A. `signoff run --release` on the same build, from a clean clone o
 in that run (scan shift simulation of 8,034 flops, clock report, reset X check,
 floorplan check, view check, mutant checks) except the self-tests, which looked
 for sign-off's timing in release 1.3's output folder. After that fix (7bde435)
-`make selftest` passed (19 cases as expected) on the same build.
+`make selftest` passed (19 cases as expected) on the same build. At 66d81da
+(the flow's goals run in order under `make ci`) `make signoff` ran again in one
+piece on the same build, with nothing rebuilt: **SIGNOFF PASS** with 31 checks
+passed, the recorded figures unchanged, and every project check passed,
+self-tests included (84 minutes at 7 threads).
 
 | ECO figure (sign-off `frozen`) | Plan estimate | Goal | Release 1.4 (eco-clip) |
 |---|---|---|---|
