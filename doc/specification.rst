@@ -210,8 +210,16 @@ distance:
        ``symbol_i`` and ``symbol_q``
      - west channel and north band
    * - ``registers``
-     - the ``clk`` side of ``registers`` and the reset synchronizer
+     - the ``clk`` side of ``registers`` and the reset synchronizer's three
+       stages
      - south, west of the tap banks
+
+Each copy of the reset release for the clock gates' test enables joins the
+region of the gates that it serves (``sample``, ``walk`` for the walk control,
+the taps and the lanes, ``capture`` and ``carrier``), so that the release and
+the test enables that it reaches share their clock down to that region's
+branch. Run r16 clocked the copies in ``registers`` and four of its 20 worst
+setup paths parted at the root.
 
 Each region's sinks are grouped into clusters of 8 within 200 um, and the
 clusters into groups of 8 within 900 um. A region whose upper groups still

@@ -101,8 +101,16 @@ proc clock_leaves {prefix input groups} {
   }
 }
 
-# The unit of an instance is the first level of its name
+# The unit of an instance is the first level of its name, except that each copy of
+# the reset release for the clock gates' test enables belongs to the unit whose gates
+# it serves, so that the release and the gates share their clock down to one branch.
+# The copies are numbered as the regions of the test enable in the top level.
 proc clock_unit_of {name} {
+  if {[regexp {^u_reset_synchronizer\.g_region\\?\[([0-9]+)\\?\]} $name -> index]} {
+    set served {u_sample_path u_walk_control u_tap_bank u_capture u_carrier_processor}
+    set lane [expr {$index - [llength $served]}]
+    return [expr {$lane < 0 ? [lindex $served $index] : "u_lane$lane"}]
+  }
   return [lindex [split $name .] 0]
 }
 
