@@ -394,7 +394,16 @@ while {[check_antennas]} {
     break
   }
   puts "eco: antenna round $antenna_round"
+  # A diode joins its net, which the repair refuses on a held clock net (ODB-0373 on
+  # clock_sample_trunk4_net in run r17), so the hold is lifted for the repair alone. A
+  # diode adds only its pin's capacitance and leaves the tree's cells where they are.
+  foreach object $held_objects {
+    $object setDoNotTouch 0
+  }
   repair_antennas
+  foreach object $held_objects {
+    $object setDoNotTouch 1
+  }
   log_cmd detailed_route {*}$route_args
 }
 set violations [detailed_route_num_drvs]
