@@ -141,13 +141,13 @@ leaf below a gate whose enable comes from a port:
      - first trunk stages, up to 8
      - 0.19
    * - trunk
-     - ``sg13g2_buf_16``, at most 700 um apart
+     - ``sg13g2_buf_16``, at most 1,000 um apart
      - next stage and wire
-     - about 0.12 a stage
+     - about 0.12 to 0.2 a stage
    * - branch
      - last trunk stage, at the branch point
-     - the region's upper clusters and macro buffers, up to 8
-     - 0.15
+     - the region's upper clusters and macro buffers, up to 16
+     - 0.15 to 0.3
    * - clusters
      - two levels, sized by load
      - 8 buffers within 900 um, then 8 sinks within 200 um
@@ -223,23 +223,34 @@ setup paths parted at the root.
 
 Each region's sinks are grouped into clusters of 8 within 200 um, and the
 clusters into groups of 8 within 900 um. A region whose upper groups still
-exceed what its branch can drive, which happens for ``walk``, ``carrier`` and
-``capture``, gets a third level grouped by count. The sinks that serve port
+exceed what its branch can drive, which happens for ``walk`` and ``carrier``,
+gets a third level grouped by count. The sinks that serve port
 registers are kept apart and get a cluster tree of their own below the
 region's branch, as deep as the rest of the region and ending in one buffer,
 so that the port registers' arrival can be set apart from the region's. The
-branch drives at most 8 loads: the upper groups, the port cluster and one
+branch drives at most 16 loads: the upper groups, the port cluster and one
 ``sg13g2_buf_8`` for the region's macros.
 
 Each branch has a trunk of its own from its root buffer. All trunks run up a
 spine at the ``clk`` pin's x (1,650 um), through the gaps between the tap
 macros and the channel east of the carrier pair, and turn along the row of
 their branch point, the centroid of the region's upper clusters and macros.
-Every trunk starts with the stage count of the longest, 700 um a stage. The
+Every trunk starts with the stage count of the longest, 1,000 um a stage. The
 script then measures the mean clock arrival at each region's registers and
 gives each region that is early by more than half a stage the stages it lacks,
 on the same route, for at most five rounds. A region with fewer cluster levels
 or a shorter trunk so gets more, shorter stages.
+
+The stage length and the branch's load are set by the mean insertion delay. Run
+r17, with 700 um a stage and 8 loads a branch, read 2.186 ns at the latest
+region on the routed extraction, and the ECO's balance brings the other
+regions to the latest, so the mean follows it. Three stages of 700 um and a
+third cluster level in ``capture`` put nine cells between the pin and a
+register at about 0.23 ns each. Two stages of at most 1,000 um and a branch of
+up to 16 loads, which spares ``capture`` its third level, took one trunk stage
+from every region and one cluster level from ``capture``. Run r18 read 2.064 ns
+at the latest region on the routed extraction and a mean of 1.997 ns in the
+clock report (run record route8-grade125).
 
 The port clusters are then brought to the mean of all port registers. Each
 round moves the cluster farthest from that mean, if it is more than 80 ps off,

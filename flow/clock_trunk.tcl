@@ -347,7 +347,7 @@ foreach region $regions {
   set reserved [expr {([llength $region_macros($region)] > 0) + ([llength $region_ports($region)] > 0)}]
   set level 1
   while {[llength $nodes] > 0} {
-    if {$level > 2 && [llength $nodes] + $reserved <= 8} {
+    if {$level > 2 && [llength $nodes] + $reserved <= 16} {
       break
     }
     set span [expr {$level == 1 ? 200 : ($level == 2 ? 900 : 100000)}]
@@ -448,7 +448,8 @@ set trunk_stages 1
 foreach region $regions {
   lassign $branch_point($region) x y
   set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-  set trunk_stages [expr {max($trunk_stages, int(ceil($length / 700.0)))}]
+  set trunk_stages [expr {max($trunk_stages, int(ceil($length / 1000.0)))}]
+  puts [format "clock trunk: %-10s trunk length %.0f um" $region $length]
 }
 foreach region $regions {
   set branch_net($region) [clock_net "clock_${region}_branch"]
@@ -483,7 +484,7 @@ foreach region $regions {
   puts [format "clock trunk: %-10s %4d sinks, %d cluster levels, %d macros, branch point (%.0f, %.0f) um" \
     $region [llength $region_sinks($region)] $region_levels($region) [llength $region_macros($region)] \
     [expr {[lindex $branch_point($region) 0] / double($dbu)}] [expr {[lindex $branch_point($region) 1] / double($dbu)}]]
-  if {$loads > 8} {
+  if {$loads > 16} {
     utl::error FLW 972 "clock trunk: the branch of $region drives $loads loads"
   }
 }
