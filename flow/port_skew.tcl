@@ -67,13 +67,17 @@ proc port_skew_registers {} {
       }
     }
   }
+  # A path's pins run from its end back to the clock port, through the launching
+  # register's clock pin. Reading the first pin found only the output port itself, so
+  # until run r18 no register that drives an output joined this list (the 71 data and
+  # last registers of tx_, symbol_ and estimate_ and tap_tready), while sign-off counts
+  # them: r18's port clusters then stood 0.3 ns ahead of sign-off's port mean.
   foreach port [all_outputs] {
     foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 8 -endpoint_path_count 8] {
-      set first [lindex [[$path_end path] pins] 0]
-      if {![sta::Pin_is_top_level_port $first]} {
-        set clock_pin [get_pins -quiet "[get_full_name [sta::Pin_instance $first]]/CLK"]
-        if {$clock_pin ne ""} {
-          dict set registers [get_name [$path_end target_clk]] [get_full_name $clock_pin] $clock_pin
+      foreach pin [lreverse [[$path_end path] pins]] {
+        if {[get_property $pin is_register_clock]} {
+          dict set registers [get_name [$path_end target_clk]] [get_full_name $pin] $pin
+          break
         }
       }
     }

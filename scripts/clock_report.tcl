@@ -203,12 +203,17 @@ foreach port [all_inputs] {
     }
   }
 }
+# A path's pins run from its end back to the clock port, through the launching
+# register's clock pin, which is the one taken. Reading the first pin found only the
+# output port itself, so until run r18 this report left out every register that
+# drives an output.
 foreach port [all_outputs] {
   foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 8 -endpoint_path_count 8] {
-    set first [lindex [[$path_end path] pins] 0]
-    if {![sta::Pin_is_top_level_port $first]} {
-      set clock_pin [clock_pin_of $first]
-      dict set registers [get_name [$path_end target_clk]] [get_full_name $clock_pin] [pin_arrival $clock_pin]
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[get_property $pin is_register_clock]} {
+        dict set registers [get_name [$path_end target_clk]] [get_full_name $pin] [pin_arrival $pin]
+        break
+      }
     }
   }
 }
