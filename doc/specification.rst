@@ -146,7 +146,8 @@ leaf below a gate whose enable comes from a port:
      - about 0.12 to 0.2 a stage
    * - branch
      - last trunk stage, at the branch point
-     - the region's upper clusters and macro buffers, up to 16
+     - the region's upper clusters and macro buffers, up to 8 (the kit's
+       fanout limit)
      - 0.15 to 0.3
    * - clusters
      - two levels, sized by load
@@ -223,12 +224,12 @@ setup paths parted at the root.
 
 Each region's sinks are grouped into clusters of 8 within 200 um, and the
 clusters into groups of 8 within 900 um. A region whose upper groups still
-exceed what its branch can drive, which happens for ``walk`` and ``carrier``,
-gets a third level grouped by count. The sinks that serve port
+exceed what its branch can drive, which happens for ``walk``, ``carrier`` and
+``capture``, gets a third level grouped by count. The sinks that serve port
 registers are kept apart and get a cluster tree of their own below the
 region's branch, as deep as the rest of the region and ending in one buffer,
 so that the port registers' arrival can be set apart from the region's. The
-branch drives at most 16 loads: the upper groups, the port cluster and one
+branch drives at most 8 loads: the upper groups, the port cluster and one
 ``sg13g2_buf_8`` for the region's macros.
 
 Each branch has a trunk of its own from its root buffer. All trunks run up a
@@ -241,16 +242,16 @@ gives each region that is early by more than half a stage the stages it lacks,
 on the same route, for at most five rounds. A region with fewer cluster levels
 or a shorter trunk so gets more, shorter stages.
 
-The stage length and the branch's load are set by the mean insertion delay. Run
-r17, with 700 um a stage and 8 loads a branch, read 2.186 ns at the latest
-region on the routed extraction, and the ECO's balance brings the other
-regions to the latest, so the mean follows it. Three stages of 700 um and a
-third cluster level in ``capture`` put nine cells between the pin and a
-register at about 0.23 ns each. Two stages of at most 1,000 um and a branch of
-up to 16 loads, which spares ``capture`` its third level, took one trunk stage
-from every region and one cluster level from ``capture``. Run r18 read 2.064 ns
-at the latest region on the routed extraction and a mean of 1.997 ns in the
-clock report (run record route8-grade125).
+The stage length is set by the mean insertion delay. Run r17, with 700 um a
+stage, read 2.186 ns at the latest region on the routed extraction, and the
+ECO's balance brings the other regions to the latest, so the mean follows it.
+Three stages of 700 um and three cluster levels put nine cells between the pin
+and a register at about 0.23 ns each. Two stages of up to 1,000 um reach the
+farthest branch about 0.07 ns sooner on the placement estimate. Run r18 also
+let a branch drive 16 loads, which spared ``capture`` its third level, and read
+a mean insertion of 1.997 ns in the clock report, but its capture branch drove
+10 loads against the kit's fanout limit of 8 and failed sign-off's electrical
+check, so the branch stays at 8 (run record route8-grade125).
 
 The port clusters are then brought to the mean of all port registers. Each
 round moves the cluster farthest from that mean, if it is more than 80 ps off,

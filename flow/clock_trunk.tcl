@@ -347,7 +347,7 @@ foreach region $regions {
   set reserved [expr {([llength $region_macros($region)] > 0) + ([llength $region_ports($region)] > 0)}]
   set level 1
   while {[llength $nodes] > 0} {
-    if {$level > 2 && [llength $nodes] + $reserved <= 16} {
+    if {$level > 2 && [llength $nodes] + $reserved <= 8} {
       break
     }
     set span [expr {$level == 1 ? 200 : ($level == 2 ? 900 : 100000)}]
@@ -443,7 +443,11 @@ proc remove_trunk {region stages} {
   }
 }
 
-# Give every region the stage count of the longest trunk, 700 um a stage
+# Give every region the stage count of the longest trunk, 1,000 um a stage
+# With 700 um a stage (run r17) every region had three stages. Two stages of up to
+# 1,000 um each reach the farthest branch about 0.07 ns sooner on the placement
+# estimate. The branch keeps the kit's fanout limit of 8: r18 let it drive 16 and
+# failed sign-off's fanout check at the capture branch (10 loads).
 set trunk_stages 1
 foreach region $regions {
   lassign $branch_point($region) x y
@@ -484,7 +488,7 @@ foreach region $regions {
   puts [format "clock trunk: %-10s %4d sinks, %d cluster levels, %d macros, branch point (%.0f, %.0f) um" \
     $region [llength $region_sinks($region)] $region_levels($region) [llength $region_macros($region)] \
     [expr {[lindex $branch_point($region) 0] / double($dbu)}] [expr {[lindex $branch_point($region) 1] / double($dbu)}]]
-  if {$loads > 16} {
+  if {$loads > 8} {
     utl::error FLW 972 "clock trunk: the branch of $region drives $loads loads"
   }
 }
