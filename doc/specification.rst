@@ -229,6 +229,10 @@ exceed what its branch can drive, which happens for ``walk``, ``carrier`` and
 registers are kept apart and get a cluster tree of their own below the
 region's branch, as deep as the rest of the region and ending in one buffer,
 so that the port registers' arrival can be set apart from the region's. The
+port registers are those that sign-off counts: the registers at the end of a
+timed path from an input port and those that launch a path to an output port.
+Until run r18 the flow's list left out the second kind (71 registers), and the
+port clusters were balanced to a mean 0.2 ns before sign-off's. The
 branch drives at most 8 loads: the upper groups, the port cluster and one
 ``sg13g2_buf_8`` for the region's macros.
 

@@ -191,3 +191,23 @@ from the flow's report, macros included.
      - 0 (sign-off drc)
      - 1,657,618 (55%)
      - `route7-grade125 <route7-grade125.rst>`_, `worst path <route7-grade125-setup.txt>`_
+   * - r17 (route8-grade125)
+     - 4
+     - 125 MHz grade from synthesis at 798b20a: GDS, ECO in two rounds, views, sign-off stopped after 24 checks (clocks fails)
+     - +0.048 sign-off
+     - 0 sign-off
+     - +0.062 sign-off
+     - 0
+     - not reached
+     - see record
+     - `route8-grade125 <route8-grade125.rst>`_
+   * - r18 (route8-grade125)
+     - 4
+     - r17's placement with two trunk stages and branches of 16 loads: GDS, ECO in two rounds, views, sign-off (electrical and clocks fail)
+     - +0.056 sign-off
+     - 0 sign-off
+     - +0.041 sign-off
+     - 0
+     - see record
+     - see record
+     - `route8-grade125 <route8-grade125.rst>`_

@@ -1,0 +1,157 @@
+==========================================================
+route8-grade125: the 125 MHz grade, runs r17, r18 and r19
+==========================================================
+
+Run r17 built the 125 MHz grade from the RTL with the fixes that followed run
+r16 (the three-stage reset release of 381dfc4 and the reset copies clocked in
+the regions that they serve, 798b20a). Run r18 built the same placement with a
+shorter clock trunk, as an attempt at the mean insertion delay, and run r19
+builds it with the port register list corrected. Each ran in a clean clone
+beside the lock at ``NUM_CORES`` of 6, and ``make signoff`` at 7.
+
+How they ran
+============
+
+- r17 was cloned at 798b20a and ran ``make gds`` from synthesis. Its first ECO
+  round stopped with ODB-0373: the antenna repair put a diode on
+  ``clock_sample_trunk4_net``, which the round holds as dont_touch. The hold is
+  now lifted for the repair alone (42af31d), and the ECO ran again from the
+  routed database; nothing before it was rebuilt. r17 then ran ``make views``,
+  the views were committed (8eaf451), and ``make signoff`` ran at that commit
+  with nothing rebuilt. It was stopped after 24 of its checks had ended, when r18 and the
+  port skew below had shown that r17 would not be the build of the release.
+- r18 took r17's synthesis, floorplan and placement (every stage stamp equal)
+  and ran from the clock tree on, in a clone of 798b20a whose clock script was
+  edited there: stages of up to 1,000 um in place of 700 um, and a branch of
+  up to 16 loads in place of 8. That file was committed byte for byte as
+  feabb91 after the run. It was restarted at the start of its ECO to take
+  42af31d. It then ran ``make
+  views`` (9b58572) and ``make signoff`` with nothing rebuilt.
+- A probe of the clock script alone on r17's placement (the tree and its
+  balance on the placement estimate, no routing) read the regions' registers
+  at 1.77 to 1.79 ns with clusters of 16 in place of 8 (every region kept three
+  cluster levels, because the 200 and 900 um spans, not the count, set the
+  groups), and at 1.74 to 1.77 ns with the shorter trunk, against 1.82 to
+  1.83 ns in r17. r18 took the shorter trunk and the wider branch.
+- r19 takes the same placement again, with the branch back at 8 loads (5d62ef6)
+  and the port register list of 2cd3673.
+
+r17
+===
+
+The ECO met its targets in its second round (setup +0.047 ns, hold +0.062 ns on
+its own extraction). Its first round's balance on the routed extraction read
+the capture region latest at 2.186 ns and walk 0.336 ns early, and made walk's
+and registers' last trunk stages two sizes smaller; the sample region's one
+size smaller.
+
+``make signoff`` ran these checks before it was stopped: lock, rebuilt, design,
+size, structure, placement, antenna, bench, equiv, crossings, parasitics,
+electrical, corners, slack, grid, exceptions, constrained, sdc, coverage,
+routing, lvs, macros and power passed, and clocks failed. drc, gatesim, rtl,
+mutants, ir, goals and record had not finished and are not recorded. The
+crossing check, which failed in r16, passed with 9 of 9 items.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 708 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.62633 ns (at most 0.5),
+           u_lane[2].u_mac_lane.first_entry[22]$_DFF_PN0_/CLK at 1.428, mean 2.054;
+           2 of 184 port registers over
+
+Sign-off's timing on r17's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - func
+     - slow
+     - +0.048
+     - +0.147
+   * - func
+     - typical
+     - +2.148
+     - +0.100
+   * - func
+     - fast
+     - +3.030
+     - +0.062
+   * - shift
+     - slow
+     - +2.581
+     - +0.147
+   * - shift
+     - fast
+     - +5.951
+     - +0.062
+
+The project's clock report on r17 (func, slow corner, run on its own): mean
+``clk`` insertion 2.083 ns (1.444 to 2.884 ns at 8,011 flops), and each of the
+20 worst setup paths parts at a trunk stage or cluster of its own region, none
+at the root (15 of 20 in r16, where the reset copies took their clock in the
+registers region).
+
+Why the port-register skew failed
+=================================
+
+The register that sign-off named, ``u_lane[2].u_mac_lane.first_entry[22]``,
+is the first flop of scan chain 3, so ``scan_in[3]`` makes it a port register.
+It is in the walk port cluster. Sign-off's 184 port registers averaged
+2.054 ns, while the flow's port clusters had been balanced to a mean of
+1.843 ns. The difference is the list itself. On r18's final database, sign-off's
+port registers of ``clk`` (from its own timing audit) were 217, and the flow's
+``port_skew_registers`` found 146 of them: it missed the 71 registers that
+drive outputs (``tx_tdata``, ``symbol_tdata``, ``symbol_tlast``,
+``estimate_tdata``, ``estimate_tlast`` and ``tap_tready``). For a path to an
+output it read the first of the path's pins, which is the output port itself,
+because the pins run from the end back to the clock port, and so it never
+added a register. Those 71 registers sat at their regions' arrival, about
+2.0 ns, while the port clusters sat about 0.2 to 0.6 ns before it. The clock
+report had the same fault. Both now take the launching register's clock pin
+(2cd3673), and on r18's database the corrected list equals sign-off's 217.
+
+r18
+===
+
+The ECO met its targets in its second round (setup +0.056 ns, hold +0.075 ns
+on its own extraction), with two fanout violations left that the round's
+status did not count. Its first round read carrier latest at 2.064 ns and walk
+0.295 ns early.
+
+The project's clock report (func, slow corner): mean ``clk`` insertion
+1.997 ns (1.356 to 2.768 ns at 8,011 flops), within the specification's
+2.0 ns, and each of the 20 worst setup paths parts inside its region. With
+the corrected list the report reads 217 port registers within 0.361 ns of
+their mean; the report before the correction read 146 within 0.273 ns.
+
+Sign-off (``make signoff``) failed its electrical check on the capture branch:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 384 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_capture_trunk2/X 10 (at most 8)
+
+``make signoff`` on r18 ended **SIGNOFF FAIL** with 27 checks passed (among
+them drc, lvs, antenna, equiv, rtl, gatesim, crossings, slack, power, ir,
+coverage, mutants and rebuilt), electrical and clocks failed and goals open.
+Its figures: setup +0.056 ns and hold +0.041 ns, power at the workload
+47.95 mW, of which the clock network 17.80 mW, clock-pin slew at typical
+97.6 ps, static IR drop 0.112%, 28,061 logic cells and 41,586 placed cells,
+utilization 55.0%. The worst setup path is in ``route8-grade125-r18-setup.txt``;
+``route8_r18.png`` is the routed layout and ``route8_r18_clock.png`` its clock
+nets.
+
+The kit's fanout limit is 8, which the first version of the script had held
+for this reason; the branch of 16 loads let ``capture`` drop its third cluster
+level, and that level is where most of r18's gain in insertion came from. The
+branch limit is back at 8 (5d62ef6). r18 also failed the port-register skew,
+as r17 did (0.625 ns, at most 0.5), for the reason above.
+
+r19
+===
+
+r19 was running when this record was written.

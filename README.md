@@ -10,7 +10,7 @@ progress); release 1.4 runs at 117.5 MHz. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r16, the 125 MHz grade, not signed off](runs/route7_grade125.png)
+![Routed layout of run r18, the 125 MHz grade, not signed off](runs/route8_r18.png)
 
 ## Status
 
@@ -23,48 +23,49 @@ configuration `signoff/melitaea-125.toml`. The plan is in the specification
 in [runs/grade125-trials.rst](runs/grade125-trials.rst) and the full build in
 [runs/route7-grade125.rst](runs/route7-grade125.rst).
 
-Run r16 built the grade from a clean clone to GDS, and `make signoff` ran on it
-without rebuilding anything. It closed timing at 8.0 ns at every corner (setup
-+0.209 ns, hold +0.049 ns in sign-off), but sign-off ended **SIGNOFF FAIL**
-with 27 checks passed (drc with 0 violations, lvs, equiv, rtl, gatesim, slack,
-electrical, power 48.19 mW, ir 0.130%, coverage 100% of lines and branches,
-mutants 86.7% and 90% in control, rebuilt and lock among them) and crossings,
-clocks and goals failed, which the commits after it address:
+Three builds of the grade have run to GDS and sign-off since release 1.4. None
+is signed off. The records are in
+[runs/route7-grade125.rst](runs/route7-grade125.rst) (r15, r16) and
+[runs/route8-grade125.rst](runs/route8-grade125.rst) (r17, r18, r19).
 
-- crossings: the reset synchronizer's first stage fed the nine copies that
-  drive the clock gates' test enables, where a first stage may feed only the
-  second. The synchronizer now has a third stage, and the copies load from the
-  second (381dfc4). On a netlist of the new RTL, sign-off's crossing check
-  passes.
-- clocks and goals: the port-register skew was 0.733 ns against sign-off's own
-  limit of 0.5 ns and the goal of 0.3 ns, after the clock gates with
-  port-driven enables were put in the port clusters. That change is taken back (2e8beb8). Run r15, without it, read
-  0.395 ns.
+- r16 closed timing (setup +0.209 ns) and failed crossings (the reset
+  synchronizer's first stage fed the gates' reset copies, fixed in 381dfc4) and
+  the port-register skew (0.733 ns, its clock change taken back in 2e8beb8).
+- r17 built 798b20a from synthesis (reset copies clocked in the regions they
+  serve). Crossings passed, and timing closed (setup +0.048 ns, hold
+  +0.062 ns). It failed sign-off's port-register skew at 0.626 ns (limit
+  0.5 ns).
+- r18 built r17's placement with a shorter clock trunk and branches of up to 16
+  loads. Its mean `clk` insertion was 1.997 ns, but the capture branch drove 10
+  loads against the kit's fanout limit of 8, so electrical failed, and the port
+  skew failed as in r17 (0.625 ns).
+- The port-skew failure of r17 and r18 had one cause: the flow's list of port
+  registers, and the clock report's, never held the 71 registers that drive
+  outputs, so the port clusters were balanced to a mean 0.2 ns before
+  sign-off's. The list is corrected (2cd3673) and equals sign-off's 217 on
+  r18's database. r19 builds the same placement with that list, the shorter
+  trunk and branches of 8 loads (5d62ef6).
 
-Neither fix has been through a full build and sign-off. The next `make signoff`
-rebuilds every stage from synthesis, because the RTL changed. `views/` holds
-r16's views (the LEF is unchanged from release 1.4); they will change with that
-build.
+| Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | r16 (8.0 ns) | r17 (8.0 ns) | r18 (8.0 ns) |
+|---|---|---|---|---|---|
+| Setup, slow corner (sign-off) | slack at least 0 | +0.050 ns | +0.209 ns | +0.048 ns | +0.056 ns |
+| Hold, every corner and mode (sign-off) | slack at least 0 | +0.035 ns | +0.049 ns | +0.062 ns | +0.041 ns |
+| Port-register skew, slow corner (sign-off) | at most 0.3 ns (sign-off's own limit 0.5 ns) | 0.352 ns | 0.733 ns, **fails** | 0.626 ns, **fails** | 0.625 ns, **fails** |
+| Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | 15 of 20 | 20 of 20 | 20 of 20 |
+| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 2.203 ns | 2.083 ns | 1.997 ns |
+| Fanout of every pin (sign-off) | at most 8 | pass | pass | pass | 10 at the capture branch, **fails** |
+| Crossings (sign-off) | pass | pass | **fails** | pass | pass |
+| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW |
+| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps |
+| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass |
+| Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | bench passed | bench passed |
 
-| Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | r15 (8.0 ns) | r16 (8.0 ns) |
-|---|---|---|---|---|
-| Setup, slow corner (sign-off) | slack at least 0 | +0.050 ns | +0.063 ns | +0.209 ns |
-| Hold, every corner and mode (sign-off) | slack at least 0 | +0.035 ns | +0.039 ns | +0.049 ns |
-| Port-register skew, slow corner (sign-off) | at most 0.3 ns (sign-off's own limit 0.5 ns) | 0.352 ns | 0.395 ns | 0.733 ns, **fails** 0.5 ns |
-| Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | not run | 15 of 20, **missed** |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 96.8 ps | 95.1 ps |
-| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | not run | 2.203 ns, **missed** |
-| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | not run | 48.19 mW |
-| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | not run | 18.03 mW |
-| Crossings (sign-off) | pass | pass | not run | **fails**, fixed in 381dfc4 |
-| DRC, LVS, antennas (sign-off) | clean | clean | not run | drc 0 violations, lvs and antenna pass |
-| Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | the RTL of r16 | 1, 28, 2 (also with the three-stage release) |
-
-The r15 column comes from `signoff run --only slack,clocks,electrical,goals`
-on r15's final database; the rest of sign-off was not run on it. Four of the 20
-worst paths of r16 that part at the root start at the reset synchronizer's
-copies, which drive the gates of other regions but take their own clock in the
-`registers` region, and one runs from lane 0's estimate to `sample_path`.
+`views/` holds r18's views (9b58572); the LEF is unchanged from release 1.4.
+r17's `make signoff` was stopped after 24 checks, when r18 had shown the cause
+of the port-skew failure; drc, gatesim, rtl, mutants, ir, goals and the
+project's own checks did not run on it. The clock-report figures of r17 and
+r18 come from `scripts/clock_report.tcl` run on its own (func, slow corner).
 
 **Building the earlier releases.** Release 1.4 (signed off) is built by `make
 signoff` at its commit 66d81da, which is commit 4c9d130 with the CI fix; release
@@ -89,7 +90,17 @@ Known weaknesses, found in this work and not yet fixed:
   and added stages, which are coarse (0.1 to 0.28 ns a step).
 - The port-register skew target of 0.3 ns is missed after three attempts:
   0.325 ns in release 1.3, 0.395 ns in r15 and 0.733 ns in r16 (see the pending
-  list for what limits it).
+  list for what limits it). r17 and r18 read 0.626 and 0.625 ns because the
+  flow's port register list missed the output registers until 2cd3673.
+- The ECO's region balance only slows early regions and its port step only
+  slows early port clusters; a late port cluster (carrier, +0.2 ns in r19's
+  first ECO round) stays late.
+- With two trunk stages the walk region's tap macros take their clock from the
+  first stage at 0.74 ns ahead of the registers' mean on the placement
+  estimate, short of the 0.8 ns that the plan asks; there is no earlier stage.
+- The ECO judges a round on setup, hold, slew and capacitance; fanout is
+  printed but not judged, so r18's round ended as met with the capture
+  branch's fanout of 10.
 - The stage-4 product registers still take their clock 0.77 ns late through a
   delay cell on each leaf net (useful skew).
 - The rebuffer chains are no longer removed after global routing, because
@@ -102,11 +113,10 @@ Known weaknesses, found in this work and not yet fixed:
   but are no longer built by `make`.
 - `make mutant-checks` is the project's own run, outside sign-off's bench.
 - `runs/signoff.csv` is written by `signoff run --record` and holds the rows of
-  release 1.4 and of r16, which is not signed off.
-- r16's project checks (scan shift simulation, clock report, reset X check,
-  floorplan check, view check, mutant checks, self-tests) were still running
-  when this commit was made; the clock report and the mutant checks had been
-  run on their own before (figures above and in the run record).
+  release 1.4 and of runs that are not signed off.
+- The project's own checks have not run in full on any build of the grade
+  (r16's were still running when its record was written, r17's make signoff
+  was stopped); the clock report and the mutant checks ran on their own.
 - The view SPEF at each corner scales only capacitance, as sign-off's corners
   do, and the Liberty models carry no derate (see the integration notes).
 
