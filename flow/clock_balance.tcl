@@ -6,7 +6,8 @@
 # its last trunk stage smaller, one size a step, and a step that makes the region more
 # than 40 ps late is taken back. A region still more than 120 ps early gets up to two
 # more trunk stages in front of its last. Then each port cluster more than 50 ps before
-# the mean of all port registers is treated the same way, with sg13g2_buf_2 as the
+# the mean arrival of all registers, from which sign-off measures the port registers,
+# is treated the same way, with sg13g2_buf_2 as the
 # added stage. A smaller cell fits where the larger stood, a new buffer is placed by the
 # ECO's legalizer, and the nets of each changed cell are routed again.
 
@@ -180,18 +181,18 @@ proc balance_clock_regions {} {
       $latest sg13g2_buf_16]
   }
 
-  # Then bring the early port clusters towards the mean of all port registers
+  # Then bring the early port clusters towards the mean arrival of all registers
   set port_pins {}
   dict for {clock pins} [port_skew_registers] {
     if {$clock eq "clk"} {
       set port_pins [dict values $pins]
     }
   }
-  sta::find_timing
-  set port_mean [clock_balance_mean $port_pins]
-  if {$port_mean eq ""} {
+  if {[llength $port_pins] == 0} {
     utl::error FLW 977 "clock balance: no clk port registers found"
   }
+  sta::find_timing
+  set port_mean [clock_balance_mean [concat {*}[dict values $region_pins]]]
   dict for {region entry} $port_top {
     set top [lindex $entry 1]
     set pins [lmap pin [clock_balance_registers [[$top findITerm X] getNet]] {
@@ -201,7 +202,7 @@ proc balance_clock_regions {} {
     if {$mean eq ""} {
       continue
     }
-    puts [format "clock balance: %-10s %3d port registers %+.3f ns from the port mean of %.3f ns" \
+    puts [format "clock balance: %-10s %3d port registers %+.3f ns from the registers' mean of %.3f ns" \
       $region [llength $pins] [expr {$mean - $port_mean}] $port_mean]
     if {[clock_balance_delay $top $pins $port_mean 0.05]} {
       lappend changed {*}[clock_balance_nets $top]

@@ -569,9 +569,13 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 
-# Bring each region's port registers to the mean of all port registers
-# The north budget allows 0.3 ns of skew between port registers, which stand in four
-# regions. Each round moves the port cluster farthest from the mean, if it is more than
+# Bring each region's port registers to the mean arrival of all registers
+# The north budget allows 0.3 ns of skew for the port registers, which stand in four
+# regions, and sign-off measures each port register from the mean arrival of every
+# register of the clock, not of the port registers alone: runs r17 and r18 balanced the
+# clusters to the port registers' own mean, 0.2 to 0.26 ns before the registers' mean,
+# and failed sign-off's limit of 0.5 ns. Each round moves the port cluster farthest
+# from the mean, if it is more than
 # 80 ps off, by one step of about 0.1 to 0.2 ns: an early cluster gets one more buffer in
 # front of it, and a late one loses such a buffer or else takes its input from one trunk
 # stage earlier. The band is half a step, so that no cluster swings across the mean.
@@ -581,10 +585,14 @@ foreach region [array names port_top] {
   dict set port_input $region $region_stages($region)
   dict set port_delays $region {}
 }
+set every_register {}
+foreach region $regions {
+  lappend every_register {*}$region_registers($region)
+}
 for {set round 1} {$round <= 8 && [llength $port_pins] > 0} {incr round} {
   estimate_parasitics -placement
   sta::find_timing
-  set port_mean [mean_arrival $port_pins]
+  set port_mean [mean_arrival $every_register]
   set worst ""
   set worst_offset 0.0
   foreach region [array names port_top] {
@@ -595,7 +603,7 @@ for {set round 1} {$round <= 8 && [llength $port_pins] > 0} {incr round} {
       continue
     }
     set offset [expr {[mean_arrival $pins] - $port_mean}]
-    puts [format "clock trunk: round %d %-10s %3d port registers %+.3f ns from the port mean" \
+    puts [format "clock trunk: round %d %-10s %3d port registers %+.3f ns from the registers' mean" \
       $round $region [llength $pins] $offset]
     if {abs($offset) > abs($worst_offset)} {
       set worst $region

@@ -1,7 +1,7 @@
 # Port-register skew
 #
 # Sign-off holds every register on a port path within 0.5 ns of the mean clock arrival
-# of those registers. The tree builder puts the ungated registers on a tree of their
+# of all registers of its clock. The tree builder puts the ungated registers on a tree of their
 # own, and the port registers, spread along the die's edges, are its sparsest sinks:
 # in route3-lanes4 rx_valid was 0.518 ns after the mean, behind a leaf that the tree's
 # wire repair had reached across 700 um, and the tree database of the next pass showed
@@ -11,7 +11,9 @@
 # or port found by going up through its buffers, so a gated register never leaves its
 # gate. Clock gates stay where they are, since moving one moves all of its registers.
 # The flow runs this after the tree on the placement estimate, and again in the ECO on
-# the routed design's extraction.
+# the routed design's extraction. This move, used by the tree builder's variant only,
+# measures from the port registers' own mean; the trunk variant's clusters are brought
+# to the mean of all registers (clock_trunk.tcl, clock_balance.tcl).
 
 proc port_skew_arrival {pin} {
   foreach vertex [$pin vertices] {
@@ -71,7 +73,7 @@ proc port_skew_registers {} {
   # register's clock pin. Reading the first pin found only the output port itself, so
   # until run r18 no register that drives an output joined this list (the 71 data and
   # last registers of tx_, symbol_ and estimate_ and tap_tready), while sign-off counts
-  # them: r18's port clusters then stood 0.3 ns ahead of sign-off's port mean.
+  # them.
   foreach port [all_outputs] {
     foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 8 -endpoint_path_count 8] {
       foreach pin [lreverse [[$path_end path] pins]] {

@@ -78,6 +78,7 @@ foreach clock [all_clocks] {
     exit 1
   }
   lassign [summary $arrivals] low mean high spread
+  set flop_mean($name) $mean
   puts [format "%-12s %-5s insertion delay %.3f to %.3f ns, mean %.3f, at %d flops" \
     $label $name $low $high $mean [llength $arrivals]]
   dict for {pin arrival} $macros {
@@ -218,6 +219,9 @@ foreach port [all_outputs] {
   }
 }
 # Hold each port register within the skew limit of its clock's mean arrival
+# The mean is that of every flop of the clock, as sign-off takes it: in run r18 sign-off
+# read 0.625 ns from the flops' mean of 1.975 ns, where the distance from the port
+# registers' own mean was 0.361 ns.
 # The default of 0.5 ns is the bound that applies to a block with macros.
 set skew_limit 0.5
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
@@ -225,12 +229,14 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
 }
 set skew_misses 0
 dict for {name pins} $registers {
-  lassign [summary [dict values $pins]] low mean high spread
-  puts [format "%-12s %-5s port registers %d, clock arrival %.3f to %.3f ns, mean %.3f, largest distance from the mean %.3f ns" \
-    $label $name [dict size $pins] $low $high $mean $spread]
+  lassign [summary [dict values $pins]] low port_mean high
+  set mean $flop_mean($name)
+  set spread [expr {max($high - $mean, $mean - $low)}]
+  puts [format "%-12s %-5s port registers %d, clock arrival %.3f to %.3f ns, mean %.3f, largest distance from the flops' mean of %.3f ns %.3f ns" \
+    $label $name [dict size $pins] $low $high $port_mean $mean $spread]
   dict for {pin arrival} $pins {
     if {abs($arrival - $mean) > $skew_limit} {
-      puts [format "MISS %s %s clock arrival %.3f ns, %.3f ns from the mean, limit %.3f" \
+      puts [format "MISS %s %s clock arrival %.3f ns, %.3f ns from the flops' mean, limit %.3f" \
         $name $pin $arrival [expr {$arrival - $mean}] $skew_limit]
       incr skew_misses
     }
