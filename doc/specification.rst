@@ -257,7 +257,12 @@ a mean insertion of 1.997 ns in the clock report, but its capture branch drove
 10 loads against the kit's fanout limit of 8 and failed sign-off's electrical
 check, so the branch stays at 8 (run record route8-grade125).
 
-The port clusters are then brought to the mean of all port registers. Each
+The port clusters are then brought to the mean arrival of all registers of
+``clk``, from which sign-off measures each port register (its port-register
+skew). Runs r17 to r19 brought them to the port registers' own mean instead,
+which stood 0.17 to 0.26 ns before the registers' mean, and failed sign-off's
+limit of 0.5 ns at 0.626, 0.625 and 0.543 ns; the change (158be47) has not yet
+been through a full build. Each
 round moves the cluster farthest from that mean, if it is more than 80 ps off,
 by one step: an early cluster gets one more ``sg13g2_buf_2`` in front of it,
 and a late one loses such a buffer or else takes its input from one trunk stage
@@ -265,7 +270,7 @@ earlier. The band is half a step, so that no cluster swings across the mean.
 The first round of the post-route ECO measures the regions once more on the
 routed extraction. A region whose registers arrive more than 40 ps before the
 latest region gets its last trunk stage one size smaller, and a port cluster
-more than 50 ps before the mean of the port registers gets its top buffer one
+more than 50 ps before the mean of all registers gets its top buffer one
 size smaller. A smaller cell fits where the larger stood, so nothing moves,
 and no port register is made earlier, so no path that ends at one loses time.
 

@@ -7,7 +7,7 @@ r16 (the three-stage reset release of 381dfc4 and the reset copies clocked in
 the regions that they serve, 798b20a). Run r18 built the same placement with a
 shorter clock trunk, as an attempt at the mean insertion delay, and run r19
 builds it with the port register list corrected. Each ran in a clean clone
-beside the lock at ``NUM_CORES`` of 6, and ``make signoff`` at 7.
+beside the lock at ``NUM_CORES`` of 6, and ``make signoff`` at 7 (r19 at 13).
 
 How they ran
 ============
@@ -33,8 +33,9 @@ How they ran
   cluster levels, because the 200 and 900 um spans, not the count, set the
   groups), and at 1.74 to 1.77 ns with the shorter trunk, against 1.82 to
   1.83 ns in r17. r18 took the shorter trunk and the wider branch.
-- r19 takes the same placement again, with the branch back at 8 loads (5d62ef6)
-  and the port register list of 2cd3673.
+- r19 took the same placement again, with the branch back at 8 loads (5d62ef6)
+  and the port register list of 2cd3673, ran ``make gds``, ``make views``
+  (61faa80) and ``make signoff`` at 13 cores with nothing rebuilt.
 
 r17
 ===
@@ -151,7 +152,49 @@ level, and that level is where most of r18's gain in insertion came from. The
 branch limit is back at 8 (5d62ef6). r18 also failed the port-register skew,
 as r17 did (0.625 ns, at most 0.5), for the reason above.
 
+Sign-off's port-register skew is measured from the mean of all registers
+==========================================================================
+
+Sign-off's figure ``clock_arrival_clk`` on r18 is 1.9745 ns, and the mean in
+its port-skew failure is 1.975 ns: it measures each port register from the mean
+clock arrival of every register of the clock, not from the port registers'
+own mean (1.736 ns on r18). The flow's port clusters had been balanced to the
+port registers' own mean, which stands before the registers' mean because a
+port cluster's tree is lighter than its region's. The clock report did the
+same and passed r18 at 0.361 ns. The trunk script, the ECO's balance and the
+clock report now take the mean of all registers (158be47); on r18's database
+the clock report then reads 0.622 ns with the same two registers over 0.5 ns
+as sign-off, and fails.
+
 r19
 ===
 
-r19 was running when this record was written.
+r19 ran from r18's placement with branches of 8 loads (5d62ef6) and the port
+register list of 2cd3673, but with the port clusters still balanced to the port
+registers' own mean. The ECO met its targets in its second round (setup
++0.136 ns, hold +0.062 ns on its own extraction). Its first round read carrier
+latest at 2.063 ns, made walk's last trunk stage one size smaller and put one
+stage in front of it, and made the walk port cluster's top buffer one size
+smaller (from -0.217 to -0.038 ns against the port registers' mean of
+1.837 ns).
+
+``make signoff`` ran at 61faa80 (r19's views) with nothing rebuilt. Its clock
+check failed on one register:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 500 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.54339 ns (at most 0.5),
+           u_tap_bank.tap_tready$_DFF_PN0_/CLK at 1.38, mean 1.923; 1 of 184 port registers over
+
+``tap_tready``, an output register that joined the walk port cluster with the
+corrected list, is ungated: it sits behind two small level buffers where the
+cluster's gated registers sit behind a gate and a leaf, about 0.2 ns later. The
+cluster was balanced to 1.84 ns against the registers' mean of 1.92 to
+1.95 ns.
+
+The project's clock report on r19 (158be47's script, func, slow corner): mean
+``clk`` insertion 1.949 ns (1.395 to 2.896 ns at 8,011 flops), within the
+specification's 2.0 ns with every branch at 8 loads or fewer; each of the 20
+worst setup paths parts inside its region; port-register skew 0.554 ns from
+the flops' mean, with ``tap_tready`` the one register over 0.5 ns.

@@ -23,7 +23,7 @@ configuration `signoff/melitaea-125.toml`. The plan is in the specification
 in [runs/grade125-trials.rst](runs/grade125-trials.rst) and the full build in
 [runs/route7-grade125.rst](runs/route7-grade125.rst).
 
-Three builds of the grade have run to GDS and sign-off since release 1.4. None
+Four builds of the grade have run to GDS and sign-off since release 1.4. None
 is signed off. The records are in
 [runs/route7-grade125.rst](runs/route7-grade125.rst) (r15, r16) and
 [runs/route8-grade125.rst](runs/route8-grade125.rst) (r17, r18, r19).
@@ -32,36 +32,42 @@ is signed off. The records are in
   synchronizer's first stage fed the gates' reset copies, fixed in 381dfc4) and
   the port-register skew (0.733 ns, its clock change taken back in 2e8beb8).
 - r17 built 798b20a from synthesis (reset copies clocked in the regions they
-  serve). Crossings passed, and timing closed (setup +0.048 ns, hold
-  +0.062 ns). It failed sign-off's port-register skew at 0.626 ns (limit
-  0.5 ns).
-- r18 built r17's placement with a shorter clock trunk and branches of up to 16
+  serve). Crossings passed, timing closed, and each of the 20 worst setup paths
+  parts inside its region. It failed sign-off's port-register skew at 0.626 ns
+  (limit 0.5 ns).
+- r18 built r17's placement with two trunk stages and branches of up to 16
   loads. Its mean `clk` insertion was 1.997 ns, but the capture branch drove 10
-  loads against the kit's fanout limit of 8, so electrical failed, and the port
-  skew failed as in r17 (0.625 ns).
-- The port-skew failure of r17 and r18 had one cause: the flow's list of port
-  registers, and the clock report's, never held the 71 registers that drive
-  outputs, so the port clusters were balanced to a mean 0.2 ns before
-  sign-off's. The list is corrected (2cd3673) and equals sign-off's 217 on
-  r18's database. r19 builds the same placement with that list, the shorter
-  trunk and branches of 8 loads (5d62ef6).
+  loads against the kit's fanout limit of 8 (electrical failed), and the port
+  skew failed as in r17.
+- r19 built the same placement with branches of 8 (5d62ef6) and the port
+  register list that includes the 71 registers driving outputs (2cd3673). It
+  meets the mean insertion (1.949 ns) and the path parting (20 of 20), closes
+  timing (setup +0.136 ns), and fails only the port-register skew at 0.543 ns
+  (`tap_tready`, one register over 0.5 ns); see below for its other checks.
+- The port-skew failures of r17 to r19 share one cause: sign-off measures each
+  port register from the mean arrival of all registers, while the flow balanced
+  the port clusters to the port registers' own mean, 0.17 to 0.26 ns earlier.
+  The trunk script, the ECO and the clock report now use the mean of all
+  registers (158be47). This has not been through a full build; a probe of the
+  clock script on r19's placement brought the four port clusters within
+  0.03 ns of the registers' mean on the placement estimate.
 
-| Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | r16 (8.0 ns) | r17 (8.0 ns) | r18 (8.0 ns) |
-|---|---|---|---|---|---|
-| Setup, slow corner (sign-off) | slack at least 0 | +0.050 ns | +0.209 ns | +0.048 ns | +0.056 ns |
-| Hold, every corner and mode (sign-off) | slack at least 0 | +0.035 ns | +0.049 ns | +0.062 ns | +0.041 ns |
-| Port-register skew, slow corner (sign-off) | at most 0.3 ns (sign-off's own limit 0.5 ns) | 0.352 ns | 0.733 ns, **fails** | 0.626 ns, **fails** | 0.625 ns, **fails** |
-| Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | 15 of 20 | 20 of 20 | 20 of 20 |
-| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 2.203 ns | 2.083 ns | 1.997 ns |
-| Fanout of every pin (sign-off) | at most 8 | pass | pass | pass | 10 at the capture branch, **fails** |
-| Crossings (sign-off) | pass | pass | **fails** | pass | pass |
-| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW |
-| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps |
-| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass |
-| Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | bench passed | bench passed |
+| Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | r16 | r17 | r18 | r19 |
+|---|---|---|---|---|---|---|
+| Setup, slow corner (sign-off) | slack at least 0 | +0.050 ns | +0.209 ns | +0.048 ns | +0.056 ns | +0.136 ns |
+| Hold, every corner and mode (sign-off) | slack at least 0 | +0.035 ns | +0.049 ns | +0.062 ns | +0.041 ns | +0.062 ns |
+| Port-register skew, slow corner (sign-off) | at most 0.3 ns (sign-off's own limit 0.5 ns) | 0.352 ns | 0.733 ns, **fails** | 0.626 ns, **fails** | 0.625 ns, **fails** | 0.543 ns, **fails** |
+| Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | 15 of 20 | 20 of 20 | 20 of 20 | 20 of 20 |
+| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 2.203 ns | 2.083 ns | 1.997 ns | 1.949 ns |
+| Fanout of every pin (sign-off) | at most 8 | pass | pass | pass | 10 at the capture branch, **fails** | pass |
+| Crossings (sign-off) | pass | pass | **fails** | pass | pass | pass |
+| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW | R19POWER |
+| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW | R19CLOCKPOWER |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps | R19SLEW |
+| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass | R19DRC |
+| Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | bench passed | 1, 28, 2 | bench passed |
 
-`views/` holds r18's views (9b58572); the LEF is unchanged from release 1.4.
+`views/` holds r19's views (61faa80); the LEF is unchanged from release 1.4.
 r17's `make signoff` was stopped after 24 checks, when r18 had shown the cause
 of the port-skew failure; drc, gatesim, rtl, mutants, ir, goals and the
 project's own checks did not run on it. The clock-report figures of r17 and
@@ -93,8 +99,10 @@ Known weaknesses, found in this work and not yet fixed:
   list for what limits it). r17 and r18 read 0.626 and 0.625 ns because the
   flow's port register list missed the output registers until 2cd3673.
 - The ECO's region balance only slows early regions and its port step only
-  slows early port clusters; a late port cluster (carrier, +0.2 ns in r19's
-  first ECO round) stays late.
+  slows early port clusters; a late port cluster stays late.
+- Inside a port cluster, ungated registers behind two level buffers arrive
+  about 0.2 ns before the gated ones behind a gate and a leaf (`tap_tready` in
+  r19).
 - With two trunk stages the walk region's tap macros take their clock from the
   first stage at 0.74 ns ahead of the registers' mean on the placement
   estimate, short of the 0.8 ns that the plan asks; there is no earlier stage.
@@ -114,9 +122,10 @@ Known weaknesses, found in this work and not yet fixed:
 - `make mutant-checks` is the project's own run, outside sign-off's bench.
 - `runs/signoff.csv` is written by `signoff run --record` and holds the rows of
   release 1.4 and of runs that are not signed off.
-- The project's own checks have not run in full on any build of the grade
-  (r16's were still running when its record was written, r17's make signoff
-  was stopped); the clock report and the mutant checks ran on their own.
+- The project's own checks ran in full on r18 (scan shift simulation, clock
+  report, reset X check, floorplan check, view check, mutant checks and 19
+  self-test cases passed), with the clock report of before 158be47, which
+  measured from the port registers' own mean and so passed r18's port skew.
 - The view SPEF at each corner scales only capacitance, as sign-off's corners
   do, and the Liberty models carry no derate (see the integration notes).
 
