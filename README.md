@@ -61,10 +61,10 @@ is signed off. The records are in
 | Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 2.203 ns | 2.083 ns | 1.997 ns | 1.949 ns |
 | Fanout of every pin (sign-off) | at most 8 | pass | pass | pass | 10 at the capture branch, **fails** | pass |
 | Crossings (sign-off) | pass | pass | **fails** | pass | pass | pass |
-| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW | R19POWER |
-| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW | R19CLOCKPOWER |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps | R19SLEW |
-| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass | R19DRC |
+| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW | running |
+| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW | running |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps | running |
+| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass | lvs and antenna pass, drc running |
 | Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | bench passed | 1, 28, 2 | bench passed |
 
 `views/` holds r19's views (61faa80); the LEF is unchanged from release 1.4.
