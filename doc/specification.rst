@@ -261,8 +261,9 @@ The port clusters are then brought to the mean arrival of all registers of
 ``clk``, from which sign-off measures each port register (its port-register
 skew). Runs r17 to r19 brought them to the port registers' own mean instead,
 which stood 0.17 to 0.26 ns before the registers' mean, and failed sign-off's
-limit of 0.5 ns at 0.626, 0.625 and 0.543 ns; the change (158be47) has not yet
-been through a full build. Each
+limit of 0.5 ns at 0.626, 0.625 and 0.543 ns. The change (158be47) has not yet
+been through a full build; its ECO alone, tried on r19's routed database, read
+0.453 ns in the clock report after one round. Each
 round moves the cluster farthest from that mean, if it is more than 80 ps off,
 by one step: an early cluster gets one more ``sg13g2_buf_2`` in front of it,
 and a late one loses such a buffer or else takes its input from one trunk stage

@@ -211,3 +211,23 @@ from the flow's report, macros included.
      - see record
      - see record
      - `route8-grade125 <route8-grade125.rst>`_
+   * - r19 (route8-grade125)
+     - 4
+     - r17's placement with two trunk stages, branches of 8 and the corrected port register list: GDS, ECO in two rounds, views, sign-off (clocks fails)
+     - +0.136 sign-off
+     - 0 sign-off
+     - +0.062 sign-off
+     - 0
+     - see record
+     - see record
+     - `route8-grade125 <route8-grade125.rst>`_, `worst path <route8-grade125-r19-setup.txt>`_
+   * - r20 (route8-grade125)
+     - 4
+     - trial: the ECO of 158be47 on r19's routed database, first round only, clock report
+     - +0.006 (ECO's own extraction)
+     - 0 (ECO)
+     - +0.025 (ECO)
+     - n/a
+     - not run
+     - n/a
+     - `route8-grade125 <route8-grade125.rst>`_

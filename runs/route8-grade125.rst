@@ -193,8 +193,35 @@ cluster's gated registers sit behind a gate and a leaf, about 0.2 ns later. The
 cluster was balanced to 1.84 ns against the registers' mean of 1.92 to
 1.95 ns.
 
+The worst setup path is in ``route8-grade125-r19-setup.txt``; ``route8_r19.png``
+is the routed layout and ``route8_r19_clock.png`` its clock nets.
+
 The project's clock report on r19 (158be47's script, func, slow corner): mean
 ``clk`` insertion 1.949 ns (1.395 to 2.896 ns at 8,011 flops), within the
 specification's 2.0 ns with every branch at 8 loads or fewer; each of the 20
 worst setup paths parts inside its region; port-register skew 0.554 ns from
 the flops' mean, with ``tap_tready`` the one register over 0.5 ns.
+
+Trial r20: the ECO of 158be47 on r19's routed database
+======================================================
+
+r20 is a trial of the balance to the mean of all registers, not a build: a
+clone of 158be47 took r19's database before its ECO (``5_3_fillcell.odb``)
+and ran the ECO rounds by hand with the Makefile's commands at ``NUM_CORES``
+of 4, because ``make`` would have rebuilt from the clock tree, whose script
+changed too. Its first round's balance read the port clusters against the
+registers' mean of 2.004 ns: walk -0.384 ns (top buffer one size smaller and
+one buffer in front, to -0.115 ns), sample -0.226 ns (to +0.015 ns), capture
+-0.183 ns (to -0.076 ns) and carrier +0.032 ns. After the round (setup
++0.006 ns, hold +0.025 ns, one capacitance and one fanout violation left for
+a second round) the project's clock report on the round's own extraction read
+217 port registers within 0.453 ns of the flops' mean, none over 0.5 ns, a
+mean ``clk`` insertion of 2.013 ns, and the 20 worst setup paths parting inside
+their regions. Sign-off was not run on it.
+
+So the balance to the registers' mean brings the port registers inside
+sign-off's limit of 0.5 ns on this layout, not inside the goal of 0.3 ns,
+and its mean insertion read 0.064 ns more than r19's, just over the 2.0 ns
+target; how much of that the slower port clusters make, and how much the
+first round's other changes, was not traced. The next build of the grade runs
+the whole flow at 158be47.

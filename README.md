@@ -10,7 +10,7 @@ progress); release 1.4 runs at 117.5 MHz. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r18, the 125 MHz grade, not signed off](runs/route8_r18.png)
+![Routed layout of run r19, the 125 MHz grade, not signed off](runs/route8_r19.png)
 
 ## Status
 
@@ -48,9 +48,12 @@ is signed off. The records are in
   port register from the mean arrival of all registers, while the flow balanced
   the port clusters to the port registers' own mean, 0.17 to 0.26 ns earlier.
   The trunk script, the ECO and the clock report now use the mean of all
-  registers (158be47). This has not been through a full build; a probe of the
+  registers (158be47). This has not been through a full build. A probe of the
   clock script on r19's placement brought the four port clusters within
-  0.03 ns of the registers' mean on the placement estimate.
+  0.03 ns of the registers' mean on the placement estimate, and a trial of the
+  new ECO on r19's routed database (r20, one round, no sign-off) read the port
+  registers within 0.453 ns of the flops' mean in the clock report, with the
+  mean insertion at 2.013 ns.
 
 | Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | r16 | r17 | r18 | r19 |
 |---|---|---|---|---|---|---|
