@@ -178,8 +178,15 @@ stage in front of it, and made the walk port cluster's top buffer one size
 smaller (from -0.217 to -0.038 ns against the port registers' mean of
 1.837 ns).
 
-``make signoff`` ran at 61faa80 (r19's views) with nothing rebuilt. Its clock
-check failed on one register:
+``make signoff`` ran at 61faa80 (r19's views) with nothing rebuilt and ended
+**SIGNOFF FAIL** with 28 checks passed (among them drc, lvs, antenna, equiv,
+rtl, gatesim, crossings, electrical, slack, power, ir, coverage, mutants and
+rebuilt), goals open and one check failed. Its figures: setup +0.136 ns, hold
++0.062 ns, power at the workload 48.12 mW, of which the clock network
+17.97 mW, clock-pin slew at typical 93.3 ps, static IR drop 0.199%, 28,061
+logic cells and 41,568 placed cells, utilization 55.0%. The project's own
+checks were still running when this record was written and are not recorded.
+The clock check failed on one register:
 
 .. code-block:: text
 

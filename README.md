@@ -42,8 +42,12 @@ is signed off. The records are in
 - r19 built the same placement with branches of 8 (5d62ef6) and the port
   register list that includes the 71 registers driving outputs (2cd3673). It
   meets the mean insertion (1.949 ns) and the path parting (20 of 20), closes
-  timing (setup +0.136 ns), and fails only the port-register skew at 0.543 ns
-  (`tap_tready`, one register over 0.5 ns); see below for its other checks.
+  timing (setup +0.136 ns), and `make signoff` ended **SIGNOFF FAIL** with 28
+  checks passed (drc, lvs, antenna, equiv, rtl, gatesim, crossings, electrical,
+  power, ir, coverage, mutants and rebuilt among them), failed only on the
+  port-register skew at 0.543 ns (`tap_tready`, one register over 0.5 ns),
+  and goals open. Its project checks were still running when this was
+  written.
 - The port-skew failures of r17 to r19 share one cause: sign-off measures each
   port register from the mean arrival of all registers, while the flow balanced
   the port clusters to the port registers' own mean, 0.17 to 0.26 ns earlier.
@@ -64,10 +68,10 @@ is signed off. The records are in
 | Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 2.203 ns | 2.083 ns | 1.997 ns | 1.949 ns |
 | Fanout of every pin (sign-off) | at most 8 | pass | pass | pass | 10 at the capture branch, **fails** | pass |
 | Crossings (sign-off) | pass | pass | **fails** | pass | pass | pass |
-| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW | running |
-| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW | running |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps | running |
-| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass | antenna passes, drc and lvs running |
+| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.19 mW | not reached | 47.95 mW | 48.12 mW |
+| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.03 mW | not reached | 17.80 mW | 17.97 mW |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.1 ps | not recorded | 97.6 ps | 93.3 ps |
+| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass | lvs and antenna pass, drc not reached | drc, lvs and antenna pass | drc, lvs and antenna pass |
 | Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | bench passed | 1, 28, 2 | bench passed |
 
 `views/` holds r19's views (61faa80); the LEF is unchanged from release 1.4.
