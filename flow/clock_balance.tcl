@@ -7,9 +7,10 @@
 # than 40 ps late is taken back. A region still more than 120 ps early gets up to two
 # more trunk stages in front of its last. Then each port cluster more than 50 ps before
 # the mean arrival of all registers, from which sign-off measures the port registers,
-# is treated the same way, with sg13g2_buf_2 as the
-# added stage. A smaller cell fits where the larger stood, a new buffer is placed by the
-# ECO's legalizer, and the nets of each changed cell are routed again.
+# is treated the same way, with sg13g2_buf_2 as the added stage. Last, each port flop
+# still more than 0.15 ns early gets a cell of its own in front of its clock pin. A
+# smaller cell fits where the larger stood, a new cell is placed by the ECO's
+# legalizer, and the nets of each changed cell are routed again.
 
 proc clock_balance_registers {net} {
   set pins {}
@@ -133,6 +134,74 @@ proc clock_balance_legalize {} {
   puts "clock balance: [llength $::clock_balance_added] added buffers legalized"
 }
 
+# Give each port flop still more than 0.15 ns before the mean a cell of its own in front
+# of its clock pin, the one of a buffer and three delay cells that brings it nearest the
+# mean without passing it by more than 0.15 ns. A cluster's mean leaves its ungated
+# registers early: they stand below a level buffer, which is faster than the gate above
+# the gated ones. In the trial on run r19's routed database, tap_tready, below a level
+# buffer with one leaf and one flop, stayed 0.453 ns before the mean after its cluster
+# was balanced, and tag_push 0.327 ns. Return the nets that changed.
+proc clock_balance_port_flops {port_pins target} {
+  set block [ord::get_db_block]
+  set masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set changed {}
+  set index 0
+  sta::find_timing
+  foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set flop [$iterm getInst]
+    if {![string match sg13g2_*df* [[$flop getMaster] getName]]} {
+      continue
+    }
+    set arrival [port_skew_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {$arrival - $target}]
+    if {$offset >= -0.15} {
+      continue
+    }
+    set net [$iterm getNet]
+    set name "clock_port_flop_eco$index"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] $name]
+    set cell_net [odb::dbNet_create $block "${name}_net"]
+    $cell_net setSigType CLOCK
+    lassign [$flop getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $cell_net
+    $iterm disconnect
+    $iterm connect $cell_net
+    set best {}
+    foreach master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      sta::find_timing
+      set after [expr {[port_skew_arrival $pin] - $target}]
+      if {$after <= 0.15 && ($best eq {} || abs($after) < abs([lindex $best 1]))} {
+        set best [list $master $after]
+      }
+    }
+    if {$best eq {} || abs([lindex $best 1]) > abs($offset) - 0.05} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_net
+      puts [format "clock balance: %s %+.3f ns from the mean, no cell brings it nearer" [$flop getName] $offset]
+      continue
+    }
+    lassign $best master after
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    puts [format "clock balance: %s (%s) put in front of %s, %+.3f to %+.3f ns" $name $master \
+      [$flop getName] $offset $after]
+    lappend changed [$net getName] [$cell_net getName]
+    lappend ::clock_balance_added $cell
+    incr index
+  }
+  sta::find_timing
+  return $changed
+}
+
 proc balance_clock_regions {} {
   set block [ord::get_db_block]
   set ::clock_balance_added {}
@@ -209,6 +278,7 @@ proc balance_clock_regions {} {
     }
     lappend changed {*}[clock_balance_insert $region port $top $pins $port_mean sg13g2_buf_2]
   }
+  lappend changed {*}[clock_balance_port_flops $port_pins $port_mean]
   clock_balance_legalize
   return [lsort -unique $changed]
 }
