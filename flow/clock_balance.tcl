@@ -12,7 +12,8 @@
 # smaller cell fits where the larger stood, a new cell is placed by the ECO's
 # legalizer, and the nets of each changed cell are routed again.
 
-proc clock_balance_registers {net} {
+# The flops' clock pins below a net; with skip, none below a cell whose name matches it
+proc clock_balance_registers {net {skip ""}} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -20,7 +21,7 @@ proc clock_balance_registers {net} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || ($skip ne "" && [string match $skip [$inst getName]])} {
       continue
     }
     if {[string match sg13g2_*df* [$master getName]]} {
@@ -29,7 +30,7 @@ proc clock_balance_registers {net} {
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pins {*}[clock_balance_registers [$output getNet]]
+        lappend pins {*}[clock_balance_registers [$output getNet] $skip]
       }
     }
   }
@@ -227,12 +228,22 @@ proc balance_clock_regions {} {
   }
 
   # Bring the early regions towards the latest
+  # A region's arrival is the mean of the registers that take its clock as planned. The
+  # 76 stage-4 product registers take it about 0.8 ns late on purpose, behind the delay
+  # cells of product_skew.tcl, and counted in they put the carrier region 0.036 ns
+  # later (on run r20's first round, carrier was the latest region at 2.063 ns, and
+  # every other region was brought up to it, which took the mean insertion over
+  # 2.0 ns). The port clusters are still measured from the mean of all registers,
+  # as sign-off measures them.
   set changed {}
   set region_pins {}
+  set planned_pins {}
   set means {}
   dict for {region entry} $last_stage {
-    set pins [clock_balance_registers [[[lindex $entry 1] findITerm X] getNet]]
-    dict set region_pins $region $pins
+    set net [[[lindex $entry 1] findITerm X] getNet]
+    dict set region_pins $region [clock_balance_registers $net]
+    set pins [clock_balance_registers $net product_clock_delay_*]
+    dict set planned_pins $region $pins
     set mean [clock_balance_mean $pins]
     if {$mean ne ""} {
       dict set means $region $mean
@@ -243,10 +254,10 @@ proc balance_clock_regions {} {
     puts [format "clock balance: %-10s registers %.3f ns, %.3f ns before the latest region" \
       $region $mean [expr {$latest - $mean}]]
     set stage [lindex [dict get $last_stage $region] 1]
-    if {[clock_balance_delay $stage [dict get $region_pins $region] $latest 0.04]} {
+    if {[clock_balance_delay $stage [dict get $planned_pins $region] $latest 0.04]} {
       lappend changed {*}[clock_balance_nets $stage]
     }
-    lappend changed {*}[clock_balance_insert $region trunk $stage [dict get $region_pins $region] \
+    lappend changed {*}[clock_balance_insert $region trunk $stage [dict get $planned_pins $region] \
       $latest sg13g2_buf_16]
   }
 
