@@ -7,7 +7,8 @@
 # than 40 ps late is taken back. A region still more than 120 ps early gets up to two
 # more trunk stages in front of its last. Then each port cluster more than 50 ps before
 # the mean arrival of all registers, from which sign-off measures the port registers,
-# is treated the same way, with sg13g2_buf_2 as the added stage. Last, each port flop
+# is treated the same way, with sg13g2_buf_2 as the added stage, and each port cluster
+# more than 0.1 ns after it loses a delay buffer or gets a larger top buffer. Last, each port flop
 # still more than 0.15 ns early gets a cell of its own in front of its clock pin. A
 # smaller cell fits where the larger stood, a new cell is placed by the ECO's
 # legalizer, and the nets of each changed cell are routed again.
@@ -133,6 +134,65 @@ proc clock_balance_legalize {} {
     $inst setPlacementStatus LOCKED
   }
   puts "clock balance: [llength $::clock_balance_added] added buffers legalized"
+}
+
+# Bring a port cluster more than 0.1 ns after the target earlier: take out the delay
+# buffers that the trunk script put in front of its top buffer, one at a time, or else
+# make the top buffer one size larger, while each step brings its mean nearer the
+# target. On run r21's routed extraction the carrier cluster, with one delay buffer from
+# the trunk script, stood 0.209 ns after the registers' mean. Return the nets that changed.
+proc clock_balance_advance {region top pins target} {
+  set block [ord::get_db_block]
+  set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set changed {}
+  while 1 {
+    sta::find_timing
+    set offset [expr {[clock_balance_mean $pins] - $target}]
+    if {$offset <= 0.1} {
+      break
+    }
+    set input [$top findITerm A]
+    set input_net [$input getNet]
+    set driver [port_skew_driver $input_net]
+    if {$driver ne "NULL" && [string match "clock_${region}_port_delay*" [[$driver getInst] getName]]} {
+      set delay [$driver getInst]
+      set upper_net [[$delay findITerm A] getNet]
+      $input disconnect
+      $input connect $upper_net
+      sta::find_timing
+      set after [expr {[clock_balance_mean $pins] - $target}]
+      if {abs($after) >= abs($offset)} {
+        $input disconnect
+        $input connect $input_net
+        puts [format "clock balance: %s kept, without it the cluster would be %+.3f ns off" [$delay getName] $after]
+        break
+      }
+      puts [format "clock balance: %s taken out in front of %s, %+.3f to %+.3f ns" [$delay getName] \
+        [$top getName] $offset $after]
+      if {[llength [$input_net getITerms]] == 1} {
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $input_net
+      }
+      lappend changed [$upper_net getName]
+      continue
+    }
+    set master [[$top getMaster] getName]
+    if {![dict exists $larger $master]} {
+      break
+    }
+    set next [dict get $larger $master]
+    $top swapMaster [[ord::get_db] findMaster $next]
+    sta::find_timing
+    set after [expr {[clock_balance_mean $pins] - $target}]
+    if {abs($after) >= abs($offset)} {
+      $top swapMaster [[ord::get_db] findMaster $master]
+      puts [format "clock balance: %s kept at %s, %s would put it %+.3f ns off" [$top getName] $master $next $after]
+      break
+    }
+    puts [format "clock balance: %s from %s to %s, %+.3f to %+.3f ns" [$top getName] $master $next $offset $after]
+    lappend changed {*}[clock_balance_nets $top]
+  }
+  return $changed
 }
 
 # Give each port flop still more than 0.15 ns before the mean a cell of its own in front
@@ -288,6 +348,7 @@ proc balance_clock_regions {} {
       lappend changed {*}[clock_balance_nets $top]
     }
     lappend changed {*}[clock_balance_insert $region port $top $pins $port_mean sg13g2_buf_2]
+    lappend changed {*}[clock_balance_advance $region $top $pins $port_mean]
   }
   lappend changed {*}[clock_balance_port_flops $port_pins $port_mean]
   clock_balance_legalize
