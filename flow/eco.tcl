@@ -61,6 +61,40 @@ proc report_figures {when} {
   return [list $setup $hold [lindex $counts 0] [lindex $counts 1]]
 }
 
+# Take the antenna diodes off each net that has more than the fanout limit of loads with
+# them, and return each diode's pin and net, so that the caller puts them back after
+# repair_design. repair_design counts a diode as a load, and sign-off does not. In run
+# r21 a bit of tx_tdata, with 4 loads and 6 diodes from the ECO's antenna repair, got a
+# new sg13g2_buf_1 in front of all 10 in each round, and three such buffers in series,
+# each driving 170 to 210 fF of routed wire, took setup from +0.064 to -0.729 ns.
+proc detach_diodes {limit} {
+  set detached {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          lappend diodes $iterm
+        }
+      }
+    }
+    if {$loads <= $limit || [llength $diodes] == 0} {
+      continue
+    }
+    foreach iterm $diodes {
+      $iterm disconnect
+      lappend detached $iterm $net
+    }
+  }
+  puts "eco: [expr {[llength $detached] / 2}] antenna diodes held off nets over $limit loads during repair_design"
+  return $detached
+}
+
 # Output capacitance limits of the kit's cells at the slow corner, read from its Liberty,
 # since the timer gives no Tcl access to a port's limit
 proc output_capacitance_limits {lib} {
@@ -331,7 +365,11 @@ foreach corner {slow fast} {
 # enable of the capture filter's gate copies left this repair under its 300 fF limit and
 # read 342.7 fF at sign-off, after the antenna rounds had rerouted its net.
 set ::env(CAP_MARGIN) 20
+set detached [detach_diodes 8]
 repair_design_helper
+foreach {iterm net} $detached {
+  $iterm connect $net
+}
 upsize_overloaded_drivers [output_capacitance_limits \
   $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $::env(CAP_MARGIN)
 
