@@ -261,19 +261,39 @@ The port clusters are then brought to the mean arrival of all registers of
 ``clk``, from which sign-off measures each port register (its port-register
 skew). Runs r17 to r19 brought them to the port registers' own mean instead,
 which stood 0.17 to 0.26 ns before the registers' mean, and failed sign-off's
-limit of 0.5 ns at 0.626, 0.625 and 0.543 ns. The change (158be47) has not yet
-been through a full build; its ECO alone, tried on r19's routed database, read
-0.453 ns in the clock report after one round. Each
+limit of 0.5 ns at 0.626, 0.625 and 0.543 ns. Each
 round moves the cluster farthest from that mean, if it is more than 80 ps off,
 by one step: an early cluster gets one more ``sg13g2_buf_2`` in front of it,
 and a late one loses such a buffer or else takes its input from one trunk stage
 earlier. The band is half a step, so that no cluster swings across the mean.
+
 The first round of the post-route ECO measures the regions once more on the
-routed extraction. A region whose registers arrive more than 40 ps before the
-latest region gets its last trunk stage one size smaller, and a port cluster
-more than 50 ps before the mean of all registers gets its top buffer one
-size smaller. A smaller cell fits where the larger stood, so nothing moves,
-and no port register is made earlier, so no path that ends at one loses time.
+routed extraction, in four steps:
+
+- A region whose registers arrive more than 40 ps before the latest region gets
+  its last trunk stage one size smaller, and up to two more stages in front of
+  it if it is still 120 ps early. A region's arrival is the mean of the
+  registers that take its clock as planned: the 76 stage-4 product registers,
+  clocked about 0.8 ns late on purpose, are left out, because counted in they
+  made carrier the latest region by 0.036 ns and took the mean insertion over
+  2.0 ns in trial r20 (run record route8-grade125).
+- A port cluster more than 50 ps before the mean of all registers gets its top
+  buffer one size smaller, or a ``sg13g2_buf_2`` in front of it.
+- A port cluster more than 0.1 ns after that mean loses the delay buffers in
+  front of its top buffer, one at a time, or else gets a larger top buffer,
+  while each step brings it nearer.
+- A port flop still more than 0.15 ns before the mean gets a cell of its own in
+  front of its clock pin: a ``sg13g2_buf_1`` or one of the delay cells
+  ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``, the one that brings it
+  nearest the mean without passing it by more than 0.15 ns. A cluster balanced
+  on its mean leaves its ungated registers early, because they stand below a
+  level buffer, which is faster than the gate above the gated ones
+  (``tap_tready`` stayed 0.453 ns early in trial r20).
+
+A smaller cell fits where the larger stood, and a new cell is placed by the
+ECO's legalizer next to its load; the nets of every changed cell are routed
+again. The round's timing repair runs after the balance, on the new clock
+arrivals.
 
 A path between regions shares only the pin and a root buffer, so it sees the
 difference between the two regions' mean arrivals, the spread within each, and

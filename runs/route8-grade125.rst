@@ -1,6 +1,6 @@
-==========================================================
-route8-grade125: the 125 MHz grade, runs r17, r18 and r19
-==========================================================
+=========================================================
+route8-grade125: the 125 MHz grade, runs r17 to r22
+=========================================================
 
 Run r17 built the 125 MHz grade from the RTL with the fixes that followed run
 r16 (the three-stage reset release of 381dfc4 and the reset copies clocked in
@@ -232,3 +232,64 @@ and its mean insertion read 0.064 ns more than r19's, just over the 2.0 ns
 target; how much of that the slower port clusters make, and how much the
 first round's other changes, was not traced. The next build of the grade runs
 the whole flow at 158be47.
+
+r21: the balance to the registers' mean in a full build
+=======================================================
+
+r21 was cloned at 158be47 and took r19's synthesis, floorplan and placement
+(every stage stamp equal), then ran ``make gds`` at ``NUM_CORES`` of 6 from the
+clock tree. Two changes to the ECO's balance were made while it routed, both
+from trial r20's figures, and its ``make`` was stopped at the start of the ECO
+and started again at 881d622, so that the ECO ran them with its stamp:
+
+- 0fd180c: each port flop still more than 0.15 ns before the registers' mean
+  gets a buffer or delay cell of its own in front of its clock pin. Replayed on
+  r20's first round, 14 flops got a cell and the largest port-register distance
+  went from 0.453 to 0.142 ns.
+- 881d622: the regions are balanced on the registers clocked as planned,
+  without the 76 stage-4 product registers that take their clock 0.8 ns late on
+  purpose. Replayed on r19's routed database, the flops' mean after the balance
+  went from 2.013 to 1.951 ns.
+
+The trunk script's port step brought the four port clusters within 0.03 ns of
+the registers' mean on the placement estimate. On the routed extraction the
+ECO's first round read carrier latest at 2.076 ns and walk 0.309 ns early, the
+carrier port cluster 0.209 ns late, and put cells in front of 13 port flops.
+After the round (setup +0.064 ns, hold +0.044 ns, one capacitance and three
+fanout violations) the clock report on the round's own extraction read 20 of
+20 worst setup paths parting inside their regions and a mean ``clk``
+insertion of 2.018 ns.
+
+The second and third rounds then lost setup: -0.130 ns after the second and
+-0.729 ns after the third. The worst path runs from ``tx_tdata`` of the sample
+path to a lane's operand register through three ``sg13g2_buf_1`` fanout
+buffers in series, each driving 170 to 210 fF of routed wire at about 1.1 ns.
+The three fanout violations after the first round were nets with 4 or fewer
+loads and 5 or 6 antenna diodes from the round's antenna repair.
+``repair_design`` counts a diode as a load; each round it put a new
+``sg13g2_buf_1`` in front of all of them, and the violation moved one buffer
+down. The repair's own estimate of those nets read +0.218 ns, so no timing
+repair followed. ``make gds`` ended with "misses remain after three rounds".
+
+A sign-off run of the electrical and clock checks alone on r21's final
+database (``--only electrical,clocks``, not a sign-off) passed both: the
+port-register skew read 0.257 ns at the slow corner (``symbol_due[3]`` of the
+carrier port cluster, 2.179 ns against the mean of 1.922 ns), within the
+specification's 0.3 ns for the first time at 8.0 ns, and sign-off notes that
+it counts antenna diodes as capacitance and not as fanout. Clock-pin slew at
+typical read 95.6 ps.
+
+Two fixes followed:
+
+- 0f96cd0: a port cluster more than 0.1 ns after the registers' mean loses the
+  delay buffers in front of its top buffer, or gets a larger top buffer.
+  Replayed on r21's database before its ECO, the carrier cluster went from
+  +0.209 to -0.098 ns and the largest port-register distance from 0.288 to
+  0.249 ns.
+- 62a1917: the antenna diodes of every net over 8 loads are held off it while
+  ``repair_design`` runs, and put back after it.
+
+r22 was cloned at 0f96cd0 with r21's results up to the routed database
+(``5_3_fillcell.odb``) and ran the ECO; its rounds went as r21's (setup
++0.063, -0.231 and -0.786 ns). It was then started again at 62a1917 from the
+same routed database at ``NUM_CORES`` of 12.
