@@ -61,43 +61,39 @@ proc report_figures {when} {
   return [list $setup $hold [lindex $counts 0] [lindex $counts 1]]
 }
 
-# Remove the antenna diodes of each net that has more than the fanout limit of loads
-# with them. repair_design counts a diode as a load, and sign-off does not. In run r21 a
-# bit of tx_tdata, with 4 loads and 6 diodes from the ECO's antenna repair, got a new
-# sg13g2_buf_1 in front of all 10 in each round, and three such buffers in series, each
-# driving 170 to 210 fF of routed wire, took setup from +0.064 to -0.729 ns. The nets
-# lose their wires and are routed again, and the round's antenna repair puts a diode
-# back where the new route needs one. Holding the diodes off the nets for repair_design
-# alone left the estimator inconsistent (EST-0104 at repair_design in run r22), so they
-# are removed here, before the parasitics are estimated.
-proc remove_fanout_diodes {limit} {
-  set removed 0
-  set nets 0
+# Hold each net that has more than the fanout limit of loads only with its antenna diodes
+# counted, and return the nets held, so that the caller releases them after
+# repair_design. repair_design counts a diode as a load, and sign-off does not. In run
+# r21 a bit of tx_tdata, with 4 loads and 6 diodes from the ECO's antenna repair, got a
+# new sg13g2_buf_1 in front of all 10 in each round, and three such buffers in series,
+# each driving 170 to 210 fF of routed wire, took setup from +0.064 to -0.729 ns.
+# Changing the netlist here failed twice in run r22: diodes taken off their nets after
+# the estimate stopped repair_design (EST-0104), and diodes removed before it crashed
+# the antenna repair later in the round (signal 11 in RepairAntennas::setDiodeLoc).
+# dont_touch changes no connection.
+proc hold_diode_nets {limit} {
+  set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       continue
     }
     set loads 0
-    set diodes {}
+    set diodes 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
         if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-          lappend diodes [$iterm getInst]
+          incr diodes
         }
       }
     }
-    if {$loads <= $limit || [llength $diodes] == 0} {
-      continue
+    if {$loads > $limit && $loads - $diodes <= $limit} {
+      $net setDoNotTouch 1
+      lappend held $net
     }
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-      incr removed
-    }
-    incr nets
   }
-  puts "eco: $removed antenna diodes removed from $nets nets over $limit loads with them"
-  return $removed
+  puts "eco: [llength $held] nets over $limit loads only with their antenna diodes held for repair_design"
+  return $held
 }
 
 # Output capacitance limits of the kit's cells at the slow corner, read from its Liberty,
@@ -350,17 +346,14 @@ foreach name $moved_nets {
 }
 set clock_pins $held_pins
 
-set removed_diodes [remove_fanout_diodes 8]
-
 # Estimate the nets that the repair changes from their global routes. Without an
 # estimate the resizer falls back to wire load models (EST-0027) and never buffers a
 # long wire. The extraction is then read again for every net left as routed. From the
 # second round on, the guides that the database holds miss the pins of cells that the
 # round before resized (RSZ-0074), so the changed nets are estimated from placement.
 # The clock balance's new buffers have no global route either (EST-0005 in run r15), so
-# a round with such changes also estimates from placement, and so does one that
-# removed diodes, whose nets' global routes still reach the diodes' pins.
-if {$round == 1 && [llength $moved_nets] == 0 && $removed_diodes == 0} {
+# a round with such changes also estimates from placement.
+if {$round == 1 && [llength $moved_nets] == 0} {
   log_cmd estimate_parasitics -global_routing
 } else {
   log_cmd estimate_parasitics -placement
@@ -373,7 +366,11 @@ foreach corner {slow fast} {
 # enable of the capture filter's gate copies left this repair under its 300 fF limit and
 # read 342.7 fF at sign-off, after the antenna rounds had rerouted its net.
 set ::env(CAP_MARGIN) 20
+set diode_nets [hold_diode_nets 8]
 repair_design_helper
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 upsize_overloaded_drivers [output_capacitance_limits \
   $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $::env(CAP_MARGIN)
 
