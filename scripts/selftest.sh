@@ -334,7 +334,7 @@ run_case views-lef-layer fail '^MISS abstract pins' view_case lef_layer "$VIEWS_
 run_case views-direction fail '^MISS model pins' view_case direction "$SHIFT_VIEW" \
   '/pin("rx_tready")/,/direction/s/direction : output/direction : input/' --liberty
 run_case clock-report-slew fail '^MISS .* slew' slew_case
-run_case clock-report-skew fail '^MISS clk .* from the mean' skew_case
+run_case clock-report-skew fail "^MISS clk .* from the flops' mean" skew_case
 
 # Summarize
 if [ $failures -ne 0 ]; then
