@@ -295,6 +295,13 @@ ECO's legalizer next to its load; the nets of every changed cell are routed
 again. The round's timing repair runs after the balance, on the new clock
 arrivals.
 
+The ECO's ``repair_design`` counts an antenna diode as a load, and sign-off
+counts it as capacitance only. A net that is over the fanout limit of 8 only
+with its diodes counted is held (dont_touch) while ``repair_design`` runs, and
+released for the timing repair. Without the hold, run r21 put a new
+``sg13g2_buf_1`` in front of one such net's 4 loads and 6 diodes in each round,
+and lost 0.79 ns of setup in two rounds (run record route8-grade125).
+
 A path between regions shares only the pin and a root buffer, so it sees the
 difference between the two regions' mean arrivals, the spread within each, and
 5 percent derate on both clock paths from the pin, about 0.2 ns at the slow

@@ -231,3 +231,23 @@ from the flow's report, macros included.
      - not run
      - n/a
      - `route8-grade125 <route8-grade125.rst>`_
+   * - r21 (route8-grade125)
+     - 4
+     - r19's placement, clock tree at 158be47, ECO at 881d622 (port flop cells, regions without the delayed products): GDS; sign-off's electrical and clock checks alone
+     - -0.729 (ECO's own extraction)
+     - -11.945 (ECO)
+     - +0.061 (ECO)
+     - n/a
+     - not run
+     - see record
+     - `route8-grade125 <route8-grade125.rst>`_
+   * - r22 (route8-grade125)
+     - 4
+     - r21's routed database, ECO at 20e37d4 (late clusters earlier, diode nets held for repair_design): GDS, views, sign-off's command and the project checks side by side
+     - +0.051 sign-off
+     - 0 sign-off
+     - +0.031 sign-off
+     - n/a
+     - 0
+     - see record
+     - `route8-grade125 <route8-grade125.rst>`_, `worst path <route8-grade125-r22-setup.txt>`_

@@ -289,7 +289,65 @@ Two fixes followed:
 - 62a1917: the antenna diodes of every net over 8 loads are held off it while
   ``repair_design`` runs, and put back after it.
 
+r22
+===
+
 r22 was cloned at 0f96cd0 with r21's results up to the routed database
-(``5_3_fillcell.odb``) and ran the ECO; its rounds went as r21's (setup
-+0.063, -0.231 and -0.786 ns). It was then started again at 62a1917 from the
-same routed database at ``NUM_CORES`` of 12.
+(``5_3_fillcell.odb``; every stage stamp before the ECO equal) and ran the
+ECO. Its rounds went as r21's (setup +0.063, -0.231 and -0.786 ns). It was then
+started again from the same routed database at ``NUM_CORES`` of 12, three
+times:
+
+- at 62a1917, which took the diodes off their nets for ``repair_design`` and put
+  them back after it: ``repair_design`` stopped on EST-0104 (inconsistent
+  parasitics state), because the netlist changed after the estimate;
+- at a0e59e2, which removed the diodes before the estimate: the round's antenna
+  repair crashed (signal 11 in ``RepairAntennas::setDiodeLoc``, on a removed
+  diode);
+- at 20e37d4, which changes no connection: each net over 8 loads only with its
+  diodes counted is dont_touch while ``repair_design`` runs. The first round
+  held 10 such nets, balanced the regions and clusters (the carrier cluster's
+  delay buffer taken out, from +0.209 to -0.096 ns), put cells in front of 13
+  port flops, and met its targets on its own extraction: setup +0.051 ns, hold
+  +0.031 ns, no slew or capacitance violation (its fanout count of 11 includes
+  the diodes).
+
+``make views`` then rebuilt the views (committed in 1f9f902), and sign-off's
+command ran on the build as ``make signoff`` runs it (``signoff run -j 10 -D
+variant=lanes4-125 signoff/melitaea-125.toml --record``), with the project's own
+checks (scan shift simulation, clock report, reset X check, floorplan check,
+mutant checks, then the view check and the self-tests once sign-off's timing
+was written) run beside it at 2 to 3 threads each, not after it.
+
+Sign-off ended **SIGNOFF FAIL** with 29 checks passed (among them drc with 0
+violations, lvs, antenna, equiv, rtl, gatesim, crossings, electrical, slack,
+clocks, power, ir, coverage, mutants and rebuilt) and goals failed on one item:
+``pending/port_skew_ns``, "nothing fails under the pending row ... remove the
+row". Every goal figure passed. Its figures: setup +0.051 ns, hold +0.031 ns,
+port-register skew 0.254 ns at the slow corner
+(``u_carrier_processor.input_data[19]`` at 2.176 ns against the mean of
+1.922 ns; 0.3 ns is the goal), power at the workload 48.18 mW, of which the
+clock network 18.04 mW, clock-pin slew at typical 95.6 ps, static IR drop
+0.233%, 28,061 logic cells and 41,584 placed cells, utilization 55.0%. The
+pending row is removed after this run, and sign-off has not run again.
+
+The project's own checks all passed: scan shift simulation (8 chains, 8,069
+flops), the clock report at func and shift, slow and fast (no port register
+over 0.5 ns), the reset X check, the floorplan check (0 missed), the view check
+(0 missed), the mutant checks (12 passed) and the self-tests (19 cases). The
+self-tests' first run counted the clock report's skew case wrong: its report
+failed with 235 misses as it should, but the case expected the wording "from
+the mean", which the report changed to "from the flops' mean" in 158be47.
+fef9fdb corrects the pattern, and the second run passed all 19 cases.
+
+The project's clock report on r22 (func, slow corner): mean ``clk`` insertion
+1.948 ns (1.520 to 2.932 ns at 8,011 flops); each of the 20 worst setup paths
+parts inside its region (10 at the carrier trunk, 6 at walk's, 4 at
+capture's); the 217 port registers of the flow's list (with the clock gates'
+clock pins) within 0.237 ns of the flops' mean; every macro 1.04 to 1.12 ns
+ahead of that mean.
+
+The worst setup path (``route8-grade125-r22-setup.txt``) runs from a reset
+copy of the capture region to the test enable of a symbol buffer's read gate
+copy, through a NAND and eleven buffers of the release's fanout tree. ``route8_r22.png`` is
+the routed layout and ``route8_r22_clock.png`` its clock nets.

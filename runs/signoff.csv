@@ -20,19 +20,19 @@ melitaea-125,bench_cycles,1.48177e+06
 melitaea-125,bench_sample_interval_cycles,28
 melitaea-125,bench_sample_latency_cycles,1
 melitaea-125,bench_tap_effect_symbols,2
-melitaea-125,cell_area_um2,856079
+melitaea-125,cell_area_um2,856502
 melitaea-125,core_area_um2,3.01739e+06
 melitaea-125,die_area_um2,3.09832e+06
-melitaea-125,excepted_endpoints,14168
+melitaea-125,excepted_endpoints,14186
 melitaea-125,exceptions,24
-melitaea-125,hold_slack_ns,0.06178
+melitaea-125,hold_slack_ns,0.030531
 melitaea-125,max_delays_ns,8
 melitaea-125,period_ns,8
-melitaea-125,power_mw,48.1243
-melitaea-125,setup_slack_ns,0.136144
+melitaea-125,power_mw,48.1763
+melitaea-125,setup_slack_ns,0.050949
 melitaea-125,synth_cells,34535
-melitaea-125,timed_endpoints,51827
-melitaea-125,wire_length_um,2.45062e+06
+melitaea-125,timed_endpoints,51836
+melitaea-125,wire_length_um,2.44254e+06
 melitaea-clip,bench_cycles,1.48177e+06
 melitaea-clip,bench_sample_interval_cycles,28
 melitaea-clip,bench_sample_latency_cycles,1
