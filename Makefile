@@ -11,6 +11,11 @@ else
 FLOW_VARIANT ?= lanes$(LANES)
 endif
 NUM_CORES ?= 4
+# Thread counts of the flow's stages, pinned because detailed routing and the ECO repeat
+# exactly only at a fixed count: release 1.5 was built with synthesis to fill cells at 6
+# and the post-route ECO and finish at 12. NUM_CORES sets sign-off and the project's checks.
+FLOW_CORES ?= 6
+ECO_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
@@ -29,8 +34,9 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	LANES=$(LANES) \
-	CLOCK_STRUCTURE=$(CLOCK) \
-	NUM_CORES=$(NUM_CORES)
+	CLOCK_STRUCTURE=$(CLOCK)
+ORFS_STAGE = $(ORFS) NUM_CORES=$(FLOW_CORES)
+ORFS_ECO = $(ORFS) NUM_CORES=$(ECO_CORES)
 
 SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -98,22 +104,22 @@ $(WORK_HOME)/lib/%_fast_1p32V_m55C.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%_
 
 # Flow stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum | $(SRAM_LIBS)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_STAGE) do-yosys-canonicalize do-yosys do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
-	$(ORFS) do-floorplan
+	$(ORFS_STAGE) do-floorplan
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
-	$(ORFS) do-place
+	$(ORFS_STAGE) do-place
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
-	$(ORFS) do-cts
+	$(ORFS_STAGE) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt
+	$(ORFS_STAGE) do-5_1_grt
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell
 
 # Repair the routed design on its own extracted parasitics and route the changes
 # Post-route ECO in rounds, each in a session of its own, until a round meets setup, hold,
@@ -125,7 +131,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 		output=$(CURDIR)/$(RESULTS)/5_4_eco_$$round; \
 		ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output.odb \
 		ECO_OUTPUT_SDC=$$output.sdc ECO_STATUS=$$output.status \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 		input=$$output.odb; \
 		if grep -qx met $$output.status; then break; fi; \
 		if [ $$round = 3 ]; then echo "eco: misses remain after three rounds"; fi; \
@@ -135,10 +141,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 		openroad -no_init -exit flow/empty_nets.tcl
 
 $(FINAL_ODB): $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS_ECO) do-finish
 
 $(FINAL_GDS): $(FINAL_ODB)
-	$(ORFS) do-gds
+	$(ORFS_ECO) do-gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -151,7 +157,7 @@ gds: $(FINAL_GDS)
 
 # Run one ORFS target on its own, for example make flow-do-5_2_route
 flow-%:
-	$(ORFS) $*
+	$(ORFS_STAGE) $*
 
 # Model and vectors
 cases:
