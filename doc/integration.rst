@@ -8,10 +8,39 @@ abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
 block's signals route on Metal1 to Metal5 and its supply grid ends on
 TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Every figure in these notes comes from the final layout of run eco-clip in
-``runs/`` (release 1.4), read from the views that ``make views`` wrote for it. The figures will change with the next layout, and
-``scripts/integration_figures.py`` prints the tables below from a new set of
-views (section Hand-off views).
+Every figure in these notes comes from the final layout of run r22 in
+``runs/`` (release 1.5, the 125 MHz grade), read from the views that ``make
+views`` wrote for it, and from sign-off's output on that layout. The figures
+will change with the next layout, and ``scripts/integration_figures.py`` prints
+the tables below from a new set of views (section Hand-off views).
+
+Changes in release 1.5
+======================
+
+Release 1.5 is the 125 MHz speed grade: release 1.4's function, registers,
+outline, pins, pin order and memories, implemented again from the RTL and
+closed with ``clk`` at 8.0 ns in function at the slow corner. ``hclk``, the
+scan shift clocks and the port budgets outside the block (3.4 ns on the north
+streams, 10 ns on AHB-Lite) are those of release 1.4. ID reads the same value
+as in release 1.4. For the integrator it changes the following:
+
+- The Liberty timing. Every arc is new, from a new layout, and the
+  functional models are written at 8.0 ns. The tables below give the figures;
+  against release 1.4 the worst clock to output on ``tx_`` fell from 4.188 to
+  3.547 ns and on ``tap_`` rose from 2.396 to 3.521 ns at the slow corner.
+- The clock latency. The ``clk`` tree is a new structure of five regions
+  (section Clocks, resets and modes), with an insertion delay of 0.661 to
+  2.741 ns at the slow corner, where release 1.4 read 0.761 to 2.683 ns. The
+  ``hclk`` pin's capacitance is 0.019 pF, where it was 0.031 pF.
+- The port timing inside the block. Sign-off holds every north port to the
+  same 3.4 ns outside, now against an 8.0 ns period, so the block keeps
+  4.6 ns less the uncertainty for its own side.
+- Power. Sign-off reads 48.18 mW at the workload at 125 MHz, of which the
+  clock network 18.04 mW, where release 1.4 read 45.37 mW at 117.5 MHz.
+
+The LEF is unchanged: the abstract of release 1.5 is byte for byte that of
+release 1.4, so the footprint, the pins, their layers and the supply straps
+stay where they were.
 
 Changes in release 1.4
 ======================
@@ -158,7 +187,7 @@ TM2.bR of the PDK).
 The static IR-drop limit is 3 percent of the supply on each rail, from the
 chip's supply to every cell and macro pin of the block. Sign-off measured the
 block's own share from its TopMetal1 pins, fed ideally, at the workload power
-of 45.4 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
+of 48.2 mW and a 1.20 V supply. The rest is what the chip's grid may drop down
 to those pins at that power.
 
 .. list-table::
@@ -168,27 +197,29 @@ to those pins at that power.
      - Block drop
      - Left to the chip
    * - ``VDD``
-     - 0.048 % (0.572 mV)
-     - 2.952 % (35.4 mV)
+     - 0.233 % (2.8 mV)
+     - 2.767 % (33.2 mV)
    * - ``VSS``
-     - 0.042 % (0.502 mV)
-     - 2.958 % (35.5 mV)
+     - 0.142 % (1.7 mV)
+     - 2.858 % (34.3 mV)
 
 Clocks, resets and modes
 ========================
 
 Both clocks enter on the south edge and are asynchronous to each other. The
 tree of ``clk`` runs from its pin up a spine through the gaps between the tap
-macros, with one trunk for each of eleven regions, and its nets are routed on
-Metal4 and Metal5. Two ``sg13g2_buf_16`` root buffers are the only load on the
-pin. The insertion delay below runs from the clock pin to the earliest and the
-latest register, without a driver at the pin. Your driver into the clock pin
-sees the pin capacitance and adds its own delay. The project's clock report on
-the routed layout gives a mean ``clk`` insertion of 1.93 ns at the slow corner
-over 7,976 flops. For release 1.3 (route6-trunk), whose clock tree the ECO kept,
-sign-off's power gave 16.9 mW for the clock network at the workload, of 45.3 mW
-for the block. That split was not measured again for release 1.4, which reads
-45.4 mW in all.
+macros, with one trunk for each of five regions grouped by the data flow
+(*Melitaea-ICS specification*, section Clocks, resets and modes). Its trunks,
+branches and clusters are routed on Metal4 and Metal5, and its leaf nets like
+signals. Two ``sg13g2_buf_16`` root buffers are the only load on the pin. The
+insertion delay below runs from the clock pin to the earliest and the latest
+register, without a driver at the pin. Your driver into the clock pin sees the
+pin capacitance and adds its own delay. The project's clock report on the
+routed layout of r22 gives a mean ``clk`` insertion of 1.948 ns at the slow
+corner over 8,011 flops, the eight SRAM macros clocked 1.04 to 1.12 ns ahead
+of that mean, and the 217 port registers within 0.237 ns of it. Sign-off's
+power gives 18.04 mW for the clock network at the workload, of 48.18 mW for
+the block.
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +230,15 @@ for the block. That split was not measured again for release 1.4, which reads
      - Insertion delay, fast (ns)
      - Pin capacitance, slow (pF)
    * - ``clk``
-     - 117.5 MHz (8.51 ns) in function, 25 MHz in scan shift
-     - 0.761 to 2.683
-     - 0.344 to 1.153
+     - 125 MHz (8.0 ns) in function, 25 MHz in scan shift
+     - 0.661 to 2.741
+     - 0.319 to 1.172
      - 0.036
    * - ``hclk``
      - 50 MHz (20 ns) in function, 25 MHz in scan shift
-     - 0.479 to 0.593
-     - 0.207 to 0.248
-     - 0.031
+     - 0.501 to 0.560
+     - 0.215 to 0.236
+     - 0.019
 
 The Liberty models carry the insertion delay as the clock tree path of each
 clock pin, and every arc of a port already contains it. Time the block with
@@ -247,7 +278,7 @@ them the same way at the top.
    * - ``func``
      - 0
      - 0
-     - 117.5 MHz and 50 MHz
+     - 125 MHz and 50 MHz
    * - ``shift``
      - 1
      - 1
@@ -276,54 +307,54 @@ the margins to the interface's registers, as the model writer keeps it.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``symbol_``
-     - 3.392
-     - 1.009
-     - 1.137
-     - 1.377
-     - 0.260
-     - 0.529
+     - 3.214
+     - 0.962
+     - 1.135
+     - 1.304
+     - 0.264
+     - 0.522
    * - ``carrier_``
-     - 2.522
-     - -0.074
-     - 1.416
-     - 1.070
-     - -0.094
-     - 0.602
+     - 2.496
+     - -0.252
+     - 0.992
+     - 1.084
+     - -0.176
+     - 0.443
    * - ``estimate_``
-     - 2.651
-     - 1.715
-     - 1.072
-     - 1.114
-     - 0.412
-     - 0.487
+     - 2.816
+     - 1.435
+     - 0.971
+     - 1.197
+     - 0.275
+     - 0.518
    * - ``tap_``
-     - 2.396
-     - -0.681
-     - 1.116
-     - 0.978
-     - -0.320
-     - 0.487
+     - 3.521
+     - -0.678
+     - 1.520
+     - 1.358
+     - -0.299
+     - 0.622
    * - ``rx_``
-     - 2.345
-     - -0.629
-     - 1.250
-     - 0.985
-     - -0.303
-     - 0.548
+     - 2.548
+     - -0.523
+     - 1.390
+     - 1.046
+     - -0.236
+     - 0.590
    * - ``tx_``
-     - 4.188
-     - -0.671
-     - 0.972
-     - 1.682
-     - -0.330
-     - 0.445
+     - 3.547
+     - -0.711
+     - 1.015
+     - 1.437
+     - -0.339
+     - 0.455
    * - ``ahb_``
-     - 1.291
-     - 1.733
-     - 0.227
-     - 0.528
-     - 0.601
-     - 0.097
+     - 1.186
+     - 1.709
+     - 0.185
+     - 0.489
+     - 0.587
+     - 0.083
 
 Contract with the neighbour
 ===========================
@@ -447,6 +478,6 @@ the clock to output of ``symbol_tdata[0]`` and the setup time of
 ``rx_tdata[0]``. They must agree within 1 percent or 0.5 ps, the tolerance that
 sign-off allows a rebuilt Liberty figure. The routed session is also held to
 sign-off's own slack of both ports with the SDC as sign-off reads it. On run
-eco-clip the model and the routed design were 0.39 ps apart at most, and
-the slacks equal sign-off's. The scan shift models are compared by their pins
+r22 the model and the routed design were 0.49 ps apart at most, and the slacks
+equal sign-off's. The scan shift models are compared by their pins
 only.

@@ -338,7 +338,7 @@ over 0.5 ns), the reset X check, the floorplan check (0 missed), the view check
 self-tests' first run counted the clock report's skew case wrong: its report
 failed with 235 misses as it should, but the case expected the wording "from
 the mean", which the report changed to "from the flops' mean" in 158be47.
-fef9fdb corrects the pattern, and the second run passed all 19 cases.
+369c8ce corrects the pattern, and the second run passed all 19 cases.
 
 The project's clock report on r22 (func, slow corner): mean ``clk`` insertion
 1.948 ns (1.520 to 2.932 ns at 8,011 flops); each of the 20 worst setup paths

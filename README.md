@@ -59,7 +59,7 @@ row is removed in this commit; sign-off has not run again since.
 | Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | 20 of 20 | 20 of 20 |
 | Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 1.949 ns | 1.948 ns |
 | Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.12 mW | 48.18 mW |
-| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 17.97 mW | CLOCK_48.18 mW |
+| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 17.97 mW | 18.04 mW |
 | Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 93.3 ps | 95.6 ps |
 | DRC, LVS, antennas (sign-off) | clean | clean | drc, lvs and antenna pass | drc 0, lvs and antenna pass |
 | Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | 1, 28, 2 |
@@ -74,7 +74,7 @@ The project's own checks all passed on r22: scan shift simulation (8 chains,
 floorplan check, view check, mutant checks (12 passed) and the self-tests (19
 cases). The self-tests' first run counted one case wrong: the skew case's
 clock report failed as it should, but the case still expected the report's
-wording from before 158be47; fef9fdb corrects the pattern, and the second run
+wording from before 158be47; 369c8ce corrects the pattern, and the second run
 passed all 19.
 The clock-report figures come from `make clock-report` on r22. `views/` holds
 r22's views (1f9f902); the LEF is unchanged from release 1.4.
