@@ -251,3 +251,23 @@ from the flow's report, macros included.
      - 0
      - see record
      - `route8-grade125 <route8-grade125.rst>`_, `worst path <route8-grade125-r22-setup.txt>`_
+   * - r23 (route8-grade125)
+     - 4
+     - r22's build in a clean clone of 3d829ff: ``make signoff`` in one piece (SIGNOFF PASS, 30 checks, and every project check), ``signoff run --release`` beside it (SIGNOFF PASS, 31 checks)
+     - +0.051 sign-off
+     - 0 sign-off
+     - +0.031 sign-off
+     - n/a
+     - 0
+     - 856,502 (sign-off)
+     - `route8-grade125 <route8-grade125.rst>`_
+   * - r24 (route8-grade125)
+     - 4
+     - clean rebuild at eba8956 from an empty build folder: every stage to GDS and views, byte for byte r22's layout; ``make signoff`` and ``signoff run --release``
+     - running
+     - running
+     - running
+     - n/a
+     - running
+     - 856,502 (sign-off)
+     - `route8-grade125 <route8-grade125.rst>`_

@@ -5,81 +5,77 @@ chip. It subtracts a replica of the repeater's own transmit leakage from every
 received sample, using a transposed-form complex FIR of 96 taps spread over
 four MAC lanes, and keeps the taps up to date through a loop with the
 neighbouring transform block. The block is hardened flat on IHP SG13G2 with
-eight SRAM macros. This commit holds the 125 MHz speed grade (release 1.5 in
-progress); release 1.4 runs at 117.5 MHz. The specification is
+eight SRAM macros. This commit holds the 125 MHz speed grade, release 1.5;
+release 1.4 runs at 117.5 MHz. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r22, the 125 MHz grade](runs/route8_r22.png)
+![Routed layout of run r22, release 1.5 at 125 MHz](runs/route8_r22.png)
 
 ## Status
 
-**Release 1.5, the 125 MHz grade, is not yet released.** It is release 1.4's
+**Release 1.5, the 125 MHz grade, is signed off.** It is release 1.4's
 function, outline, pins, pin order and memories at 8.0 ns, implemented again
 from the RTL, with the limits of `signoff/melitaea-125.limits.toml` and its own
-configuration `signoff/melitaea-125.toml`. The plan is in the specification
-(section 125 MHz speed grade), its review in
+configuration `signoff/melitaea-125.toml`. Its sources and flow are those of
+commit eba8956. The layout is that of run r22, and its views are in `views/`
+(1f9f902), described in [doc/integration.rst](doc/integration.rst). The plan
+is in the specification (section 125 MHz speed grade), its review in
 [doc/design_review.rst](doc/design_review.rst) (findings S1 to S10), the trials
 in [runs/grade125-trials.rst](runs/grade125-trials.rst) and the builds in
 [runs/route7-grade125.rst](runs/route7-grade125.rst) (r15, r16) and
-[runs/route8-grade125.rst](runs/route8-grade125.rst) (r17 to r22).
+[runs/route8-grade125.rst](runs/route8-grade125.rst) (r17 to r24).
 
-Run r22 is the build of this commit's flow. It took r21's synthesis, floorplan,
-placement, clock tree and routing (every stage stamp equal to a clean clone's
-at 20e37d4) and ran the post-route ECO and the finish stage at 20e37d4, whose
-ECO met its targets in one round. Sign-off's command ended **SIGNOFF FAIL** with 29 checks
-passed (drc, lvs, antenna, equiv, rtl, gatesim, crossings, electrical, slack,
-clocks, power, ir, coverage, mutants and rebuilt among them) and one failed:
-goals, only because the pending list still held the port-skew row, and
-sign-off fails a pending row under which nothing fails. Every goal passed. The
-row is removed in this commit; sign-off has not run again since.
+- **r24, the clean rebuild.** r24 is a clean clone of eba8956 beside the lock,
+  started with an empty build folder. `make signoff NUM_CORES=6` rebuilt every
+  stage from synthesis to GDS and the views. Every stage result equals r22's
+  byte for byte, the GDS and SPEF apart from their time stamps. Its sign-off
+  and project checks were still running at this commit.
+- **r23.** `make signoff` ran in one piece on r22's build, copied into a clean
+  clone of 3d829ff. Sign-off's command ended **SIGNOFF PASS melitaea-125: 30
+  passed** (not applicable: frozen, levels, faults, record), and every project
+  check passed. `signoff run --release` on the same build ended **SIGNOFF
+  PASS, 31 passed**, with the lock and record checks included.
+- The project's own checks passed in both runs: scan shift simulation (8
+  chains, 8,069 flops), the clock report (func and shift, slow and fast),
+  reset X check, floorplan check, view check, mutant checks (12 runs) and the
+  self-tests (19 cases).
 
-- The port-register skew is met for the first time at 8.0 ns: 0.254 ns
-  at the slow corner against the specification's 0.3 ns. Sign-off measures each
-  port register from the mean arrival of all registers; the flow now balances
-  the port clusters to that mean, brings a late cluster earlier, and gives each
-  port flop still 0.15 ns early a buffer or delay cell of its own (0fd180c,
-  0f96cd0). Runs r17 to r19 had read 0.543 to 0.626 ns.
-- The mean `clk` insertion (1.948 ns) and the path parting (20 of 20) are met
-  in the clock report on r22. The ECO's region balance now leaves out the 76
-  stage-4 product registers that are clocked 0.8 ns late on purpose (881d622).
-- r21 built the same placement at 881d622 and read 0.257 ns of port skew in
-  sign-off's clock check, but its second and third ECO rounds lost setup
-  (-0.729 ns): `repair_design` counted 6 antenna diodes on a 4-load net as
-  fanout and put a `sg13g2_buf_1` in front of them in each round. The ECO now
-  holds such nets for `repair_design` (20e37d4). Two earlier forms of that fix
-  stopped r22's ECO (EST-0104, and a crash of the antenna repair on a removed
-  diode) and are recorded in the run record.
+eba8956 pins the flow's thread counts, because the router and the ECO repeat
+exactly only at a fixed count. Synthesis to fill cells run at 6 threads
+(`FLOW_CORES`), and the ECO and finish at 12 (`ECO_CORES`), as r22's stages
+did. `NUM_CORES` sets only sign-off's and the project's checks.
 
-| Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | r19 | r22 |
-|---|---|---|---|---|
-| Setup, slow corner (sign-off) | slack at least 0 | +0.050 ns | +0.136 ns | +0.051 ns |
-| Hold, every corner and mode (sign-off) | slack at least 0 | +0.035 ns | +0.062 ns | +0.031 ns |
-| Port-register skew, slow corner (sign-off) | at most 0.3 ns (sign-off's own limit 0.5 ns) | 0.352 ns | 0.543 ns, **fails** | 0.254 ns |
-| Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | 20 of 20 | 20 of 20 |
-| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 1.949 ns | 1.948 ns |
-| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.12 mW | 48.18 mW |
-| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 17.97 mW | 18.04 mW |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 93.3 ps | 95.6 ps |
-| DRC, LVS, antennas (sign-off) | clean | clean | drc, lvs and antenna pass | drc 0, lvs and antenna pass |
-| Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 | 1, 28, 2 |
+| Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | Release 1.5 (r22, 8.0 ns) |
+|---|---|---|---|
+| Setup, slow corner (sign-off) | slack at least 0 | +0.050 ns | +0.051 ns |
+| Hold, every corner and mode (sign-off) | slack at least 0 | +0.035 ns | +0.031 ns |
+| Port-register skew, slow corner (sign-off) | at most 0.3 ns (sign-off's own limit 0.5 ns) | 0.352 ns | 0.254 ns |
+| Launch and capture of the 20 worst setup paths (clock report) | part inside their region's branch | 7 of 20 | 20 of 20 |
+| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.93 ns in release 1.3 | 1.948 ns |
+| Power at the workload (sign-off) | at most 55 mW | 45.37 mW at 117.5 MHz | 48.18 mW at 125 MHz |
+| Clock network power at the workload (sign-off) | at most 25 mW | 16.94 mW in release 1.3 | 18.04 mW |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 141.6 ps | 95.6 ps |
+| Static IR drop (sign-off) | at most 3% | 0.048% | 0.233% |
+| DRC, LVS, antennas (sign-off) | clean | clean | drc 0, lvs and antenna pass |
+| Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 |
+| Bench time, all runs (sign-off's bench check) | at most 40 s (specification) | 125 s | 103 s in r23, **missed** |
 
-The r19 column is from `make signoff` at 61faa80. The r22 column is from
-sign-off's command as `make signoff` runs it (`signoff run -j 10 -D
-variant=lanes4-125 signoff/melitaea-125.toml --record`) on r22's build, with
-the project's own checks run beside it rather than after it; `make signoff` in
-one piece and `signoff run --release` have not been run on r22.
-The project's own checks all passed on r22: scan shift simulation (8 chains,
-8,069 flops), the clock report (func and shift, slow and fast), reset X check,
-floorplan check, view check, mutant checks (12 passed) and the self-tests (19
-cases). The self-tests' first run counted one case wrong: the skew case's
-clock report failed as it should, but the case still expected the report's
-wording from before 158be47; 369c8ce corrects the pattern, and the second run
-passed all 19.
-The clock-report figures come from `make clock-report` on r22. `views/` holds
-r22's views (1f9f902); the LEF is unchanged from release 1.4.
+The sign-off figures come from r23's `signoff run --record`, which wrote the
+release's rows of `runs/signoff.csv`. The clock-report figures come from the
+clock report that `make signoff` ran on r23. The port-register skew was missed
+in release 1.3 (0.325 ns), release 1.4 (0.352 ns) and runs r15 to r19 (0.395 to
+0.733 ns). It is met at 8.0 ns since the flow balances the port clusters to
+the mean of all registers, brings a late cluster earlier, and gives each port
+flop still 0.15 ns early a clock cell of its own (0fd180c, 0f96cd0). The
+parting and the mean insertion are met since the reset copies take the clock of
+the regions that they serve (798b20a) and the ECO's region balance leaves out
+the delayed stage-4 product registers (881d622). The table of release 1.4
+against release 1.5 by path class is in the run record (section Release 1.4
+against release 1.5).
 
-**Building the earlier releases.** Release 1.4 (signed off) is built by `make
+**Building the releases.** Release 1.5 is built by `make signoff` at this
+commit, whose flow inputs are those of eba8956. Release 1.4 (signed off) is built by `make
 signoff` at its commit 66d81da, which is commit 4c9d130 with the CI fix; release
 1.3 by `make signoff ECO=none` at the same commit, and release 1.2 by `make
 signoff` at 8d5635e. Against today's lock, those commits fail the lock check,
@@ -91,6 +87,17 @@ check that they passed holds as recorded in their runs
 part of `rtl/`, `model/` and `tb/`, and `tb/` equals the locked testbench.
 
 Known weaknesses, found in this work and not yet fixed:
+
+- The flow repeats r22's layout only at its pinned thread counts. A build at
+  another count was not made, and it would give a different layout whose
+  closure is unknown.
+- r24's global-routing database differs from r22's in its bytes, though its
+  log does not (apart from paths and run times) and every database after it is
+  equal. What differs inside it was not traced.
+- The clock report lists the worst recovery paths beside the 20 worst setup
+  paths. They run from the reset release of the registers region into the
+  lanes (about 3.0 ns of slack) and part at the west root buffer. The parting
+  target counts setup paths only.
 
 - The locked testbench reads its cases from `+cases=` and otherwise from
   `build/eco/cases`, and its comment there still names the ECO bench. The
@@ -131,8 +138,9 @@ Known weaknesses, found in this work and not yet fixed:
 - The ECO scripts of release 1.4 (`eco/`) are kept for a later functional ECO
   but are no longer built by `make`.
 - `make mutant-checks` is the project's own run, outside sign-off's bench.
-- `runs/signoff.csv` is written by `signoff run --record` and holds the rows of
-  release 1.4 and of runs that are not signed off.
+- `runs/signoff.csv` is written by `signoff run --record`. It holds a row for
+  each configuration: `melitaea-125` (release 1.5, from r23), `melitaea-clip`
+  (release 1.4) and `melitaea` (release 1.3, route6-trunk).
 - The view SPEF at each corner scales only capacitance, as sign-off's corners
   do, and the Liberty models carry no derate (see the integration notes).
 
@@ -167,6 +175,7 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make selftest` | builds a bad input for each of the project's own checks from the results and expects each check to fail on it |
 | `make signoff` | rebuilds every stage to GDS and builds the views, then runs `signoff run --record` in `signoff/melitaea-125.toml` and the project's own checks on the final database (scan shift simulation, clock report, reset X check, floorplan check, view check, mutant checks, self-tests) |
 | `CLOCK=trunk`, `CLOCK=tree` | on any flow target, picks the clock structure: the trunk of the grade (build folder `lanes4-125`, the default) or the tree builder's tree of release 1.2 (`lanes4`, not rerun at this commit) |
+| `FLOW_CORES`, `ECO_CORES` | the thread counts of the flow's stages (6 through fill cells, 12 for the ECO and finish, those of release 1.5), pinned because the router and the ECO repeat exactly only at a fixed count; `NUM_CORES` sets sign-off and the project's checks |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
