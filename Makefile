@@ -11,9 +11,9 @@ else
 FLOW_VARIANT ?= lanes$(LANES)
 endif
 NUM_CORES ?= 4
-# Thread counts of the flow's stages, pinned because detailed routing and the ECO repeat
-# exactly only at a fixed count: release 1.5 was built with synthesis to fill cells at 6
-# and the post-route ECO and finish at 12. NUM_CORES sets sign-off and the project's checks.
+# Thread counts of the flow's stages, pinned because the multithreaded stages repeat
+# exactly at a fixed count: release 1.5 was built with synthesis to fill cells at 6 and
+# the post-route ECO and finish at 12. NUM_CORES sets sign-off and the project's checks.
 FLOW_CORES ?= 6
 ECO_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow

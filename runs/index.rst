@@ -264,10 +264,10 @@ from the flow's report, macros included.
    * - r24 (route8-grade125)
      - 4
      - clean rebuild at eba8956 from an empty build folder: every stage to GDS and views, byte for byte r22's layout; ``make signoff`` and ``signoff run --release``
-     - running
-     - running
-     - running
+     - +0.051 sign-off
+     - 0 sign-off
+     - +0.031 sign-off
      - n/a
-     - running
+     - 0
      - 856,502 (sign-off)
      - `route8-grade125 <route8-grade125.rst>`_

@@ -410,7 +410,23 @@ only where they carry a time:
 - ``6_final.gds``: it has the same size, and KLayout's layout comparison
   finds both files identical (274 cells).
 
-r24's sign-off and project checks were still running at this commit.
+Sign-off and the checks on r24:
+
+- ``signoff run --record`` (run by ``make signoff``): **SIGNOFF PASS
+  melitaea-125: 30 passed; not applicable: frozen, levels, faults, record**,
+  with r22's figures (setup +0.051 ns, hold +0.031 ns, power 48.18 mW, drc 0).
+  It wrote ``runs/signoff.csv`` unchanged. The bench check's runs took 104 s.
+- The project's own checks, run by ``make signoff`` after it: "signoff: every
+  check passed". Scan shift simulation: 8 chains, 8,069 flops. Clock report:
+  mean ``clk`` insertion 1.948 ns at 8,011 flops, and the 217 port registers
+  within 0.237 ns of the flops' mean at the slow corner. Reset X check,
+  floorplan check and view check: 0 missed. Mutant checks: 12 runs passed.
+  Self-tests: 19 cases as expected.
+- ``signoff run --release``: **SIGNOFF PASS melitaea-125: 31 passed; not
+  applicable: frozen, levels, faults**.
+
+``make signoff`` took 2 h 50 min from the empty build folder to its last check,
+with the release run and a CI trial beside it.
 
 Release 1.4 against release 1.5
 ===============================

@@ -18,7 +18,7 @@ in [doc/interface.rst](doc/interface.rst).
 function, outline, pins, pin order and memories at 8.0 ns, implemented again
 from the RTL, with the limits of `signoff/melitaea-125.limits.toml` and its own
 configuration `signoff/melitaea-125.toml`. Its sources and flow are those of
-commit eba8956. The layout is that of run r22, and its views are in `views/`
+commit eba8956, a reworded Makefile comment aside. The layout is that of run r22, and its views are in `views/`
 (1f9f902), described in [doc/integration.rst](doc/integration.rst). The plan
 is in the specification (section 125 MHz speed grade), its review in
 [doc/design_review.rst](doc/design_review.rst) (findings S1 to S10), the trials
@@ -29,8 +29,15 @@ in [runs/grade125-trials.rst](runs/grade125-trials.rst) and the builds in
 - **r24, the clean rebuild.** r24 is a clean clone of eba8956 beside the lock,
   started with an empty build folder. `make signoff NUM_CORES=6` rebuilt every
   stage from synthesis to GDS and the views. Every stage result equals r22's
-  byte for byte, the GDS and SPEF apart from their time stamps. Its sign-off
-  and project checks were still running at this commit.
+  byte for byte, apart from the time stamps in the GDS and SPEF and from the
+  global-routing database (see the weaknesses below); the LEF and Liberty views
+  equal the committed ones. Sign-off's
+  command ended **SIGNOFF PASS melitaea-125: 30 passed** (not applicable:
+  frozen, levels, faults, record), and `make signoff` ended "signoff: every
+  check passed". `signoff run --release` on the same build ended **SIGNOFF
+  PASS melitaea-125: 31 passed** (not applicable: frozen, levels, faults),
+  with the lock and record checks included. The whole `make signoff` took
+  2 h 50 min, with other runs beside it.
 - **r23.** `make signoff` ran in one piece on r22's build, copied into a clean
   clone of 3d829ff. Sign-off's command ended **SIGNOFF PASS melitaea-125: 30
   passed** (not applicable: frozen, levels, faults, record), and every project
@@ -41,10 +48,10 @@ in [runs/grade125-trials.rst](runs/grade125-trials.rst) and the builds in
   reset X check, floorplan check, view check, mutant checks (12 runs) and the
   self-tests (19 cases).
 
-eba8956 pins the flow's thread counts, because the router and the ECO repeat
-exactly only at a fixed count. Synthesis to fill cells run at 6 threads
-(`FLOW_CORES`), and the ECO and finish at 12 (`ECO_CORES`), as r22's stages
-did. `NUM_CORES` sets only sign-off's and the project's checks.
+eba8956 pins the flow's thread counts, because the multithreaded stages
+repeat exactly at a fixed count, and r24 shows that they do at these. Synthesis
+to fill cells runs at 6 threads (`FLOW_CORES`), and the ECO and finish at 12
+(`ECO_CORES`), as r22's stages did. `NUM_CORES` sets only sign-off's and the project's checks.
 
 | Figure | Target | Release 1.4 (eco-clip, 8.51 ns) | Release 1.5 (r22, 8.0 ns) |
 |---|---|---|---|
@@ -175,10 +182,15 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make selftest` | builds a bad input for each of the project's own checks from the results and expects each check to fail on it |
 | `make signoff` | rebuilds every stage to GDS and builds the views, then runs `signoff run --record` in `signoff/melitaea-125.toml` and the project's own checks on the final database (scan shift simulation, clock report, reset X check, floorplan check, view check, mutant checks, self-tests) |
 | `CLOCK=trunk`, `CLOCK=tree` | on any flow target, picks the clock structure: the trunk of the grade (build folder `lanes4-125`, the default) or the tree builder's tree of release 1.2 (`lanes4`, not rerun at this commit) |
-| `FLOW_CORES`, `ECO_CORES` | the thread counts of the flow's stages (6 through fill cells, 12 for the ECO and finish, those of release 1.5), pinned because the router and the ECO repeat exactly only at a fixed count; `NUM_CORES` sets sign-off and the project's checks |
+| `FLOW_CORES`, `ECO_CORES` | the thread counts of the flow's stages (6 through fill cells, 12 for the ECO and finish, those of release 1.5), pinned because the multithreaded stages repeat exactly at a fixed count; `NUM_CORES` sets sign-off and the project's checks |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
 `signoff run signoff/melitaea-125.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement, then `signoff run --early` on the placed
 database and the floorplan check.
+Since the placement runs at the pinned 6 threads, CI places the design exactly
+as release 1.5 was placed. A local trial of 16261e6 ran `.ci/run` in a clean
+clone with an empty home folder under `env -i`, at `NUM_CORES` of 4 beside
+other runs. It passed in 1,289 s, and its `3_place.odb` equals r22's byte for
+byte.
