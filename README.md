@@ -14,7 +14,8 @@ in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-**Release 1.5, the 125 MHz grade, is signed off.** It is release 1.4's
+**Release 1.5, the 125 MHz grade, is signed off.** Release 1.5 is commit
+ea53888. It is release 1.4's
 function, outline, pins, pin order and memories at 8.0 ns, implemented again
 from the RTL, with the limits of `signoff/melitaea-125.limits.toml` and its own
 configuration `signoff/melitaea-125.toml`. Its sources and flow are those of
