@@ -15,13 +15,14 @@ in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 **Release 1.5, the 125 MHz grade, is signed off.** Release 1.5 is commit
-ea53888. It is release 1.4's
-function, outline, pins, pin order and memories at 8.0 ns, implemented again
-from the RTL, with the limits of `signoff/melitaea-125.limits.toml` and its own
-configuration `signoff/melitaea-125.toml`. Its sources and flow are those of
-commit eba8956, a reworded Makefile comment aside. The layout is that of run r22, and its views are in `views/`
-(1f9f902), described in [doc/integration.rst](doc/integration.rst). The plan
-is in the specification (section 125 MHz speed grade), its review in
+ea53888. It is release 1.4's function, outline, pins, pin order and memories at
+8.0 ns, implemented again from the RTL, with the limits of
+`signoff/melitaea-125.limits.toml` and its own configuration
+`signoff/melitaea-125.toml`. Its sources and flow are those of commit eba8956,
+a reworded Makefile comment aside. The layout is that of run r22, and its views
+are in `views/` (1f9f902), described in
+[doc/integration.rst](doc/integration.rst). The plan is in the specification
+(section 125 MHz speed grade), its review in
 [doc/design_review.rst](doc/design_review.rst) (findings S1 to S10), the trials
 in [runs/grade125-trials.rst](runs/grade125-trials.rst) and the builds in
 [runs/route7-grade125.rst](runs/route7-grade125.rst) (r15, r16) and
