@@ -127,8 +127,13 @@ Known weaknesses, found in this work and not yet fixed:
   its diodes for `repair_design`; its round report still counts those nets (11
   after r22's round).
 - One net, `_19816_`, drives 12 loads from an `sg13g2_inv_2` in r21 and r22,
-  over the kit's fanout limit of 8, and sign-off's fanout check passed both;
-  why it does was not traced.
+  over the kit's fanout limit of 8. It is `test_mode` inverted, read on r24's
+  final database, and spreads across the die to the reset
+  release's test bypass. Both modes' SDC hold `test_mode` constant by case
+  analysis, so the timer leaves a constant net out of its fanout and slew
+  checks, and the flow's repair does not buffer it. The net changes only while
+  `rst_n` is asserted, as the integration notes require, but its transition
+  when it does is timed by nothing.
 - On the placement estimate the walk region's tap macros take their clock
   0.74 ns ahead of the registers' mean, short of the plan's 0.8 ns; on r22's
   routed extraction the clock report reads 1.05 ns.
