@@ -401,11 +401,11 @@ floorplan, placement, clock tree, detailed routing, fill cells, the ECO round
 (met in round 1) and the final database are byte for byte r22's (MD5 of
 ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``,
 ``5_2_route.odb``, ``5_3_fillcell.odb``, ``5_route.odb``, ``6_final.def`` and
-``6_final.v``), and so are the LEF and the Liberty views. Three files differ
-only where they carry a time:
+``6_final.v``), and so are the LEF and the Liberty views. Three files differ:
 
-- ``5_1_grt.odb``: its log equals r22's apart from paths and run times, and
-  the routed result after it is equal.
+- ``5_1_grt.odb``: what differs inside it was not traced. Its log equals
+  r22's apart from paths and run times, and the routed result after it is
+  equal.
 - ``6_final.spef``: only the ``*DATE`` line differs.
 - ``6_final.gds``: it has the same size, and KLayout's layout comparison
   finds both files identical (274 cells).
