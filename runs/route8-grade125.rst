@@ -403,9 +403,10 @@ floorplan, placement, clock tree, detailed routing, fill cells, the ECO round
 ``5_2_route.odb``, ``5_3_fillcell.odb``, ``5_route.odb``, ``6_final.def`` and
 ``6_final.v``), and so are the LEF and the Liberty views. Three files differ:
 
-- ``5_1_grt.odb``: what differs inside it was not traced. Its log equals
-  r22's apart from paths and run times, and the routed result after it is
-  equal.
+- ``5_1_grt.odb``: the DEF written from each is identical, so the cells,
+  their places and the nets are equal. What else differs inside it (global
+  routing data or a stored property) was not traced. Its log equals r22's apart
+  from paths and run times, and the routed result after it is equal.
 - ``6_final.spef``: only the ``*DATE`` line differs.
 - ``6_final.gds``: it has the same size, and KLayout's layout comparison
   finds both files identical (274 cells).

@@ -101,8 +101,9 @@ Known weaknesses, found in this work and not yet fixed:
   another count was not made, and it would give a different layout whose
   closure is unknown.
 - r24's global-routing database differs from r22's in its bytes, though its
-  log does not (apart from paths and run times) and every database after it is
-  equal. What differs inside it was not traced.
+  log does not (apart from paths and run times), the DEF written from each is
+  identical and every database after it is equal. What differs inside it was
+  not traced.
 - The clock report lists the worst recovery paths beside the 20 worst setup
   paths. They run from the reset release of the registers region into the
   lanes (about 3.0 ns of slack) and part at the west root buffer. The parting
