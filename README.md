@@ -201,4 +201,5 @@ Since the placement runs at the pinned 6 threads, CI places the design exactly
 as release 1.5 was placed. A local trial of 16261e6 ran `.ci/run` in a clean
 clone with an empty home folder under `env -i`, at `NUM_CORES` of 4 beside
 other runs. It passed in 1,289 s, and its `3_place.odb` equals r22's byte for
-byte.
+byte. A second trial, of 85beac2 at the default `NUM_CORES` of 7 with the
+machine otherwise idle, passed in 727 s.
