@@ -9,12 +9,14 @@
 # the mean arrival of all registers, from which sign-off measures the port registers,
 # is treated the same way, with sg13g2_buf_2 as the added stage, and each port cluster
 # more than 0.1 ns after it loses a delay buffer or gets a larger top buffer. Last, each port flop
-# still more than 0.15 ns early gets a cell of its own in front of its clock pin. A
+# or clock gate still more than 0.15 ns early gets a cell of its own in front of its clock
+# pin. A cluster's mean counts its gates with port-driven enables. A
 # smaller cell fits where the larger stood, a new cell is placed by the ECO's
 # legalizer, and the nets of each changed cell are routed again.
 
-# The flops' clock pins below a net; with skip, none below a cell whose name matches it
-proc clock_balance_registers {net {skip ""}} {
+# The flops' clock pins below a net; with skip, none below a cell whose name matches it;
+# with gates, the clock gates' clock pins too
+proc clock_balance_registers {net {skip ""} {gates 0}} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -29,9 +31,12 @@ proc clock_balance_registers {net {skip ""}} {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       continue
     }
+    if {$gates && [string match sg13g2_*lgcp_* [$master getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pins {*}[clock_balance_registers [$output getNet] $skip]
+        lappend pins {*}[clock_balance_registers [$output getNet] $skip $gates]
       }
     }
   }
@@ -202,16 +207,37 @@ proc clock_balance_advance {region top pins target} {
 # the gated ones. In the trial on run r19's routed database, tap_tready, below a level
 # buffer with one leaf and one flop, stayed 0.453 ns before the mean after its cluster
 # was balanced, and tag_push 0.327 ns. Return the nets that changed.
+#
+# A clock gate whose enable a port drives is a port register too, and its flops stand one
+# gate delay after it: in run r26 such gates stood 0.23 to 0.34 ns before the mean, and
+# set sign-off's port skew. A gate still more than 0.15 ns early gets a cell in front of
+# its clock pin the same way, chosen so that no port register below it passes the mean by
+# more than 0.15 ns.
 proc clock_balance_port_flops {port_pins target} {
   set block [ord::get_db_block]
   set masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set changed {}
   set index 0
   sta::find_timing
-  foreach pin $port_pins {
+  # Gates first, since a cell in front of a gate moves its flops too
+  set gate_pins {}
+  set flop_pins {}
+  foreach pin [lsort -unique $port_pins] {
+    if {[string match sg13g2_*lgcp_* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+      lappend gate_pins $pin
+    } else {
+      lappend flop_pins $pin
+    }
+  }
+  foreach pin [concat $gate_pins $flop_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set flop [$iterm getInst]
-    if {![string match sg13g2_*df* [[$flop getMaster] getName]]} {
+    set below {}
+    if {[string match sg13g2_*lgcp_* [[$flop getMaster] getName]]} {
+      set below [lmap load [clock_balance_registers [[$flop findITerm GCLK] getNet] "" 1] {
+        expr {$load in $port_pins ? $load : [continue]}
+      }]
+    } elseif {![string match sg13g2_*df* [[$flop getMaster] getName]]} {
       continue
     }
     set arrival [port_skew_arrival $pin]
@@ -239,7 +265,11 @@ proc clock_balance_port_flops {port_pins target} {
       $cell swapMaster [[ord::get_db] findMaster $master]
       sta::find_timing
       set after [expr {[port_skew_arrival $pin] - $target}]
-      if {$after <= 0.15 && ($best eq {} || abs($after) < abs([lindex $best 1]))} {
+      set latest $after
+      foreach load $below {
+        set latest [expr {max($latest, [port_skew_arrival $load] - $target)}]
+      }
+      if {$latest <= 0.15 && ($best eq {} || abs($after) < abs([lindex $best 1]))} {
         set best [list $master $after]
       }
     }
@@ -335,7 +365,7 @@ proc balance_clock_regions {} {
   set port_mean [clock_balance_mean [concat {*}[dict values $region_pins]]]
   dict for {region entry} $port_top {
     set top [lindex $entry 1]
-    set pins [lmap pin [clock_balance_registers [[$top findITerm X] getNet]] {
+    set pins [lmap pin [clock_balance_registers [[$top findITerm X] getNet] "" 1] {
       expr {$pin in $port_pins ? $pin : [continue]}
     }]
     set mean [clock_balance_mean $pins]
