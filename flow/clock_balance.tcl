@@ -8,9 +8,12 @@
 # more trunk stages in front of its last. Then each port cluster more than 50 ps before
 # the mean arrival of all registers, from which sign-off measures the port registers,
 # is treated the same way, with sg13g2_buf_2 as the added stage, and each port cluster
-# more than 0.1 ns after it loses a delay buffer or gets a larger top buffer. Last, each port flop
-# or clock gate still more than 0.15 ns early gets a cell of its own in front of its clock
-# pin. A cluster's mean counts its gates with port-driven enables. A
+# more than 0.1 ns after it loses a delay buffer, gets a larger top buffer, or takes its
+# input from one trunk stage earlier. A cluster is measured on its flops. Last, each clock
+# gate with a port-driven enable and each port flop still more than 0.15 ns early gets a
+# cell of its own in front of its clock pin. In run r27 the clusters were measured with
+# those gates counted, which left the carrier cluster's flops up to 0.371 ns late and
+# sign-off's port-register skew at 0.398 ns. A
 # smaller cell fits where the larger stood, a new cell is placed by the ECO's
 # legalizer, and the nets of each changed cell are routed again.
 
@@ -141,19 +144,32 @@ proc clock_balance_legalize {} {
   puts "clock balance: [llength $::clock_balance_added] added buffers legalized"
 }
 
-# Bring a port cluster more than 0.1 ns after the target earlier: take out the delay
-# buffers that the trunk script put in front of its top buffer, one at a time, or else
-# make the top buffer one size larger, while each step brings its mean nearer the
-# target. On run r21's routed extraction the carrier cluster, with one delay buffer from
-# the trunk script, stood 0.209 ns after the registers' mean. Return the nets that changed.
+# Bring a port cluster whose latest register is more than 0.2 ns after the target
+# earlier: take out the delay buffers that the trunk script put in front of its top
+# buffer, one at a time, or else make the top buffer one size larger, while each step
+# brings the latest register sooner and leaves none more than 0.45 ns early, which the
+# per-register cells below can still bring back. On run r21's routed extraction the
+# carrier cluster, with one delay buffer from the trunk script, stood 0.209 ns after the
+# registers' mean. Runs r21 to r27 judged a step by the cluster's mean, and in r27 that
+# kept the carrier cluster's delay buffer with its mean at +0.150 ns and its latest
+# register at +0.438 ns, since no step brings a late register back by itself. Return the
+# nets that changed.
+proc clock_balance_spread {pins target} {
+  set offsets [lmap pin $pins {
+    set arrival [port_skew_arrival $pin]
+    expr {$arrival eq "" ? [continue] : $arrival - $target}
+  }]
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 proc clock_balance_advance {region top pins target} {
   set block [ord::get_db_block]
   set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set changed {}
   while 1 {
     sta::find_timing
-    set offset [expr {[clock_balance_mean $pins] - $target}]
-    if {$offset <= 0.1} {
+    lassign [clock_balance_spread $pins $target] early late
+    if {$late <= 0.2} {
       break
     }
     set input [$top findITerm A]
@@ -165,15 +181,16 @@ proc clock_balance_advance {region top pins target} {
       $input disconnect
       $input connect $upper_net
       sta::find_timing
-      set after [expr {[clock_balance_mean $pins] - $target}]
-      if {abs($after) >= abs($offset)} {
+      lassign [clock_balance_spread $pins $target] after_early after_late
+      if {$after_late >= $late - 0.01 || $after_early < -0.45} {
         $input disconnect
         $input connect $input_net
-        puts [format "clock balance: %s kept, without it the cluster would be %+.3f ns off" [$delay getName] $after]
+        puts [format "clock balance: %s kept, without it the cluster would span %+.3f to %+.3f ns" \
+          [$delay getName] $after_early $after_late]
         break
       }
-      puts [format "clock balance: %s taken out in front of %s, %+.3f to %+.3f ns" [$delay getName] \
-        [$top getName] $offset $after]
+      puts [format "clock balance: %s taken out in front of %s, latest %+.3f to %+.3f ns, earliest %+.3f ns" \
+        [$delay getName] [$top getName] $late $after_late $after_early]
       if {[llength [$input_net getITerms]] == 1} {
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $input_net
@@ -183,19 +200,86 @@ proc clock_balance_advance {region top pins target} {
     }
     set master [[$top getMaster] getName]
     if {![dict exists $larger $master]} {
+      lappend changed {*}[clock_balance_earlier_stage $region $top $pins $target $early $late]
       break
     }
     set next [dict get $larger $master]
     $top swapMaster [[ord::get_db] findMaster $next]
     sta::find_timing
-    set after [expr {[clock_balance_mean $pins] - $target}]
-    if {abs($after) >= abs($offset)} {
+    lassign [clock_balance_spread $pins $target] after_early after_late
+    if {$after_late >= $late - 0.01 || $after_early < -0.45} {
       $top swapMaster [[ord::get_db] findMaster $master]
-      puts [format "clock balance: %s kept at %s, %s would put it %+.3f ns off" [$top getName] $master $next $after]
+      puts [format "clock balance: %s kept at %s, %s would span %+.3f to %+.3f ns" [$top getName] $master $next \
+        $after_early $after_late]
       break
     }
-    puts [format "clock balance: %s from %s to %s, %+.3f to %+.3f ns" [$top getName] $master $next $offset $after]
+    puts [format "clock balance: %s from %s to %s, latest %+.3f to %+.3f ns, earliest %+.3f ns" [$top getName] \
+      $master $next $late $after_late $after_early]
     lappend changed {*}[clock_balance_nets $top]
+  }
+  return $changed
+}
+
+# Take a late port cluster's input from one trunk stage earlier, where its top buffer is
+# already the largest and no delay buffer is left to take out, with up to two
+# sg13g2_buf_2 in front of the top buffer while its earliest register is more than 0.45 ns
+# early, and keep that only if it brings the latest register sooner and leaves none more
+# than 0.45 ns early. On run r27's routed extraction
+# the walk cluster stood 0.194 ns late: it hangs on the walk branch, whose last trunk
+# stage the region balance had made two sizes smaller, and its top buffer was already
+# sg13g2_buf_16. Return the nets that changed.
+proc clock_balance_earlier_stage {region top pins target early late} {
+  set block [ord::get_db_block]
+  set input [$top findITerm A]
+  set input_net [$input getNet]
+  set driver [port_skew_driver $input_net]
+  if {$driver eq "NULL" || ![regexp "^clock_${region}_trunk(\[0-9\]+)\$" [[$driver getInst] getName] -> stage]
+      || $stage < 2} {
+    return {}
+  }
+  set upper_net [[[$block findInst clock_${region}_trunk[expr {$stage - 1}]] findITerm X] getNet]
+  $input disconnect
+  $input connect $upper_net
+  set added {}
+  lassign [$top getLocation] x y
+  for {set extra 0} {$extra < 2} {incr extra} {
+    sta::find_timing
+    if {[lindex [clock_balance_spread $pins $target] 0] >= -0.45} {
+      break
+    }
+    set name "clock_${region}_port_advance$extra"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    lappend added $buffer
+  }
+  sta::find_timing
+  lassign [clock_balance_spread $pins $target] after_early after_late
+  if {$after_late >= $late - 0.01 || $after_early < -0.45} {
+    $input disconnect
+    $input connect $input_net
+    foreach buffer $added {
+      set net [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    sta::find_timing
+    puts [format "clock balance: %s kept on trunk stage %d, one stage earlier would span %+.3f to %+.3f ns" \
+      [$top getName] $stage $after_early $after_late]
+    return {}
+  }
+  puts [format "clock balance: %s taken from trunk stage %d with %d sg13g2_buf_2 in front, latest %+.3f to %+.3f ns, earliest %+.3f ns" \
+    [$top getName] [expr {$stage - 1}] [llength $added] $late $after_late $after_early]
+  set changed [list [$input_net getName] [$upper_net getName]]
+  foreach buffer $added {
+    lappend changed [[[$buffer findITerm X] getNet] getName]
+    lappend ::clock_balance_added $buffer
   }
   return $changed
 }
@@ -365,7 +449,7 @@ proc balance_clock_regions {} {
   set port_mean [clock_balance_mean [concat {*}[dict values $region_pins]]]
   dict for {region entry} $port_top {
     set top [lindex $entry 1]
-    set pins [lmap pin [clock_balance_registers [[$top findITerm X] getNet] "" 1] {
+    set pins [lmap pin [clock_balance_registers [[$top findITerm X] getNet]] {
       expr {$pin in $port_pins ? $pin : [continue]}
     }]
     set mean [clock_balance_mean $pins]
