@@ -191,11 +191,12 @@ A gate whose enable comes from a port is a port register in its own right,
 because a port path ends at its enable. Its copies serve at most 4 flops within
 40 um (about 18 fF) without a leaf, and each stands behind an
 ``sg13g2_buf_1`` level buffer. The gate's clock pin is then about 0.25 ns ahead
-of its flops, where a gate with leaves would be 0.47 ns ahead. The balance
-steps below count these gates' clock pins with their cluster's port registers.
-In run r26 they were left out, the clusters were balanced on their flops, and
-the gates stood 0.23 to 0.34 ns before the mean, which set the port-register
-skew at 0.342 ns.
+of its flops, where a gate with leaves would be 0.47 ns ahead. The clock
+script's port balance on the placement estimate counts these gates' clock pins
+with their cluster's port registers, and the ECO gives each gate still early a
+cell of its own (below). In run r26 no step measured them, and they stood 0.23
+to 0.34 ns before the mean in the project's clock report (sign-off read 0.242
+ns, from the flops).
 
 The sinks of the upper tree are the gate copies, the level buffers and the
 macro clock pins. They are sorted into regions by what talks to what, so that
@@ -297,11 +298,19 @@ routed extraction, in four steps:
   made carrier the latest region by 0.036 ns and took the mean insertion over
   2.0 ns in trial r20 (run record route8-grade125).
 - A port cluster more than 50 ps before the mean of all registers gets its top
-  buffer one size smaller, or a ``sg13g2_buf_2`` in front of it. A cluster's
-  mean counts the clock pins of its gates with port-driven enables.
-- A port cluster more than 0.1 ns after that mean loses the delay buffers in
-  front of its top buffer, one at a time, or else gets a larger top buffer,
-  while each step brings it nearer.
+  buffer one size smaller, or a ``sg13g2_buf_2`` in front of it. A cluster is
+  measured on its flops.
+- A port cluster whose latest register is more than 0.2 ns after that mean
+  loses the delay buffers in front of its top buffer, one at a time, or else
+  gets a larger top buffer, or, if that is already ``sg13g2_buf_16``, takes its
+  input from one trunk stage earlier with up to two ``sg13g2_buf_2`` in front.
+  A step stands if it brings the latest register sooner and leaves none more
+  than 0.45 ns early, which the cells of the next step can still bring back.
+  Run r27 judged these steps by the cluster's mean, with the gates counted: it
+  kept the carrier cluster's delay buffer with the cluster's mean at +0.150 ns
+  and its latest register at +0.438 ns, left the walk cluster, on a branch that
+  the region balance had slowed, 0.198 ns late, and read 0.398 ns of
+  port-register skew in sign-off's timing.
 - A port flop still more than 0.15 ns before the mean gets a cell of its own in
   front of its clock pin: a ``sg13g2_buf_1`` or one of the delay cells
   ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``, the one that brings it
@@ -311,9 +320,9 @@ routed extraction, in four steps:
   (``tap_tready`` stayed 0.453 ns early in trial r20). A gate with a
   port-driven enable still more than 0.15 ns early gets such a cell in front of
   its clock pin first, chosen so that no port register below it passes the
-  mean by more than 0.15 ns. On r26's extraction before its ECO this put 26
-  cells in front of gates and left every ``clk`` port register within 0.237 ns
-  of the mean (a dry run of the balance alone, without the ECO's repair).
+  mean by more than 0.15 ns. On r27's extraction before its ECO, the balance
+  with these steps left every ``clk`` port register within 0.155 ns of the
+  mean (a dry run of the balance alone, without the ECO's repair).
 
 A smaller cell fits where the larger stood, and a new cell is placed by the
 ECO's legalizer next to its load; the nets of every changed cell are routed

@@ -305,14 +305,26 @@ The views were then built, and the LEF and functional Liberty committed
 (9cf9b9f). The clone was fast-forwarded to that commit, which changes no flow
 input, and ``make signoff NUM_CORES=14`` ran on the build in one piece.
 
-When this record was written, sign-off's command had passed 28 checks (lock,
-rebuilt, design, size, placement, structure, antenna, bench, grid, parasitics,
-electrical, coverage, corners, slack, equiv, crossings, macros, constrained,
-clocks, exceptions, sdc, routing, lvs, power, rtl, ir, gatesim and mutants),
-and DRC, the goals and the record were still running. The IR drop read 0.08
-percent on VDD and 0.05 percent on VSS. The mutant draw is the one named in
-the specification, with the same five survivors. The project's checks were run
-by hand on the final database beside it:
+That run was stopped before DRC, the goals and the record had ended. A second
+``make signoff NUM_CORES=8`` on the same build, with the clone fast-forwarded
+to d6cd47d (records only), gave SIGNOFF PASS (30 checks passed; frozen, levels,
+faults and record not applicable) and then passed every project check that
+``make signoff`` runs: scan shift simulation, clock report (at its 0.5 ns
+limit), reset X check, floorplan check, view check, spare check, test-mode
+slew, path classes, mutant checks and the self-tests (29 cases as expected):
+
+.. code-block:: text
+
+   SIGNOFF PASS melitaea-compact: 30 passed; not applicable: frozen, levels, faults, record
+   signoff: every check passed
+
+Sign-off's figures (``report.json``): setup +0.1726 ns and hold +0.0308 ns
+(fast corner), power 51.17 mW with 19.69 mW in the clock network, clock-pin
+slew 102.7 ps at typical, port-register skew 0.242 ns, mean ``clk`` arrival
+2.134 ns at the slow corner, cell area 892,298 um2 and wire 2,418,200 um. The
+IR drop read 0.08 percent on VDD and 0.05 percent on VSS. The mutant draw is
+the one named in the specification, with the same five survivors. Before that
+run the project's checks were run by hand on the final database:
 
 .. code-block:: text
 
@@ -326,11 +338,14 @@ by hand on the final database beside it:
 The first spare check counted the chain's hold buffers behind two spare flops
 as loads on their outputs and failed; the check now follows a flop's output
 through such buffers to the next scan input. The clock report's mean insertion
-(2.149 ns against 2.0 ns), its port-register spread (0.342 ns against 0.3 ns)
-and its parting (17 of the 20 worst setup paths inside their region's branch)
-miss the specification's targets, and stand in ``signoff/pending``. The three
+(2.149 ns against 2.0 ns) and its parting (17 of the 20 worst setup paths
+inside their region's branch) miss the specification's targets. The three
 paths that part at the root run from lane 0's estimate register in the walk
-region to the correction registers, which take the sample region's clock.
+region to the correction registers, which take the sample region's clock. The
+clock report's port-register spread of 0.342 ns is not sign-off's figure: the
+report counts the clock pins of gates with port-driven enables, which stood
+0.23 to 0.34 ns before the mean, and sign-off's port-register skew, which the
+specification's target names, read 0.242 ns.
 
 Release 1.5 against release 1.6
 ===============================
