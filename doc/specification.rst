@@ -195,8 +195,8 @@ of its flops, where a gate with leaves would be 0.47 ns ahead. The clock
 script's port balance on the placement estimate counts these gates' clock pins
 with their cluster's port registers, and the ECO gives each gate still early a
 cell of its own (below). In run r26 no step measured them, and they stood 0.23
-to 0.34 ns before the mean in the project's clock report (sign-off read 0.242
-ns, from the flops).
+to 0.34 ns before the mean in the project's clock report (sign-off's port-register
+skew read 0.242 ns).
 
 The sinks of the upper tree are the gate copies, the level buffers and the
 macro clock pins. They are sorted into regions by what talks to what, so that
