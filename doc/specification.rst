@@ -150,7 +150,7 @@ leaf below a gate whose enable comes from a port:
        fanout limit)
      - 0.15 to 0.3
    * - clusters
-     - two levels, sized by load for 0.10 ns of slew
+     - two levels, sized by load
      - 8 buffers within 900 um, then 8 sinks within 200 um
      - 0.2 each
    * - gate or level
@@ -169,16 +169,6 @@ wire, stays within what gives 0.15 ns of output slew at the slow corner from a
 the small ones at the 8,000 flop pins, which switch most. Release 1.2 used
 ``sg13g2_buf_16`` throughout.
 
-The cluster levels are sized for 0.10 ns instead: 26 fF for ``sg13g2_buf_2``,
-103 fF for ``sg13g2_buf_8`` and ``sg13g2_buf_16`` above, without
-``sg13g2_buf_4``, whose intrinsic delay at the slow corner (0.157 ns at 1 fF
-from a 0.1 ns input) is above that of ``sg13g2_buf_2`` and ``sg13g2_buf_8``
-(0.130 and 0.129 ns). In run r26, sized like the rest, the level-2 buffers drove
-0.06 to 0.24 pF of routed load where 0.03 to 0.08 pF were estimated; upsizing
-the carrier's and the capture's to ``sg13g2_buf_8`` on r26's routed extraction
-brought their registers 0.09 and 0.05 ns sooner, and the region balance had
-brought every other region to those two (mean insertion 2.149 ns).
-
 Every clock gate is copied after global placement, once for each group of at
 most 32 of its flops within 300 um. The clock script splits these groups again
 into copies of at most 16 flops within 120 um, each driving two leaves of at
@@ -191,12 +181,7 @@ A gate whose enable comes from a port is a port register in its own right,
 because a port path ends at its enable. Its copies serve at most 4 flops within
 40 um (about 18 fF) without a leaf, and each stands behind an
 ``sg13g2_buf_1`` level buffer. The gate's clock pin is then about 0.25 ns ahead
-of its flops, where a gate with leaves would be 0.47 ns ahead. The clock
-script's port balance on the placement estimate counts these gates' clock pins
-with their cluster's port registers, and the ECO gives each gate still early a
-cell of its own (below). In run r26 no step measured them, and they stood 0.23
-to 0.34 ns before the mean in the project's clock report (sign-off's port-register
-skew read 0.242 ns).
+of its flops, where a gate with leaves would be 0.47 ns ahead.
 
 The sinks of the upper tree are the gate copies, the level buffers and the
 macro clock pins. They are sorted into regions by what talks to what, so that
@@ -212,8 +197,7 @@ distance:
      - Where
    * - ``walk``
      - ``walk_control``, ``tap_bank`` with its ``tap_`` port registers, the
-       four lanes, the four tap macros, and the sample path's correction gate
-       with its 48 registers
+       four lanes, and the four tap macros
      - lane band, tap banks, east column
    * - ``sample``
      - ``sample_path`` with its ``rx_`` and ``tx_`` port registers
@@ -236,11 +220,7 @@ region of the gates that it serves (``sample``, ``walk`` for the walk control,
 the taps and the lanes, ``capture`` and ``carrier``), so that the release and
 the test enables that it reaches share their clock down to that region's
 branch. Run r16 clocked the copies in ``registers`` and four of its 20 worst
-setup paths parted at the root. For the same reason the sample path's
-correction gate joins lane 0 in ``walk``: its registers capture lane 0's
-estimate register, and in run r26, clocked in ``sample``, three of the 20 worst
-setup paths ran between them and parted at the root. Their own paths to the
-``tx_`` registers had 1.78 ns to spare in r26.
+setup paths parted at the root.
 
 Each region's sinks are grouped into clusters of 8 within 200 um, and the
 clusters into groups of 8 within 900 um. A region whose upper groups still
@@ -298,31 +278,17 @@ routed extraction, in four steps:
   made carrier the latest region by 0.036 ns and took the mean insertion over
   2.0 ns in trial r20 (run record route8-grade125).
 - A port cluster more than 50 ps before the mean of all registers gets its top
-  buffer one size smaller, or a ``sg13g2_buf_2`` in front of it. A cluster is
-  measured on its flops.
-- A port cluster whose latest register is more than 0.2 ns after that mean
-  loses the delay buffers in front of its top buffer, one at a time, or else
-  gets a larger top buffer, or, if that is already ``sg13g2_buf_16``, takes its
-  input from one trunk stage earlier with up to two ``sg13g2_buf_2`` in front.
-  A step stands if it brings the latest register sooner and leaves none more
-  than 0.45 ns early, which the cells of the next step can still bring back.
-  Run r27 judged these steps by the cluster's mean, with the gates counted: it
-  kept the carrier cluster's delay buffer with the cluster's mean at +0.150 ns
-  and its latest register at +0.438 ns, left the walk cluster, on a branch that
-  the region balance had slowed, 0.198 ns late, and read 0.398 ns of
-  port-register skew in sign-off's timing.
+  buffer one size smaller, or a ``sg13g2_buf_2`` in front of it.
+- A port cluster more than 0.1 ns after that mean loses the delay buffers in
+  front of its top buffer, one at a time, or else gets a larger top buffer,
+  while each step brings it nearer.
 - A port flop still more than 0.15 ns before the mean gets a cell of its own in
   front of its clock pin: a ``sg13g2_buf_1`` or one of the delay cells
   ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``, the one that brings it
   nearest the mean without passing it by more than 0.15 ns. A cluster balanced
   on its mean leaves its ungated registers early, because they stand below a
   level buffer, which is faster than the gate above the gated ones
-  (``tap_tready`` stayed 0.453 ns early in trial r20). A gate with a
-  port-driven enable still more than 0.15 ns early gets such a cell in front of
-  its clock pin first, chosen so that no port register below it passes the
-  mean by more than 0.15 ns. On r27's extraction before its ECO, the balance
-  with these steps left every ``clk`` port register within 0.155 ns of the
-  mean (a dry run of the balance alone, without the ECO's repair).
+  (``tap_tready`` stayed 0.453 ns early in trial r20).
 
 A smaller cell fits where the larger stood, and a new cell is placed by the
 ECO's legalizer next to its load; the nets of every changed cell are routed

@@ -8,18 +8,13 @@
 # more trunk stages in front of its last. Then each port cluster more than 50 ps before
 # the mean arrival of all registers, from which sign-off measures the port registers,
 # is treated the same way, with sg13g2_buf_2 as the added stage, and each port cluster
-# more than 0.1 ns after it loses a delay buffer, gets a larger top buffer, or takes its
-# input from one trunk stage earlier. A cluster is measured on its flops. Last, each clock
-# gate with a port-driven enable and each port flop still more than 0.15 ns early gets a
-# cell of its own in front of its clock pin. In run r27 the clusters were measured with
-# those gates counted, which left the carrier cluster's flops up to 0.371 ns late and
-# sign-off's port-register skew at 0.398 ns. A
+# more than 0.1 ns after it loses a delay buffer or gets a larger top buffer. Last, each port flop
+# still more than 0.15 ns early gets a cell of its own in front of its clock pin. A
 # smaller cell fits where the larger stood, a new cell is placed by the ECO's
 # legalizer, and the nets of each changed cell are routed again.
 
-# The flops' clock pins below a net; with skip, none below a cell whose name matches it;
-# with gates, the clock gates' clock pins too
-proc clock_balance_registers {net {skip ""} {gates 0}} {
+# The flops' clock pins below a net; with skip, none below a cell whose name matches it
+proc clock_balance_registers {net {skip ""}} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -34,12 +29,9 @@ proc clock_balance_registers {net {skip ""} {gates 0}} {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       continue
     }
-    if {$gates && [string match sg13g2_*lgcp_* [$master getName]]} {
-      lappend pins [get_pins [$inst getName]/CLK]
-    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pins {*}[clock_balance_registers [$output getNet] $skip $gates]
+        lappend pins {*}[clock_balance_registers [$output getNet] $skip]
       }
     }
   }
@@ -144,32 +136,19 @@ proc clock_balance_legalize {} {
   puts "clock balance: [llength $::clock_balance_added] added buffers legalized"
 }
 
-# Bring a port cluster whose latest register is more than 0.2 ns after the target
-# earlier: take out the delay buffers that the trunk script put in front of its top
-# buffer, one at a time, or else make the top buffer one size larger, while each step
-# brings the latest register sooner and leaves none more than 0.45 ns early, which the
-# per-register cells below can still bring back. On run r21's routed extraction the
-# carrier cluster, with one delay buffer from the trunk script, stood 0.209 ns after the
-# registers' mean. Runs r21 to r27 judged a step by the cluster's mean, and in r27 that
-# kept the carrier cluster's delay buffer with its mean at +0.150 ns and its latest
-# register at +0.438 ns, since no step brings a late register back by itself. Return the
-# nets that changed.
-proc clock_balance_spread {pins target} {
-  set offsets [lmap pin $pins {
-    set arrival [port_skew_arrival $pin]
-    expr {$arrival eq "" ? [continue] : $arrival - $target}
-  }]
-  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-}
-
+# Bring a port cluster more than 0.1 ns after the target earlier: take out the delay
+# buffers that the trunk script put in front of its top buffer, one at a time, or else
+# make the top buffer one size larger, while each step brings its mean nearer the
+# target. On run r21's routed extraction the carrier cluster, with one delay buffer from
+# the trunk script, stood 0.209 ns after the registers' mean. Return the nets that changed.
 proc clock_balance_advance {region top pins target} {
   set block [ord::get_db_block]
   set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set changed {}
   while 1 {
     sta::find_timing
-    lassign [clock_balance_spread $pins $target] early late
-    if {$late <= 0.2} {
+    set offset [expr {[clock_balance_mean $pins] - $target}]
+    if {$offset <= 0.1} {
       break
     }
     set input [$top findITerm A]
@@ -181,16 +160,15 @@ proc clock_balance_advance {region top pins target} {
       $input disconnect
       $input connect $upper_net
       sta::find_timing
-      lassign [clock_balance_spread $pins $target] after_early after_late
-      if {$after_late >= $late - 0.01 || $after_early < -0.45} {
+      set after [expr {[clock_balance_mean $pins] - $target}]
+      if {abs($after) >= abs($offset)} {
         $input disconnect
         $input connect $input_net
-        puts [format "clock balance: %s kept, without it the cluster would span %+.3f to %+.3f ns" \
-          [$delay getName] $after_early $after_late]
+        puts [format "clock balance: %s kept, without it the cluster would be %+.3f ns off" [$delay getName] $after]
         break
       }
-      puts [format "clock balance: %s taken out in front of %s, latest %+.3f to %+.3f ns, earliest %+.3f ns" \
-        [$delay getName] [$top getName] $late $after_late $after_early]
+      puts [format "clock balance: %s taken out in front of %s, %+.3f to %+.3f ns" [$delay getName] \
+        [$top getName] $offset $after]
       if {[llength [$input_net getITerms]] == 1} {
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $input_net
@@ -200,86 +178,19 @@ proc clock_balance_advance {region top pins target} {
     }
     set master [[$top getMaster] getName]
     if {![dict exists $larger $master]} {
-      lappend changed {*}[clock_balance_earlier_stage $region $top $pins $target $early $late]
       break
     }
     set next [dict get $larger $master]
     $top swapMaster [[ord::get_db] findMaster $next]
     sta::find_timing
-    lassign [clock_balance_spread $pins $target] after_early after_late
-    if {$after_late >= $late - 0.01 || $after_early < -0.45} {
+    set after [expr {[clock_balance_mean $pins] - $target}]
+    if {abs($after) >= abs($offset)} {
       $top swapMaster [[ord::get_db] findMaster $master]
-      puts [format "clock balance: %s kept at %s, %s would span %+.3f to %+.3f ns" [$top getName] $master $next \
-        $after_early $after_late]
+      puts [format "clock balance: %s kept at %s, %s would put it %+.3f ns off" [$top getName] $master $next $after]
       break
     }
-    puts [format "clock balance: %s from %s to %s, latest %+.3f to %+.3f ns, earliest %+.3f ns" [$top getName] \
-      $master $next $late $after_late $after_early]
+    puts [format "clock balance: %s from %s to %s, %+.3f to %+.3f ns" [$top getName] $master $next $offset $after]
     lappend changed {*}[clock_balance_nets $top]
-  }
-  return $changed
-}
-
-# Take a late port cluster's input from one trunk stage earlier, where its top buffer is
-# already the largest and no delay buffer is left to take out, with up to two
-# sg13g2_buf_2 in front of the top buffer while its earliest register is more than 0.45 ns
-# early, and keep that only if it brings the latest register sooner and leaves none more
-# than 0.45 ns early. On run r27's routed extraction
-# the walk cluster stood 0.194 ns late: it hangs on the walk branch, whose last trunk
-# stage the region balance had made two sizes smaller, and its top buffer was already
-# sg13g2_buf_16. Return the nets that changed.
-proc clock_balance_earlier_stage {region top pins target early late} {
-  set block [ord::get_db_block]
-  set input [$top findITerm A]
-  set input_net [$input getNet]
-  set driver [port_skew_driver $input_net]
-  if {$driver eq "NULL" || ![regexp "^clock_${region}_trunk(\[0-9\]+)\$" [[$driver getInst] getName] -> stage]
-      || $stage < 2} {
-    return {}
-  }
-  set upper_net [[[$block findInst clock_${region}_trunk[expr {$stage - 1}]] findITerm X] getNet]
-  $input disconnect
-  $input connect $upper_net
-  set added {}
-  lassign [$top getLocation] x y
-  for {set extra 0} {$extra < 2} {incr extra} {
-    sta::find_timing
-    if {[lindex [clock_balance_spread $pins $target] 0] >= -0.45} {
-      break
-    }
-    set name "clock_${region}_port_advance$extra"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$input getNet]
-    [$buffer findITerm X] connect $net
-    $input disconnect
-    $input connect $net
-    lappend added $buffer
-  }
-  sta::find_timing
-  lassign [clock_balance_spread $pins $target] after_early after_late
-  if {$after_late >= $late - 0.01 || $after_early < -0.45} {
-    $input disconnect
-    $input connect $input_net
-    foreach buffer $added {
-      set net [[$buffer findITerm X] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
-    sta::find_timing
-    puts [format "clock balance: %s kept on trunk stage %d, one stage earlier would span %+.3f to %+.3f ns" \
-      [$top getName] $stage $after_early $after_late]
-    return {}
-  }
-  puts [format "clock balance: %s taken from trunk stage %d with %d sg13g2_buf_2 in front, latest %+.3f to %+.3f ns, earliest %+.3f ns" \
-    [$top getName] [expr {$stage - 1}] [llength $added] $late $after_late $after_early]
-  set changed [list [$input_net getName] [$upper_net getName]]
-  foreach buffer $added {
-    lappend changed [[[$buffer findITerm X] getNet] getName]
-    lappend ::clock_balance_added $buffer
   }
   return $changed
 }
@@ -291,37 +202,16 @@ proc clock_balance_earlier_stage {region top pins target early late} {
 # the gated ones. In the trial on run r19's routed database, tap_tready, below a level
 # buffer with one leaf and one flop, stayed 0.453 ns before the mean after its cluster
 # was balanced, and tag_push 0.327 ns. Return the nets that changed.
-#
-# A clock gate whose enable a port drives is a port register too, and its flops stand one
-# gate delay after it: in run r26 such gates stood 0.23 to 0.34 ns before the mean, and
-# set sign-off's port skew. A gate still more than 0.15 ns early gets a cell in front of
-# its clock pin the same way, chosen so that no port register below it passes the mean by
-# more than 0.15 ns.
 proc clock_balance_port_flops {port_pins target} {
   set block [ord::get_db_block]
   set masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set changed {}
   set index 0
   sta::find_timing
-  # Gates first, since a cell in front of a gate moves its flops too
-  set gate_pins {}
-  set flop_pins {}
-  foreach pin [lsort -unique $port_pins] {
-    if {[string match sg13g2_*lgcp_* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
-      lappend gate_pins $pin
-    } else {
-      lappend flop_pins $pin
-    }
-  }
-  foreach pin [concat $gate_pins $flop_pins] {
+  foreach pin $port_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set flop [$iterm getInst]
-    set below {}
-    if {[string match sg13g2_*lgcp_* [[$flop getMaster] getName]]} {
-      set below [lmap load [clock_balance_registers [[$flop findITerm GCLK] getNet] "" 1] {
-        expr {$load in $port_pins ? $load : [continue]}
-      }]
-    } elseif {![string match sg13g2_*df* [[$flop getMaster] getName]]} {
+    if {![string match sg13g2_*df* [[$flop getMaster] getName]]} {
       continue
     }
     set arrival [port_skew_arrival $pin]
@@ -349,11 +239,7 @@ proc clock_balance_port_flops {port_pins target} {
       $cell swapMaster [[ord::get_db] findMaster $master]
       sta::find_timing
       set after [expr {[port_skew_arrival $pin] - $target}]
-      set latest $after
-      foreach load $below {
-        set latest [expr {max($latest, [port_skew_arrival $load] - $target)}]
-      }
-      if {$latest <= 0.15 && ($best eq {} || abs($after) < abs([lindex $best 1]))} {
+      if {$after <= 0.15 && ($best eq {} || abs($after) < abs([lindex $best 1]))} {
         set best [list $master $after]
       }
     }
