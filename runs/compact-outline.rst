@@ -347,11 +347,77 @@ report counts the clock pins of gates with port-driven enables, which stood
 0.23 to 0.34 ns before the mean, and sign-off's port-register skew, which the
 specification's target names, read 0.242 ns.
 
+``signoff run -j 4 -D variant=lanes4-compact signoff/melitaea-compact.toml
+--release`` then ran on the same build, with the record row of the run before in
+the working copy, and passed (31 checks, the record within its 2 percent; frozen,
+levels and faults not applicable). Both runs are excerpted in
+``route9-r26-signoff.txt``.
+
+Run r27
+=======
+
+r27 was the second attempt at the mean insertion and the parting. Its build
+folder was a copy of r26's, so that synthesis, floorplan and placement, whose
+inputs had not changed, stood as built, and ``make gds`` ran again from the
+clock stage with three changes to the clock scripts (e4a3168):
+
+- The cluster levels were sized for 0.10 ns of slew without ``sg13g2_buf_4``,
+  whose intrinsic delay at the slow corner is the largest of the four buffers.
+  On r26's routed extraction, upsizing the carrier's and the capture's level-2
+  buffers to ``sg13g2_buf_8`` had brought their registers 0.09 and 0.05 ns
+  sooner, and with the walk region's slowing taken back the mean would have
+  been 1.85 to 1.89 ns (a trial in an OpenROAD session, without legalization).
+- The sample path's correction gate took lane 0's branch in the walk region.
+- The port clusters were balanced with the clock pins of their gates with
+  port-driven enables counted, and each such gate still early got a cell of
+  its own.
+
+The clock stage's estimate put the latest region at 1.63 ns (1.75 in r26), global
+routing ended at +0.06 ns with no overflow, and detailed routing took 27 minutes
+with no violations and 2,420,511 um of wire. The ECO closed in two rounds
+(setup +0.183 ns, hold +0.061 ns). The clock report read a mean ``clk``
+insertion of 1.990 ns, and every register-to-register path among the 20 worst
+setup paths parted inside its region's branch (the other two start at input
+ports). Sign-off's timing (``--only timing``) read a port-register skew of
+0.398 ns: the carrier cluster's delay buffer had been kept because its mean, with
+the gates counted, would have gone early, while its output registers stood up to
+0.37 ns after the mean.
+
+The ECO's port balance was changed (ff02146) to judge a late cluster by its
+latest register, to measure clusters on their flops, and to let a cluster whose
+top buffer is already ``sg13g2_buf_16`` take its input from one trunk stage
+earlier. A dry run of that balance on r27's extraction before its ECO left every
+port register within 0.155 ns of the mean. The ECO ran again from r27's routed
+database and closed in two rounds (setup +0.205 ns, hold +0.060 ns), with a mean
+insertion of 1.988 ns and again 20 of 20 register paths parting inside their
+branch, but sign-off's timing read 0.496 ns of port-register skew, and the
+carrier's output registers stood 0.48 ns late:
+
+.. code-block:: text
+
+   clock balance: clock_carrier_port_delay0 taken out in front of clock_carrier_port_level3_0, latest +0.419 to +0.104 ns, earliest -0.343 ns
+   clock balance: clock_port_flop_eco33 (sg13g2_dlygate4sd1_1) put in front of u_carrier_processor.u_output_gate.u_gate_group4, -0.291 to -0.069 ns
+   routed, before the second ECO round: estimate_tdata[12] +0.521 ns, its gate +0.273 ns from the mean
+
+The balance computes each step on the routed extraction that it started from. A
+pin that a step joins to a routed net is timed there at the net's driver, with
+no wire, and a cell that it adds has no wire until the router places one: on
+r27, the carrier's top buffer, joined to the branch net where the delay buffer
+had stood, came 0.19 ns later once routed, and each delay cell about 0.1 ns
+later after legalization moved it up to 50 um from its gate. The first round's
+repair then saw the tap bank's ``port_valid`` launch 0.23 ns later behind its
+own cell (setup -0.571 ns after that round, repaired in the second).
+
+r27 was not signed off, and the clock scripts returned to r26's (52e8fc2), so
+that this commit rebuilds release 1.6 as r26. The miss of the mean insertion
+and the parting stands after two attempts, and r27's figures are the best seen
+for both.
+
 Release 1.5 against release 1.6
 ===============================
 
 The sign-off figures come from sign-off's ``report.json`` of r24 (release 1.5,
-whose layout equals r22's) and of r26. The band densities are
+whose layout equals r22's) and of r26's ``make signoff``. The band densities are
 ``scripts/band_density.py`` on each final database, the spare counts the spare
 check, the clock figures the project's clock report.
 
@@ -391,22 +457,29 @@ check, the clock figures the project's clock report.
      - 2,418,197 um
    * - setup, slow corner
      - +0.051 ns (sign-off)
-     - +0.173 ns (sign-off's timing report)
+     - +0.173 ns (sign-off)
    * - hold
      - +0.031 ns (sign-off)
-     - +0.031 ns (ECO's extraction, fast corner)
+     - +0.031 ns (sign-off)
    * - mean ``clk`` insertion, slow (clock report)
      - 1.948 ns
      - 2.149 ns
    * - port registers from the mean, slow
      - 0.254 ns (sign-off)
-     - 0.342 ns (clock report)
+     - 0.242 ns (sign-off; 0.342 ns in the clock report, which counts
+       the gates with port-driven enables)
+   * - mean ``clk`` arrival, slow (sign-off's clock latency)
+     - 1.922 ns
+     - 2.134 ns
+   * - clock-pin slew at typical
+     - 95.6 ps
+     - 102.7 ps
    * - IR drop, VDD
      - 0.233%
      - 0.08%
    * - power, clock network
      - 48.18 mW, 18.04 mW
-     - sign-off's power check passed; figures not yet read
+     - 51.17 mW, 19.69 mW
 
 
 By path class, from sign-off's slow-corner timing (``make path-classes``):
