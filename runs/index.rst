@@ -353,11 +353,21 @@ from the flow's report, macros included.
      - `compact-outline <compact-outline.rst>`_
    * - r26 (compact-outline)
      - 4
-     - clean clone of 19040c4, ECO again at ada3f96 (slew buffers), views at 9cf9b9f: GDS, views, sign-off's command (28 checks passed, DRC and goals running when recorded) and the project's checks by hand
+     - clean clone of 19040c4, ECO again at ada3f96 (slew buffers), views at 9cf9b9f: make signoff SIGNOFF PASS with every project check, signoff run --release PASS (release 1.6)
      - +0.173 sign-off
      - 0 sign-off
-     - +0.031 (ECO)
+     - +0.031 sign-off
      - 0 (GRT)
-     - running
+     - 0 sign-off
      - 892,298
-     - `compact-outline <compact-outline.rst>`_, `worst path <route9-r26-setup.txt>`_
+     - `compact-outline <compact-outline.rst>`_, `worst path <route9-r26-setup.txt>`_, `sign-off <route9-r26-signoff.txt>`_
+   * - r27 (compact-outline)
+     - 4
+     - r26's build copied, again from the clock stage at e4a3168 (clock changes), ECO again at ff02146: GDS, clock report, sign-off's timing only (port-register skew 0.398, then 0.496 ns); not signed off
+     - +0.205 sign-off timing
+     - 0 sign-off timing
+     - +0.060 sign-off timing
+     - 0 (GRT)
+     - 0 (detailed routing)
+     - not read
+     - `compact-outline <compact-outline.rst>`_
