@@ -7,7 +7,7 @@ four MAC lanes, and keeps the taps up to date through a loop with the
 neighbouring transform block. The block is hardened flat on IHP SG13G2 with
 eight SRAM macros. This commit holds release 1.6, the compact outline of the
 125 MHz grade: release 1.5's function in a die of 2,479,933 um2, a fifth
-smaller, with spare cells for metal-only fixes. The specification is
+smaller, with spare cells for metal-only fixes, signed off in run r26. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
@@ -15,63 +15,78 @@ in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-**Release 1.6 is not signed off.** Run r26, a clean clone of this design's
-flow built from an empty build folder, routed the compact outline and closed
-setup and hold at every corner, and sign-off's command ended with 28 checks passed and DRC, the goals and the record still running when this was written. It
-misses three targets of the derivative, which are listed in
-[signoff/pending](signoff/pending) with their figures and causes, and the bench
-time of earlier releases:
+**Release 1.6 is signed off** in run r26: `make signoff` gave SIGNOFF PASS in
+`signoff/melitaea-compact.toml` (30 checks passed; frozen, levels, faults and
+record not applicable) and then passed every project check that it runs, and
+`signoff run --release` passed on the same build (31 checks). The excerpt is
+[runs/route9-r26-signoff.txt](runs/route9-r26-signoff.txt).
 
-- port-register skew 0.342 ns in the clock report (sign-off's figure was not yet written) against 0.3 ns (sign-off's own limit of 0.5 ns is met);
-- mean `clk` insertion 2.149 ns against 2.0 ns (clock report);
+Release 1.6 is release 1.5's function, memories, clock and pin order in a 2:1
+die of 2,479,933 um2, 20.0 percent smaller than release 1.5's, with 132 spare
+groups and a version field that a metal-only change can set. Release 1.5's
+north edge did not route in three trials, so the pins keep their order but move
+along their edges. The plan is in the specification (section Compact outline),
+its review in [doc/design_review.rst](doc/design_review.rst) (findings C1 to
+C7), and the trials and builds in
+[runs/compact-outline.rst](runs/compact-outline.rst) (f1 to f8, r25, r26, r27).
+
+Two of the derivative's own targets and the bench time of earlier releases are
+missed, and stand in [signoff/pending](signoff/pending) with their figures and
+causes:
+
+- mean `clk` insertion 2.149 ns against 2.0 ns (clock report; sign-off's mean
+  clock arrival 2.134 ns), after two attempts;
 - 17 of the 20 worst setup paths part inside their region's branch; the other
   three, lane 0's estimate to the sample path's correction registers, part at
-  the root (clock report);
-- bench time 93 s against 40 s.
+  the `clk` root (clock report), after two attempts;
+- bench time 91 to 105 s against 40 s.
 
-Release 1.5 (commit ea53888, run r22) stays the signed-off release of the
-125 MHz grade. Release 1.6 is release 1.5's function, memories, clock and pin
-order in a 2:1 die of 2,479,933 um2, 20.0 percent smaller, with 132 spare groups
-and a version field that a metal-only change can set. Release 1.5's north edge
-did not route in three trials, so the pins keep their order but move along
-their edges. The plan is in the specification (section Compact outline), its
-review in [doc/design_review.rst](doc/design_review.rst) (findings C1 to C7),
-and the trials and builds in
-[runs/compact-outline.rst](runs/compact-outline.rst) (f1 to f8, r25, r26).
+The second attempt, run r27, sized the clock tree's cluster levels for 0.10 ns
+of slew and put the correction gate on lane 0's branch. It met both targets
+(mean insertion 1.988 ns, every register path among the 20 worst parting inside
+its branch, setup +0.205 ns and hold +0.060 ns in sign-off's timing), but its
+ECO port balance left sign-off's port-register skew at 0.496 ns against the
+0.3 ns goal, because that balance times a pin that it joins to a routed net,
+and each cell that it adds, without the wire that routing then gives them. r27
+was not signed off, and this commit's clock scripts are r26's.
 
 - **r26.** `make signoff` rebuilt every stage from synthesis at 19040c4, the
   clone fast-forwarded during the run to commits that change only the ECO
   script, and its ECO ran again from the routed database with the slew buffers
-  (ada3f96). The views were then committed (9cf9b9f) and `make signoff
-  NUM_CORES=14` ran on the build. Sign-off's checks that had ended all passed: lock, rebuilt, design, size, placement, structure, antenna, bench, grid, parasitics, electrical, coverage, corners, slack, equiv, crossings, macros, constrained, clocks, exceptions, sdc, routing, lvs, power, rtl, ir, gatesim and mutants. DRC, the goals and the record had not ended, and the project's checks that `make signoff` runs after sign-off had not started. Run by hand on r26's final database, the spare check, the test-mode slew script (slow and fast), the scan shift simulation (8 chains, 8,333 flops) and the clock report ran, and all passed except the clock report's two targets above and the spare check's first version, which counted hold buffers on the chains as loads and was fixed (the fixed check passes)
-- `signoff run --release` was not run on r26: it needs the record row that the
-  `--record` run writes, and there was no time left for a second run.
-
+  (ada3f96). The views were then committed (9cf9b9f), and `make signoff
+  NUM_CORES=8` ran on the build with the clone at d6cd47d, which changes no
+  stage's input. This commit's flow inputs equal those of d6cd47d.
 
 | Figure | Target | Release 1.5 (r22) | Release 1.6 (r26) |
 |---|---|---|---|
 | Die area (sign-off) | at most 2,480,000 um2 | 3,098,322 um2 | 2,479,933 um2 (2,231.52 x 1,111.32 um) |
-| Setup, slow corner (sign-off) | slack at least 0 | +0.051 ns | +0.173 ns (sign-off's timing report) |
-| Hold, every corner and mode (sign-off) | slack at least 0 | +0.031 ns | +0.031 ns (ECO's extraction) |
+| Setup, slow corner (sign-off) | slack at least 0 | +0.051 ns | +0.173 ns |
+| Hold, every corner and mode (sign-off) | slack at least 0 | +0.031 ns | +0.031 ns |
 | Reset release to the gates' test enables (`make path-classes`) | at least +0.5 ns | +0.051 ns | +4.968 ns |
-| Port-register skew, slow corner (sign-off) | at most 0.3 ns | 0.254 ns | 0.342 ns (clock report), **missed** |
+| Port-register skew, slow corner (sign-off) | at most 0.3 ns | 0.254 ns | 0.242 ns |
 | 20 worst setup paths (clock report) | part inside their region's branch | 20 of 20 | 17 of 20, **missed** |
 | Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 1.948 ns | 2.149 ns, **missed** |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 95.6 ps | sign-off's clocks check passed |
-| Power at the workload, 125 MHz (sign-off) | at most 55 mW | 48.18 mW | sign-off's power check passed |
-| Clock network power (sign-off) | at most 25 mW | 18.04 mW | not yet read |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 95.6 ps | 102.7 ps |
+| Power at the workload, 125 MHz (sign-off) | at most 55 mW | 48.18 mW | 51.17 mW |
+| Clock network power (sign-off) | at most 25 mW | 18.04 mW | 19.69 mW |
 | Static IR drop (sign-off) | at most 3% | 0.233% | 0.08% (VDD), 0.05% (VSS) |
 | Distance from any standard cell to a spare group (spare check) | at most 150 um | no spares | 127.6 um worst, 57.2 um mean, 132 groups |
-| Test-mode nets, each corner (test-mode slew script) | fanout at most 8, slew at most 0.5 ns | fanout 12, 1.267 ns (r24) | passed at both corners |
+| Test-mode nets, each corner (test-mode slew script) | fanout at most 8, slew at most 0.5 ns | fanout 12, 1.267 ns (r24) | fanout 8 at most, 0.192 ns slow, 0.148 ns fast |
 | Global-route overflow before detailed routing | 0 | 0 | 0 |
-| DRC, LVS, antennas (sign-off) | clean | clean | lvs and antenna pass, drc still running |
+| DRC, LVS, antennas (sign-off) | clean | clean | clean |
 | Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 |
-| Bench time, all runs (sign-off's bench check) | at most 40 s (specification) | 103 s | 91 to 93 s, **missed** |
+| Bench time, all runs (sign-off's bench check) | at most 40 s (specification) | 103 s | 91 to 105 s, **missed** |
 
-The release 1.6 figures come from run r26: sign-off's checks and timing report where named, the ECO's own extraction for hold, and the project's clock report, spare check and test-mode slew script on the final database. The release 1.5 figures are those of r22 and r23 (runs/route8-grade125.rst).
+The release 1.6 figures come from run r26: sign-off's `report.json` of its
+`make signoff` where sign-off is named, and the project's clock report, spare
+check, test-mode slew script and path classes on the final database. The
+release 1.5 figures are those of r22 and r23 (runs/route8-grade125.rst). The
+project's clock report reads the port registers 0.342 ns from the mean in r26,
+because it also counts the clock pins of gates with port-driven enables, which
+stand about 0.25 ns ahead of their flops.
 
 **Building the releases.** Release 1.6 is built by `make signoff` at this
-commit. Release 1.5 (signed off) is built by `make signoff` at its commit
+commit (or at d6cd47d, whose flow inputs are the same). Release 1.5 (signed off) is built by `make signoff` at its commit
 ea53888, release 1.4 at 66d81da, which is 4c9d130 with the CI fix, release
 1.3 by `make signoff ECO=none` at 66d81da, and release 1.2 by `make signoff` at
 8d5635e. Against today's lock those commits fail sign-off's lock check, because
@@ -113,6 +128,20 @@ Known weaknesses, found in this work and not yet fixed:
   ECO round corrects it with size steps and added stages, which are coarse (0.1
   to 0.3 ns a step). The ECO's region balance only slows early regions, so the
   latest region sets the mean insertion.
+- The clock script sizes the cluster levels on a Steiner estimate, and in r26
+  the level-2 buffers drove two to three times their estimated load once
+  routed, which made the carrier and capture regions the latest and set the
+  mean insertion. Sizing them for 0.10 ns of slew (r27) took the mean to 1.988
+  ns but was not released, with the ECO port balance below.
+- The ECO's clock balance times each step on the extraction that it started
+  from: a pin that a step joins to a routed net is timed at the net's driver,
+  and an added cell without wire. In r27 the carrier's port cluster came 0.19
+  ns, and each added delay cell about 0.1 ns, later once routed than the
+  balance had computed. r26's balance, which took out one delay buffer and
+  added cells only at flops, landed at 0.242 ns in sign-off.
+- The project's clock report counts the clock pins of gates with port-driven
+  enables as port registers, and sign-off's figure does not move with them:
+  the report read 0.342 ns where sign-off read 0.242 ns in r26.
 - Inside a port cluster, ungated registers behind two level buffers arrive
   about 0.2 ns before the gated ones behind a gate and a leaf. The ECO puts a
   cell of its own in front of each port flop still 0.15 ns early.
