@@ -35,7 +35,8 @@ another. For the integrator it changes the following:
 - The supply straps. ``VDD`` and ``VSS`` each have 37 TopMetal1 straps, where
   release 1.5 had 41, at the same pitch and offset.
 - The Liberty timing and the clock latency, from a new layout (tables below).
-- Power (section Clocks, resets and modes).
+- Power. Sign-off reads 51.17 mW at the workload at 125 MHz, of which the
+  clock network 19.69 mW, where release 1.5 read 48.18 and 18.04 mW.
 
 Changes in release 1.5
 ======================
@@ -241,7 +242,10 @@ register, without a driver at the pin. Your driver into the clock pin sees the
 pin capacitance and adds its own delay. The project's clock report on the
 routed layout of r26 gives a mean ``clk`` insertion of 2.149 ns at the slow
 corner over 8,273 flops, the eight SRAM macros clocked 1.13 to 1.23 ns ahead
-of that mean, and the 221 port registers within 0.342 ns of it.
+of that mean, and the 221 port registers within 0.342 ns of it. That report
+counts the clock pins of the gates whose enable a port drives; sign-off reads a
+port-register skew of 0.242 ns and a mean ``clk`` arrival of 2.134 ns on the
+same layout.
 
 .. list-table::
    :header-rows: 1

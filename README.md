@@ -140,7 +140,7 @@ Known weaknesses, found in this work and not yet fixed:
   balance had computed. r26's balance, which took out one delay buffer and
   added cells only at flops, landed at 0.242 ns in sign-off.
 - The project's clock report counts the clock pins of gates with port-driven
-  enables as port registers, and sign-off's figure does not move with them:
+  enables as port registers, and its figure differs from sign-off's:
   the report read 0.342 ns where sign-off read 0.242 ns in r26.
 - Inside a port cluster, ungated registers behind two level buffers arrive
   about 0.2 ns before the gated ones behind a gate and a leaf. The ECO puts a
