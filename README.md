@@ -207,5 +207,7 @@ The test command that CI runs is `make ci`, which runs
 `signoff run signoff/melitaea-compact.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement, then `signoff run --early` on the placed
 database and the floorplan check at the compact outline. A local trial of
-b7c5908 ran `.ci/run` in a clean clone with an empty home folder under `env -i`,
-at `NUM_CORES` of 3 beside a flow run, and passed in 1,243 s.
+5415795 ran `.ci/run` in a clean clone with an empty home folder under `env -i`
+(with the machine's Python first on the path), at `NUM_CORES` of 3 beside a
+flow run, and passed in 1,282 s; there the lock check is not applicable, since
+the clone has no locked copy beside it.
