@@ -50,14 +50,8 @@ proc clock_pin_capacitance {iterm} {
 
 # Size a clock buffer for its pins and a Steiner estimate of its wire
 # The limits are the loads at which each size gives 0.15 ns of output slew at the slow
-# corner from a 0.1 ns input. The cluster levels take the limits for 0.10 ns instead
-# (fast): their routed wires came out longer than the estimate, and in run r26 a level-2
-# buffer of sg13g2_buf_4 drove 0.06 to 0.24 pF where 0.03 to 0.08 were estimated.
-# Upsizing the carrier's and the capture's level-2 buffers to sg13g2_buf_8 on r26's
-# routed extraction brought their registers 0.09 and 0.05 ns sooner. The fast limits
-# skip sg13g2_buf_4, whose intrinsic delay at the slow corner (0.157 ns at 1 fF from a
-# 0.1 ns input) is above that of sg13g2_buf_2 and sg13g2_buf_8 (0.130 and 0.129 ns).
-proc clock_buffer_master {x y sinks {fast 0}} {
+# corner from a 0.1 ns input.
+proc clock_buffer_master {x y sinks} {
   set load 0.0
   set length 0
   foreach sink $sinks {
@@ -65,12 +59,7 @@ proc clock_buffer_master {x y sinks {fast 0}} {
     set length [expr {$length + abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
   }
   set load [expr {$load + 0.7 * $length / double($::clock_dbu) * 1.448e-4}]
-  if {$fast} {
-    set limits {0.026 sg13g2_buf_2 0.103 sg13g2_buf_8}
-  } else {
-    set limits {0.043 sg13g2_buf_2 0.082 sg13g2_buf_4 0.17 sg13g2_buf_8}
-  }
-  foreach {limit name} $limits {
+  foreach {limit name} {0.043 sg13g2_buf_2 0.082 sg13g2_buf_4 0.17 sg13g2_buf_8} {
     if {$load <= $limit} {
       return $name
     }
@@ -116,16 +105,10 @@ proc clock_leaves {prefix input groups} {
 # The unit of an instance is the first level of its name, except that each copy of
 # the reset release for the clock gates' test enables belongs to the unit whose gates
 # it serves, so that the release and the gates share their clock down to one branch.
-# The copies are numbered as the regions of the test enable in the top level. The sample
-# path's correction gate belongs to lane 0, whose estimate register its 48 registers
-# capture: in run r26 three of the 20 worst setup paths ran from that register to the
-# correction registers and their clocks parted at the clk root.
+# The copies are numbered as the regions of the test enable in the top level.
 proc clock_unit_of {name} {
   if {[dict exists $::spare_units $name]} {
     return [dict get $::spare_units $name]
-  }
-  if {[string match {u_sample_path.u_correction_gate.*} $name]} {
-    return u_lane0
   }
   if {[regexp {^u_reset_synchronizer\.g_region\\?\[([0-9]+)\\?\]} $name -> index]} {
     set served {u_sample_path u_walk_control u_tap_bank u_capture u_carrier_processor}
@@ -375,7 +358,7 @@ proc clock_cluster_level {prefix nodes span} {
     lassign [clock_centroid $group] x y
     set name "${prefix}_$index"
     set net [clock_net $name]
-    set buffer [clock_buffer $name [clock_buffer_master $x $y $group 1] $x $y NULL $net]
+    set buffer [clock_buffer $name [clock_buffer_master $x $y $group] $x $y NULL $net]
     foreach sink $group {
       [lindex $sink 2] disconnect
       [lindex $sink 2] connect $net
@@ -629,10 +612,6 @@ for {set round 1} {$round <= 5} {incr round} {
 # 80 ps off, by one step of about 0.1 to 0.2 ns: an early cluster gets one more buffer in
 # front of it, and a late one loses such a buffer or else takes its input from one trunk
 # stage earlier. The band is half a step, so that no cluster swings across the mean.
-# A cluster is balanced on its flops. Run r27 counted the clock pins of its gates with
-# port-driven enables too, which left the carrier cluster's output flops up to 0.37 ns
-# after the mean and sign-off's port-register skew at 0.398 ns; r26, balanced on its
-# flops, read 0.242 ns in sign-off.
 set port_input {}
 set port_delays {}
 foreach region [array names port_top] {
