@@ -409,9 +409,71 @@ repair then saw the tap bank's ``port_valid`` launch 0.23 ns later behind its
 own cell (setup -0.571 ns after that round, repaired in the second).
 
 r27 was not signed off, and the clock scripts returned to r26's (52e8fc2), so
-that this commit rebuilds release 1.6 as r26. The miss of the mean insertion
-and the parting stands after two attempts, and r27's figures are the best seen
-for both.
+that this commit rebuilds release 1.6 as r26.
+
+Run r28
+=======
+
+r28 was the third attempt. It kept r27's cluster sizing and correction gate,
+balanced the port clusters on their flops at the clock stage as r26 did, and ran
+r26's ECO balance unchanged (c92a7b2, built in a clone at the same content). Its
+build folder was again a copy of r26's, so that ``make gds`` ran from the clock
+stage. Global routing ended at +0.08 ns with no overflow, detailed routing with
+no violations, and the ECO closed in two rounds (setup +0.205 ns, hold +0.062
+ns). The ECO's balance found the walk port cluster 0.214 ns and the carrier
+cluster 0.141 ns after the registers' mean, with no step left for the first and
+the carrier's delay buffer kept, since without it the cluster would have been
+0.175 ns early:
+
+.. code-block:: text
+
+   func/slow    clk   insertion delay 1.729 to 2.793 ns, mean 1.987, at 8273 flops
+   func/slow    clk   port registers 221, clock arrival 1.682 to 2.329 ns, mean 2.016, largest distance from the flops' mean of 1.987 ns 0.342 ns
+
+The mean insertion met the target, and the 15 register paths among the 20 worst
+setup paths parted inside their branch (the other five start at input ports).
+Sign-off's timing (``--only timing``) read setup +0.206 ns, hold +0.062 ns, a
+mean clock arrival of 1.966 ns and a port-register skew of 0.366 ns, over the
+0.3 ns goal. r28 was not signed off, and the clock script returned to r26's
+(ea64243).
+
+The three attempts
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock changes
+     - Mean ``clk`` insertion (clock report)
+     - 20 worst paths inside their branch
+     - Port-register skew (sign-off)
+   * - r26
+     - none (release 1.5's structure at the compact outline)
+     - 2.149 ns
+     - 17 of 20
+     - 0.242 ns
+   * - r27
+     - cluster levels for 0.10 ns, correction gate on lane 0, ports balanced
+       with their gates; then the ECO's port balance by latest register
+     - 1.990 ns, then 1.988 ns
+     - 18 of 18 register paths, then 20 of 20
+     - 0.398 ns, then 0.496 ns
+   * - r28
+     - cluster levels for 0.10 ns, correction gate on lane 0, ports balanced
+       on their flops
+     - 1.987 ns
+     - 15 of 15 register paths
+     - 0.366 ns
+
+Faster cluster levels bring every region about 0.16 ns sooner, and the region
+balance brings the mean with them, but the port clusters' latest registers do
+not follow: their trees are already ``sg13g2_buf_16`` at the top, the walk
+cluster hangs on a branch that the region balance slows, and the ECO has no
+step that brings a late register sooner without joining a pin to a routed net,
+which its timing sees without the wire (r27). With release 1.5's structure the
+mean insertion and the parting stay missed; each layout that met them missed
+sign-off's port-register skew goal. Release 1.6 is r26.
 
 Release 1.5 against release 1.6
 ===============================

@@ -371,3 +371,13 @@ from the flow's report, macros included.
      - 0 (detailed routing)
      - not read
      - `compact-outline <compact-outline.rst>`_
+   * - r28 (compact-outline)
+     - 4
+     - r26's build copied, again from the clock stage at c92a7b2 (cluster sizing, correction gate, ports on their flops): GDS, clock report, sign-off's timing only (port-register skew 0.366 ns); not signed off
+     - +0.206 sign-off timing
+     - 0 sign-off timing
+     - +0.062 sign-off timing
+     - 0 (GRT)
+     - 0 (detailed routing)
+     - not read
+     - `compact-outline <compact-outline.rst>`_

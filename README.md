@@ -28,27 +28,32 @@ north edge did not route in three trials, so the pins keep their order but move
 along their edges. The plan is in the specification (section Compact outline),
 its review in [doc/design_review.rst](doc/design_review.rst) (findings C1 to
 C7), and the trials and builds in
-[runs/compact-outline.rst](runs/compact-outline.rst) (f1 to f8, r25, r26, r27).
+[runs/compact-outline.rst](runs/compact-outline.rst) (f1 to f8, r25 to r28).
 
 Two of the derivative's own targets and the bench time of earlier releases are
 missed, and stand in [signoff/pending](signoff/pending) with their figures and
 causes:
 
 - mean `clk` insertion 2.149 ns against 2.0 ns (clock report; sign-off's mean
-  clock arrival 2.134 ns), after two attempts;
+  clock arrival 2.134 ns), missed after three attempts, best figure 1.987 ns
+  (r28);
 - 17 of the 20 worst setup paths part inside their region's branch; the other
   three, lane 0's estimate to the sample path's correction registers, part at
-  the `clk` root (clock report), after two attempts;
+  the `clk` root (clock report), missed after three attempts, best figure
+  every register path inside its branch (r27, r28);
 - bench time 91 to 105 s against 40 s.
 
-The second attempt, run r27, sized the clock tree's cluster levels for 0.10 ns
-of slew and put the correction gate on lane 0's branch. It met both targets
-(mean insertion 1.988 ns, every register path among the 20 worst parting inside
-its branch, setup +0.205 ns and hold +0.060 ns in sign-off's timing), but its
-ECO port balance left sign-off's port-register skew at 0.496 ns against the
-0.3 ns goal, because that balance times a pin that it joins to a routed net,
-and each cell that it adds, without the wire that routing then gives them. r27
-was not signed off, and this commit's clock scripts are r26's.
+The second and third attempts, runs r27 and r28, sized the clock tree's
+cluster levels for 0.10 ns of slew and put the correction gate on lane 0's
+branch. Both met the two targets (mean insertion 1.988 and 1.987 ns, every
+register path among the 20 worst parting inside its branch, setup +0.205 ns and
+hold +0.06 ns in sign-off's timing), and both missed sign-off's port-register
+skew goal of 0.3 ns (r27 0.398 and, after a second ECO, 0.496 ns; r28 0.366
+ns). The regions came sooner but the port clusters' latest registers did not:
+their trees are already `sg13g2_buf_16` at the top, and the ECO has no step
+that brings a late register sooner without joining a pin to a routed net,
+which its timing sees without the wire. Neither was signed off, and this
+commit's clock scripts are r26's.
 
 - **r26.** `make signoff` rebuilt every stage from synthesis at 19040c4, the
   clone fast-forwarded during the run to commits that change only the ECO
@@ -131,8 +136,9 @@ Known weaknesses, found in this work and not yet fixed:
 - The clock script sizes the cluster levels on a Steiner estimate, and in r26
   the level-2 buffers drove two to three times their estimated load once
   routed, which made the carrier and capture regions the latest and set the
-  mean insertion. Sizing them for 0.10 ns of slew (r27) took the mean to 1.988
-  ns but was not released, with the ECO port balance below.
+  mean insertion. Sizing them for 0.10 ns of slew (r27, r28) took the mean to
+  1.987 ns but left the port clusters' latest registers 0.37 to 0.5 ns after
+  the lower mean, and was not released.
 - The ECO's clock balance times each step on the extraction that it started
   from: a pin that a step joins to a routed net is timed at the net's driver,
   and an added cell without wire. In r27 the carrier's port cluster came 0.19
