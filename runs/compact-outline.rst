@@ -498,6 +498,10 @@ check, the clock figures the project's clock report.
    * - start utilization (synthesized cells and macros over the core)
      - 50.3%
      - 62.9%
+   * - standard cells in the final database (fill, antenna diodes and
+       macros aside; counted on each final database)
+     - 41,473
+     - 43,440, 1,848 of them spares
    * - final cell area (standard cells, fill aside)
      - 856,502 um2
      - 892,298 um2, about 31,000 of it spares
