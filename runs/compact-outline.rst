@@ -372,7 +372,7 @@ clock stage with three changes to the clock scripts (e4a3168):
   port-driven enables counted, and each such gate still early got a cell of
   its own.
 
-The clock stage's estimate put the latest region at 1.63 ns (1.75 in r26), global
+The clock stage's estimate put the latest region at 1.63 ns (1.73 in r26), global
 routing ended at +0.06 ns with no overflow, and detailed routing took 27 minutes
 with no violations and 2,420,511 um of wire. The ECO closed in two rounds
 (setup +0.183 ns, hold +0.061 ns). The clock report read a mean ``clk``
