@@ -396,10 +396,11 @@ carrier's output registers stood 0.48 ns late:
 .. code-block:: text
 
    clock balance: clock_carrier_port_delay0 taken out in front of clock_carrier_port_level3_0, latest +0.419 to +0.104 ns, earliest -0.343 ns
-   clock balance: clock_port_flop_eco33 (sg13g2_dlygate4sd1_1) put in front of u_carrier_processor.u_output_gate.u_gate_group4, -0.291 to -0.069 ns
-   routed, before the second ECO round: estimate_tdata[12] +0.521 ns, its gate +0.273 ns from the mean
+   clock balance: clock_port_flop_eco1 (sg13g2_dlygate4sd1_1) put in front of u_carrier_processor.u_output_gate.u_gate_group4, -0.291 to -0.069 ns
 
-The balance computes each step on the routed extraction that it started from. A
+Timed on the extraction after the first round's routing (an OpenROAD session on
+``5_4_eco_1.odb``), ``estimate_tdata[12]`` stood 0.521 ns and that gate 0.273 ns
+after the mean. The balance computes each step on the routed extraction that it started from. A
 pin that a step joins to a routed net is timed there at the net's driver, with
 no wire, and a cell that it adds has no wire until the router places one: on
 r27, the carrier's top buffer, joined to the branch net where the delay buffer
