@@ -78,22 +78,33 @@ class TapBank:
             return self.active.copy()
         return np.zeros((self.taps, 2), dtype=np.int64)
 
-    def push_due(self, due):
+    def push_due(self, due, strobe_count):
+        """Queue a due strobe as [due, reached].
+
+        A due strobe is pushed one or two strobes ahead of the count, or once the count has
+        passed it, so any other distance marks the entry reached at once.
+        """
         if len(self.due) < DUE_DEPTH:
-            self.due.append(due & 15)
+            ahead = (due - strobe_count) % 16
+            self.due.append([due & 15, ahead not in (1, 2)])
 
     def load(self, values, strobe_count):
         """Take a complete tap set (tlast seen); returns 'wait', 'late', 'length' or 'dropped'."""
         head = self.due.popleft() if self.due else None
         if len(values) != self.taps:
             return "length"
-        if head is None or (strobe_count - head) % 16 < 8:
+        if head is None or head[1] or head[0] == strobe_count:
             return "late" if self.armed else "dropped"
-        self.waiting = (np.array(values, dtype=np.int64).reshape(self.taps, 2), head)
+        self.waiting = (np.array(values, dtype=np.int64).reshape(self.taps, 2), head[0])
         return "wait"
 
     def strobe(self, strobe_count):
         """Swap check at an accepted strobe; True when the set swaps in."""
+        # mark the entries due at this strobe
+        for entry in self.due:
+            if entry[0] == strobe_count:
+                entry[1] = True
+
         if self.waiting is None or self.waiting[1] != strobe_count:
             return False
         self.active = self.waiting[0]

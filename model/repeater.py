@@ -20,7 +20,7 @@ class Repeater:
 
     holds: readout index -> (beats transferred, rx samples held) of the bench's stall.
     lags: readouts whose carrier group is sent only after the next readout has ended.
-    late: estimate streams whose tap set is sent after its due strobe.
+    late: estimate stream -> further strobes after its due strobe before its tap set is sent.
     short_sets: estimate streams whose tap set is sent one tap short.
     set_hook: replaces the neighbour's taps of a stream, for directed values.
     last_ordinal: tap sets due after this strobe ordinal are not sent.
@@ -34,7 +34,7 @@ class Repeater:
         self.writes = sorted(writes)
         self.holds = holds or {}
         self.lags = set(lags)
-        self.late = set(late)
+        self.late = dict(late)
         self.short_sets = set(short_sets)
         self.carrier_hook = carrier_hook
         self.set_hook = set_hook
@@ -172,7 +172,7 @@ class Repeater:
 
     def _stream(self, index, readout, stream):
         block = self.block
-        block.bank.push_due(stream["due"])
+        block.bank.push_due(stream["due"], block.path.strobe_count)
         number = len(self.streams)
         origin = readout["ordinal"]
         stream["origin"] = origin
@@ -186,7 +186,7 @@ class Repeater:
             values = values[:-1]
         start = readout["ready"] + TAP_START
         if number in self.late:
-            start = int(self.signal.strobe_index[origin + 1]) + LATE_START
+            start = int(self.signal.strobe_index[origin + 1 + self.late[number]]) + LATE_START
         record = {"values": values, "stream": number, "start": start, "effect": 0,
                   "origin": origin, "outcome": None}
         self.sets.append(record)

@@ -55,7 +55,7 @@ module tap_bank #(
     logic        queue_push;
     logic        queue_empty;
     logic [3:0]  head_due;
-    logic [3:0]  due_distance;
+    logic [QUEUE_DEPTH-1:0] due_reached;
     logic        set_late;
 
     logic        waiting;
@@ -171,6 +171,26 @@ module tap_bank #(
         end
 
         assign due_entry[entry] = stored_due;
+
+        // Mark the entry once its strobe is counted
+        // A due strobe is pushed one or two strobes ahead of the count or after the count has
+        // reached it, so any other distance at the push is a strobe already counted.
+        logic [3:0] push_ahead;
+        logic       reached;
+
+        assign push_ahead = due_strobe - strobe_count;
+
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
+                reached <= 1'b0;
+            end else if (queue_push && queue_tail == 2'(entry)) begin
+                reached <= push_ahead != 4'd1 && push_ahead != 4'd2;
+            end else if (strobe_count == stored_due) begin
+                reached <= 1'b1;
+            end
+        end
+
+        assign due_reached[entry] = reached;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -194,10 +214,11 @@ module tap_bank #(
     end
 
     // Judge a finished set
-    // strobe_count already counts the strobed sample in its swap cycle, so a
-    // set that completes at its own due strobe is late.
-    assign due_distance = strobe_count - head_due;
-    assign set_late = queue_empty || due_distance < 4'd8;
+    // A set is late once its due strobe has been counted, however long ago. The set is
+    // judged in the cycle after its last tap's transfer, and strobe_count rises two cycles
+    // after the strobe sample's transfer, so a last tap transferred in the cycle of its due
+    // strobe is judged first, waits, and swaps in at that strobe.
+    assign set_late = queue_empty || due_reached[queue_head] || strobe_count == head_due;
     assign length_error = set_end && !set_full;
 
     // Swap at the due strobe
