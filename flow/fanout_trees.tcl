@@ -149,6 +149,11 @@ foreach gate [$block getInsts] {
     continue
   }
   set net [tree_root $net]
+
+  # Leave gates whose test enable is test_mode alone to the test-mode trees below
+  if {[tree_driver $net] eq "NULL"} {
+    continue
+  }
   if {[lsearch -exact $release_nets $net] < 0} {
     incr removed [flatten_net $net]
     lappend release_nets $net

@@ -96,7 +96,8 @@ module registers #(
     logic                    status_word_clk;
     logic                    status_capture;
 
-    // Open the clock gates in test mode and during each domain's reset
+    // Open the clock gates in test mode and during each domain's reset, all but the two loop
+    // words' gates
     assign hclk_gate_bypass = test_mode | ~hresetn;
     assign clk_gate_bypass = test_mode | ~reset_n;
 
@@ -231,10 +232,11 @@ module registers #(
         end
     end
 
+    // The word needs no clock edge during reset, so its gate opens in test mode only
     clock_gate u_control_word_gate (
         .clk(hclk),
         .enable(control_reload),
-        .test_enable(hclk_gate_bypass),
+        .test_enable(test_mode),
         .gated_clk(control_word_clk)
     );
 
@@ -322,10 +324,11 @@ module registers #(
         end
     end
 
+    // The snapshot's gate opens in test mode only, as the CONTROL word's does
     clock_gate u_status_word_gate (
         .clk(clk),
         .enable(status_reload),
-        .test_enable(clk_gate_bypass),
+        .test_enable(test_mode),
         .gated_clk(status_word_clk)
     );
 

@@ -81,6 +81,212 @@ module loop_handshake_check (
 
 endmodule
 
+// Loop words under resets
+// The window runs from the request's rise until the acknowledge is low and the other side has
+// seen the request low at three of its edges, the third for a first synchronizer stage that
+// resolves late, or at one edge in its own reset. After a reset of the word's domain the count
+// starts again at the next edge of the word's clock, because that reset can fall anywhere in the
+// cycle before it with the same effect.
+module loop_word_check #(
+    parameter int    WIDTH = 1,
+    parameter string CLOCK = "",
+    parameter string RESET = "",
+    parameter string CAPTURE_CLOCK = "",
+    parameter string CAPTURE_RESET = "",
+    parameter string SWEEP = "",
+    parameter string CAPTURE_SWEEP = "",
+    parameter string REACHED = "",
+    parameter string REACHED_BOTH = "",
+    parameter string CAPTURE_REACHED = "",
+    parameter string CAPTURE_REACHED_BOTH = ""
+) (
+    input logic             clk,
+    input logic             reset_n,
+    input logic             capture_clk,
+    input logic             capture_reset_n,
+    input logic             test_mode,
+    input logic             request,
+    input logic             acknowledge,
+    input logic [WIDTH-1:0] word
+);
+
+    localparam int POSITIONS = 32;
+
+    string            test_name;
+    real              period;
+    logic             started = 1'b0;
+    logic             open = 1'b0;
+    logic             fresh = 1'b0;
+    logic             restart = 1'b0;
+    logic [WIDTH-1:0] held;
+    int               low_edges = 0;
+    int               windows = 0;
+    int               edges = 0;
+    int               cycle = POSITIONS;
+    int               capture_cycle = POSITIONS;
+    logic             disturbed = 1'b1;
+    int               shortest = POSITIONS;
+    int               capture_shortest = POSITIONS;
+    int               longest = 0;
+    int               capture_longest = 0;
+    int               resets [POSITIONS];
+    int               capture_resets [POSITIONS];
+    string            own_missed;
+    string            capture_missed;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("period_ns=%f", period))
+            period = 0.0;
+        for (int position = 0; position < POSITIONS; position++) begin
+            resets[position] = 0;
+            capture_resets[position] = 0;
+        end
+    end
+
+    // Open the window at the rise and hold the word at the next edge of either clock
+    // A rise inside an open window keeps the old word, so a reload before the close is caught.
+    always @(posedge request) begin
+        if (started && !test_mode) begin
+            if (!open) begin
+                open = 1'b1;
+                fresh = 1'b1;
+                windows++;
+            end
+            low_edges = 0;
+            if (!disturbed && cycle < POSITIONS) begin
+                shortest = cycle < shortest ? cycle : shortest;
+                longest = cycle > longest ? cycle : longest;
+                capture_shortest = capture_cycle < capture_shortest ? capture_cycle : capture_shortest;
+                capture_longest = capture_cycle > capture_longest ? capture_cycle : capture_longest;
+            end
+            cycle = 0;
+            capture_cycle = 0;
+            disturbed = !capture_reset_n;
+        end
+    end
+
+    // Check the word at each edge of its own clock
+    always @(posedge clk) begin
+        if (!reset_n)
+            started = 1'b1;
+        if (restart) begin
+            low_edges = 0;
+            restart = 1'b0;
+        end
+        if (test_mode) begin
+            open = 1'b0;
+        end else if (open && fresh) begin
+            held = word;
+            fresh = 1'b0;
+        end else if (open) begin
+            edges++;
+            if (word !== held) begin
+                $error("MUTANT CHECK word %m: word changed from %h to %h while the %s side can capture",
+                       held, word, CAPTURE_CLOCK);
+                held = word;
+            end
+        end
+        if (cycle < POSITIONS)
+            cycle++;
+    end
+
+    // Check the word at each edge of the capturing clock and close the window
+    always @(posedge capture_clk) begin
+        if (test_mode) begin
+            open = 1'b0;
+        end else if (open) begin
+            edges++;
+            if (fresh) begin
+                held = word;
+                fresh = 1'b0;
+            end else if (word !== held) begin
+                $error("MUTANT CHECK word %m: %s edge saw the word changed from %h to %h",
+                       CAPTURE_CLOCK, held, word);
+                held = word;
+            end
+            if (request)
+                low_edges = 0;
+            else if (!capture_reset_n)
+                low_edges = 3;
+            else
+                low_edges++;
+            if (!request && !acknowledge && !restart && low_edges >= 3)
+                open = 1'b0;
+        end
+        if (capture_cycle < POSITIONS)
+            capture_cycle++;
+    end
+
+    // Count each reset by the cycle of its own clock in the transfer where it is asserted
+    // A reset of the word's domain also restarts the count of edges with the request low.
+    always @(negedge reset_n) begin
+        restart = open;
+        if (started) begin
+            disturbed = 1'b1;
+            resets[cycle < POSITIONS ? cycle : POSITIONS - 1]++;
+        end
+    end
+
+    always @(negedge capture_reset_n) begin
+        if (started) begin
+            disturbed = 1'b1;
+            capture_resets[capture_cycle < POSITIONS ? capture_cycle : POSITIONS - 1]++;
+        end
+    end
+
+    // List the counts of the cycles of a transfer and what came later
+    function automatic string counts(int values [POSITIONS], int length);
+        string text;
+        int    later = 0;
+        text = $sformatf("cycle 0 to %0d of a transfer", length - 1);
+        for (int position = 0; position < POSITIONS; position++)
+            if (position < length)
+                text = {text, $sformatf(" %0d", values[position])};
+            else
+                later += values[position];
+        return {text, $sformatf(", later or outside %0d", later)};
+    endfunction
+
+    // Name the listed cycles that saw no reset
+    function automatic string missed(string cycles, int values [POSITIONS]);
+        string text = "";
+        int    position = -1;
+        for (int index = 0; index <= cycles.len(); index++) begin
+            if (index < cycles.len() && cycles[index] >= "0" && cycles[index] <= "9") begin
+                position = (position < 0 ? 0 : 10 * position) + (cycles[index] - "0");
+            end else if (position >= 0) begin
+                if (position >= POSITIONS || values[position] == 0)
+                    text = {text, $sformatf(" %0d", position)};
+                position = -1;
+            end
+        end
+        return text;
+    endfunction
+
+    // Require the cycles that the run's sweep reaches
+    // The lists hold for the bench at a clk period of 8.0 ns and the default hclk phase.
+    final begin
+        $display("MUTANT CHECK word %m: %0d edges checked in %0d windows, whole transfers of %0d to %0d %s and %0d to %0d %s cycles",
+                 edges, windows, shortest, longest, CLOCK, capture_shortest, capture_longest, CAPTURE_CLOCK);
+        $display("MUTANT CHECK word %m %s by %s %s", RESET, CLOCK, counts(resets, longest));
+        $display("MUTANT CHECK word %m %s by %s %s", CAPTURE_RESET, CAPTURE_CLOCK, counts(capture_resets, capture_longest));
+        if (test_name == SWEEP || test_name == CAPTURE_SWEEP || test_name == "reset_both") begin
+            if (period != 8.0 || $test$plusargs("seed="))
+                $error("MUTANT CHECK word %m: the cycles to reach are listed for +period_ns=8.0 without +seed");
+            own_missed = missed(test_name == SWEEP ? REACHED : test_name == "reset_both" ? REACHED_BOTH : "", resets);
+            capture_missed = missed(test_name == CAPTURE_SWEEP ? CAPTURE_REACHED :
+                                    test_name == "reset_both" ? CAPTURE_REACHED_BOTH : "", capture_resets);
+            if (own_missed != "" || capture_missed != "")
+                $error("MUTANT CHECK word %m: %s run without %s in %s cycle%s and without %s in %s cycle%s",
+                       test_name, RESET, CLOCK, own_missed == "" ? " none" : own_missed,
+                       CAPTURE_RESET, CAPTURE_CLOCK, capture_missed == "" ? " none" : capture_missed);
+        end
+    end
+
+endmodule
+
 
 bind sample_path rx_ready_check u_rx_ready_check (
     .clk(clk),
@@ -103,4 +309,53 @@ bind registers loop_handshake_check u_status_loop_check (
     .reset_n(reset_n),
     .request(status_request),
     .acknowledge(status_acknowledge_sync)
+);
+
+// Give the cycles that each reset run reaches
+// The AHB accesses after each hresetn pulse alternate between four and three, so the hresetn
+// sweep keeps one parity against transfers of 8 hclk cycles and reaches every other cycle.
+bind registers loop_word_check #(
+    .WIDTH(5),
+    .CLOCK("hclk"),
+    .RESET("hresetn"),
+    .CAPTURE_CLOCK("clk"),
+    .CAPTURE_RESET("rst_n"),
+    .SWEEP("reset_hclk"),
+    .CAPTURE_SWEEP("reset_clk"),
+    .REACHED("0 2 4 6"),
+    .REACHED_BOTH("0 1 2 3 4 5 6 7"),
+    .CAPTURE_REACHED("2 4 5 7 9 10 12 15 19 20"),
+    .CAPTURE_REACHED_BOTH("1 2 4 5 6 10 11 12 14 15 16 17 18 19")
+) u_control_word_check (
+    .clk(hclk),
+    .reset_n(hresetn),
+    .capture_clk(clk),
+    .capture_reset_n(reset_n),
+    .test_mode(test_mode),
+    .request(control_request),
+    .acknowledge(control_acknowledge_sync),
+    .word(control_word)
+);
+
+bind registers loop_word_check #(
+    .WIDTH(22),
+    .CLOCK("clk"),
+    .RESET("rst_n"),
+    .CAPTURE_CLOCK("hclk"),
+    .CAPTURE_RESET("hresetn"),
+    .SWEEP("reset_clk"),
+    .CAPTURE_SWEEP("reset_hclk"),
+    .REACHED("0 1 3 5 6 8 10 11 13 15 16 18"),
+    .REACHED_BOTH("0 2 6 7 8 10 12 14 16 18 19"),
+    .CAPTURE_REACHED("1 3 5 7"),
+    .CAPTURE_REACHED_BOTH("0 1 2 3 4 5 6 7 8")
+) u_status_word_check (
+    .clk(clk),
+    .reset_n(reset_n),
+    .capture_clk(hclk),
+    .capture_reset_n(hresetn),
+    .test_mode(test_mode),
+    .request(status_request),
+    .acknowledge(status_acknowledge_sync),
+    .word(status_word)
 );
