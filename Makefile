@@ -190,6 +190,20 @@ clock-report: $(CHECK_ODB)
 	done; \
 	exit $$failed
 
+# Recovery and removal of hresetn at every hclk register
+.PHONY: reset-timing
+reset-timing: $(CHECK_ODB)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; else libs="$(CLOCK_LIBS_fast)"; fi; \
+			RESET_DB=$(CHECK_ODB) RESET_SPEF=$(CHECK_RESULTS)/6_final.spef RESET_SDC=constraints/$$mode.sdc \
+			RESET_LIBS="$$libs" RESET_CORNER=$$corner RESET_MODE=$$mode \
+			openroad -no_init -threads $(NUM_CORES) -exit scripts/reset_timing.tcl || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+
 # Spare groups, their ties and their distance to every cell
 .PHONY: check-spares test-mode-slew
 check-spares: $(CHECK_ODB)
@@ -231,6 +245,7 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(SIGNOFF) --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim LANES=$(LANES) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory clock-report LANES=$(LANES) || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory reset-timing LANES=$(LANES) || failed="$$failed reset-timing"; \
 	$(PYTHON) scripts/check_reset_x.py --design $(CHECK_DESIGN) || failed="$$failed check_reset_x"; \
 	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(CHECK_ODB) flow/config.mk flow/pin_order.txt || failed="$$failed check_floorplan"; \
@@ -239,6 +254,7 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) --no-print-directory test-mode-slew LANES=$(LANES) || failed="$$failed test-mode-slew"; \
 	$(MAKE) --no-print-directory path-classes LANES=$(LANES) || failed="$$failed path-classes"; \
 	$(MAKE) --no-print-directory mutant-checks || failed="$$failed mutant-checks"; \
+	$(MAKE) --no-print-directory tap-late || failed="$$failed tap-late"; \
 	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -246,6 +262,11 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 # Bound checks for the mutants that no port can show, on every testbench run
 mutant-checks: $(CHECK_DESIGN)
 	JOBS=$(NUM_CORES) DESIGN_JSON=$(CHECK_DESIGN) bash tests/mutant_checks.sh build/mutant_checks
+
+# Late tap sets at the tap bank's ports, at two and four lanes
+.PHONY: tap-late
+tap-late:
+	bash tests/tap_late.sh build/tap_late
 
 # Show that each of the project's own checks fails on a bad input made from the results
 selftest:
@@ -259,6 +280,6 @@ function: $(CHECK_DESIGN)
 ci-layout: place early check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory -j2 function ci-layout
+	$(MAKE) --no-print-directory -j2 function ci-layout tap-late
 
 FORCE:

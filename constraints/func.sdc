@@ -70,11 +70,16 @@ set_output_delay {*}$hclk_outside -max 3.4 $hclk_scan_output
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_output
 
 # Resets
-# Both resets assert asynchronously and no clock launches them at the pin. Bound their
-# paths to one clk period instead of timing them against a clock, and drop hold.
-set reset_ports [get_ports {rst_n hresetn}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# rst_n asserts asynchronously, no clock launches it at the pin, and a synchronizer
+# follows it. Bound its paths to one clk period instead of timing them against a
+# clock, and drop hold.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The fabric releases hresetn synchronously to hclk and the hclk flops take it
+# directly, so it has the AHB-Lite budget, and its recovery and removal are timed
+set_input_delay {*}$hclk_outside -max 10.0 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 
 # Crossings between clk and hclk
 # The CONTROL request and the status acknowledge enter clk through two-flop

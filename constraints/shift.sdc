@@ -72,11 +72,14 @@ set_output_delay {*}$hclk_outside -max 10.0 $hclk_scan_output
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_output
 
 # Resets
-# The tester keeps both resets still during shift and no clock launches them. Bound
-# their paths to one functional clk period, as in the functional mode, and drop hold.
-set reset_ports [get_ports {rst_n hresetn}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# The tester keeps rst_n still during shift and no clock launches it. Bound its paths
+# to one functional clk period, as in the functional mode, and drop hold.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn has the AHB-Lite budget on hclk, as in the functional mode
+set_input_delay {*}$hclk_outside -max 10.0 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 
 # Crossings between clk and hclk
 # The functional crossings keep the bounds of the functional mode. Both clock ports are

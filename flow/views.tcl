@@ -192,5 +192,19 @@ foreach {net type value} [list VDD primary_power $volts VSS primary_ground 0.0] 
   set text [string map [list $pin $supply] $text]
   regsub {\n  nom_voltage[^\n]*\n} $text "&  voltage_map($net, $value);\n" text
 }
+# Give hresetn its recovery and removal arcs
+# The model writes the checks of a reset pin as setup and hold, and the chip's timer must see
+# them as the asynchronous pin's.
+if {![regexp {\n    pin\("hresetn"\) \{\n.*?\n    \}\n} $text reset_pin]} {
+  puts "FAIL: no pin hresetn in $lib_path"
+  exit 1
+}
+if {[regexp -all {timing_type : (setup|hold)_rising;} $reset_pin] != 2} {
+  puts "FAIL: hresetn has not exactly one setup and one hold arc in $lib_path"
+  exit 1
+}
+set reset_arcs [string map {setup_rising recovery_rising hold_rising removal_rising} $reset_pin]
+set text [string map [list $reset_pin $reset_arcs] $text]
+
 write_text $lib_path "/* $header, mode $mode, corner $corner */\n$text"
 puts "views: $mode $corner done"

@@ -407,6 +407,11 @@ def main():
               f"{len(pins)} pins against {len(ports)} ports with directions, supply pins "
               f"{', '.join(f'{name} {kind}' for name, kind in sorted(supplies.items())) or 'none'}"
               + (f", {wrong[0]}" if wrong else ""))
+        reset_types = sorted(content["attributes"].get("timing_type", "") for kind, _, content
+                             in pins.get("hresetn", {"children": []})["children"]
+                             if kind == "timing" and content["attributes"].get("related_pin") == "hclk")
+        check(f"reset arcs {label}", reset_types == ["recovery_rising", "removal_rising"],
+              f"hresetn to hclk: {', '.join(reset_types) or 'none'}")
         found = re.match(r"melitaea_(func|shift)_(\w+)\.lib$", label)
         if not found:
             check(f"model corner {label}", False, "the name gives no mode and corner")

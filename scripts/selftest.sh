@@ -270,6 +270,20 @@ clock_check() {
     timeout "$TIME_LIMIT" openroad -no_init -threads "$NUM_CORES" -exit scripts/clock_report.tcl
 }
 
+reset_timing_check() {
+  RESET_DB=$FINAL_ODB RESET_SPEF=$FINAL_SPEF RESET_SDC=$1 RESET_LIBS="$SLOW_LIBS" \
+    RESET_CORNER=slow RESET_MODE=func \
+    timeout "$TIME_LIMIT" openroad -no_init -threads "$NUM_CORES" -exit scripts/reset_timing.tcl
+}
+
+# Drop the removal of hresetn again, as the constraints of release 1.6 did
+reset_timing_case() {
+  mkdir -p "$WORK/reset_timing"
+  cp "$FUNC_SDC" "$WORK/reset_timing/func.sdc"
+  echo 'set_false_path -hold -from [get_ports hresetn]' >> "$WORK/reset_timing/func.sdc"
+  reset_timing_check "$WORK/reset_timing/func.sdc"
+}
+
 # Build a netlist fault and shift through it
 scan_case() {
   local fault=$1
@@ -425,6 +439,7 @@ run_case spares-good pass '^PASS' spares_check "$FINAL_ODB"
 run_case path-classes-good pass '^PASS' "$PYTHON" scripts/path_classes.py \
   --least "reset release to the clock gates' test enables=0.5" \
   release="$SIGNOFF_DIR/timing/func/slow_1p08V_125C/sta.tsv"
+run_case reset-timing-good pass '^reset timing func/slow: PASS' reset_timing_check "$FUNC_SDC"
 run_case test-mode-slew-good pass '^PASS' test_mode_check "$FINAL_SPEF"
 
 # Run the bad inputs
@@ -442,6 +457,8 @@ run_case views-lef-layer fail '^MISS abstract pins' view_case lef_layer "$VIEWS_
   '/^  PIN tx_tdata\[3\]$/,/^  END/s/LAYER Metal4/LAYER Metal3/' --liberty "$SHIFT_VIEW" --lef
 run_case views-direction fail '^MISS model pins' view_case direction "$SHIFT_VIEW" \
   '/pin("rx_tready")/,/direction/s/direction : output/direction : input/' --liberty
+run_case views-removal fail '^MISS reset arcs' view_case removal "$SHIFT_VIEW" \
+  '/pin("hresetn")/,/^    }$/s/removal_rising/hold_rising/' --liberty
 run_case clock-report-slew fail '^MISS .* slew' slew_case
 run_case path-classes-target fail '^MISS .* test enables' "$PYTHON" scripts/path_classes.py \
   --least "reset release to the clock gates' test enables=20" \
@@ -453,6 +470,7 @@ run_case spares-load fail '^MISS spare outputs' spares_case load
 run_case spares-clock fail '^MISS spare clocks: .* first spare_[0-9]+_flop_0/CLK is driven by spare_[0-9]+_tielo_0' spares_case clock
 run_case test-mode-slew-limit fail '^MISS .* slew' test_mode_limit_case
 run_case test-mode-slew-spef fail '^FAIL: net test_mode has no parasitics' test_mode_spef_case
+run_case reset-timing-removal fail '^FAIL: [0-9]+ of [0-9]+ reset pins have no removal check' reset_timing_case
 
 # Summarize
 if [ $failures -ne 0 ]; then
