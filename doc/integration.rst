@@ -289,10 +289,17 @@ balanced.
 
 The lengths keep each crossing loop idle long enough for the other domain to
 see it. Each reset can be applied alone, and what it does at the ports is given
-in *Melitaea-ICS interface*, section Resets. In the Liberty models both resets
-have a setup arc and no hold arc. The block bounds their paths to one ``clk``
-period without clock latency and drops hold on them, and you should constrain
-them the same way at the top.
+in *Melitaea-ICS interface*, section Resets. In the Liberty models ``rst_n`` has
+a setup arc and no hold arc. The block bounds its paths to one ``clk`` period
+without clock latency and drops hold on them, because a synchronizer follows
+it, and you should constrain it the same way at the top.
+
+``hresetn`` has a recovery and a removal arc to ``hclk`` in the models. The
+block times it as an ``hclk`` input with the AHB-Lite budget (10 ns maximum,
+0 ns minimum) in both modes. At the top, you must time its removal as well as
+its recovery against ``hclk``. A release that reaches the ``hclk`` flops before
+their clock edge takes them out of reset one cycle early, and at that edge
+CONTROL can load the write data instead of its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +397,11 @@ AXI4-Stream on ``clk``. A beat is transferred at an edge where ``tvalid`` and
 ``tready`` are both high, and the sender keeps ``tvalid`` and its payload still
 until then. The block's ``tvalid`` and ``tready`` outputs come from flops. Each
 of its inputs holds room for one beat that arrives in the cycle after it lowers
-``tready``, and ``rx_tready`` falls in the cycle after each transfer. The fields
-of each stream are given in *Melitaea-ICS interface*, section Streams.
+``tready``. The exceptions are ``rx_`` and ``carrier_``. The ``tready``
+register of ``rx_`` takes ``rx_tvalid`` from the pin and falls in the cycle
+after each transfer, and that of ``carrier_`` takes ``carrier_tvalid`` and
+``carrier_tlast`` from the pins. The fields of each stream are given in
+*Melitaea-ICS interface*, section Streams.
 
 The block relies on the neighbour for the following:
 
@@ -420,10 +430,10 @@ only). It takes effect from that strobe's sample on.
 
    * - Last tap of the set for symbol ``m``
      - Outcome
-   * - transferred before the cycle in which strobe ``m+2`` is accepted
+   * - transferred before or in the cycle in which strobe ``m+2`` is accepted
      - the set waits in the shadow bank and swaps in at strobe ``m+2``.
        ``tap_tready`` is low while it waits
-   * - transferred in that cycle or later
+   * - transferred after that cycle
      - the set is discarded and ``tap_late`` is set, once the first swap
        since ``rst_n`` has taken place
    * - with a count other than ``TAPS``

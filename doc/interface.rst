@@ -49,7 +49,8 @@ The block accepts at most one sample every 28 cycles. ``rx_tready`` rises when
 28 cycles have passed since the last accepted sample and the ``tx_`` output
 register is free or is being emptied, and it stays high until a sample is
 transferred. It falls in the cycle after the transfer, because its register
-takes ``rx_tvalid`` from the pin. With a sample
+takes ``rx_tvalid`` from the pin. After ``rst_n`` no sample counts as accepted,
+so ``rx_tready`` rises as soon as the three release cycles end. With a sample
 offered every cycle and ``tx_tready`` high, one sample is accepted every 28
 cycles exactly. The null symbol carries no strobe. Symbols are numbered by a
 4-bit count of accepted strobes, so the symbol that starts at a strobe has the
@@ -118,9 +119,10 @@ symbol.
 
 Only one readout runs. A symbol that completes during a readout waits in one
 pending slot, and a newer complete symbol replaces it there. A pending symbol is
-not checked for overrun. If a readout is still running about 6,100 ``rx``
-samples after its symbol completed, the pending symbol has lost its first
-samples to the next symbol and is read out with a valid tag. To avoid this, you
+not checked for overrun while it waits. Once its readout runs, it is checked
+like any other. If a readout is still running about 6,100 ``rx`` samples after
+its symbol completed, the pending symbol has lost its first samples to the next
+symbol and is read out with a valid tag. To avoid this, you
 must transfer each readout within 1,024 ``rx`` samples (250 us) of its
 symbol's completion, which also avoids all overruns.
 
@@ -158,9 +160,9 @@ active carrier, or when the 1,536th comes without ``tlast``. A group ends at
 ``tlast`` on an active bin or at its 1,536th active carrier, whichever comes
 first. ``carrier_tvalid`` may have gaps of any pattern. ``carrier_tready``
 drops while the ``estimate_`` path could not absorb the carriers already
-accepted, and for the 7 cycles after every beat that carries
-``carrier_tlast``, so that a short group finishes its memory writes before the
-next group reads them.
+accepted. It also falls at the edge that transfers a beat with
+``carrier_tlast`` and stays low for the next 7 edges, so that a short group
+finishes its memory writes before the next group reads them.
 
 Each group is matched to the oldest tag of a finished readout. A group whose
 first active carrier arrives when no tag is waiting is accepted and dropped. No
@@ -231,12 +233,12 @@ received sample that it cancels. One set answers one correction stream, in the
 order of the streams. ``tap_tready`` is low while a complete set waits for its
 strobe, and high otherwise. It falls in the second cycle after the transfer of
 the last tap of a set that waits, and a tap transferred in between is held at
-the port and taken after the swap. A set whose ``tlast`` comes after its due
-strobe, or in the same cycle, is discarded. It sets ``tap_late`` once the first
-swap since ``rst_n`` has taken place. A set of the wrong length is discarded and
-sets ``tap_length``. At the swap, SWAPS increments and ``active_bank`` in STATUS
-toggles. Until the first swap after ``rst_n``, all taps read as zero and the
-block passes ``rx_`` to ``tx_`` unchanged.
+the port and taken after the swap. A set whose ``tlast`` comes after the cycle
+in which its due strobe is accepted is discarded. It sets ``tap_late`` once the
+first swap since ``rst_n`` has taken place. A set of the wrong length is
+discarded and sets ``tap_length``. At the swap, SWAPS increments and
+``active_bank`` in STATUS toggles. Until the first swap after ``rst_n``, all
+taps read as zero and the block passes ``rx_`` to ``tx_`` unchanged.
 
 Scan and test
 -------------
@@ -493,9 +495,8 @@ Where requests meet
    * - loader write and walk read on the tap banks
      - never meet, because the loader writes only the shadow bank and the swap
        takes place between two walks
-   * - strobe in the same cycle as a set's last tap
-     - the strobe counts first. A set meeting its due strobe is late, discarded
-       and flagged
+   * - due strobe in the same cycle as a set's last tap
+     - the last tap counts first, and the set swaps in at that strobe
    * - strobe while a set is loading
      - the strobe is counted and the set keeps loading. At its ``tlast`` the set
        is late if its due strobe has been reached
@@ -506,11 +507,13 @@ Where requests meet
      - discarded at its ``tlast``, ``tap_late`` if armed
    * - more than four outstanding correction streams, or a third readout
        finishing while two tags wait
-     - the newest due entry or tag is dropped
+     - the newest due entry or tag is dropped. A group's first active carrier
+       frees its tag's place for a readout that ends in a later cycle. A
+       readout that ends in the same cycle, while two tags wait, loses its tag
    * - overrun while a beat is presented
      - the presented beat keeps its data, later beats are zero, the last
        carries ``tlast``
-   * - strobe before the open symbol is complete
+   * - strobe before the open symbol's last sample, or on it
      - the open symbol is dropped with no readout, the new one opens
    * - CONTROL write while the loop carries an older word
      - the newer word follows within one round trip. The ``clk`` copy takes

@@ -432,11 +432,12 @@ handshakes are in *Melitaea-ICS interface*.
 Each port is registered next to its pin, ``tready`` outputs included. Input data
 and valid pins go straight to flops. Because ``tready`` also comes from a flop,
 each input keeps room for a beat that arrives in the cycle after it lowers
-``tready``. The one exception is ``rx_``, whose ``tready`` register takes
-``rx_tvalid`` from the pin and falls in the cycle after a transfer. An output's
-``tready`` input may feed one level of enable or multiplexer logic into the
-output register, because AXI needs the transfer decision in the same cycle. No
-combinational path runs from an input port to an output port.
+``tready``. There are two exceptions. The ``tready`` register of ``rx_`` takes
+``rx_tvalid`` from the pin and falls in the cycle after a transfer, and that of
+``carrier_`` takes ``carrier_tvalid`` and ``carrier_tlast`` from the pins. An
+output's ``tready`` input may feed one level of enable or multiplexer logic into
+the output register, because AXI needs the transfer decision in the same cycle.
+No combinational path runs from an input port to an output port.
 
 Number formats
 ==============
@@ -619,16 +620,16 @@ tap that carries ``tlast`` the loader decides:
      - set discarded, ``tap_length`` event, head due entry popped if any
    * - count is ``TAPS``, queue empty
      - set discarded, ``tap_late`` event if armed
-   * - count is ``TAPS``, head entry ``d`` already reached, that is
-       ``(strobe_count - d) mod 16 < 8``
+   * - count is ``TAPS``, head entry ``d`` already reached
      - entry popped, set discarded, ``tap_late`` event if armed
    * - count is ``TAPS``, ``d`` not yet reached
      - entry popped, set waits with due strobe ``d``, ``tap_tready`` low
 
-A strobe accepted in the same cycle as the last tap counts first, so a set
-whose last tap meets its due strobe is late. When the sample whose strobe makes
-``strobe_count`` equal to ``d`` is accepted and a set with due ``d`` waits, the
-walk of that same sample already uses the new set. At the swap the active bank
+``d`` is reached once its strobe has been accepted, however long ago. A strobe
+accepted in the same cycle as the last tap counts after it, so that set still
+swaps in at the strobe. When the sample whose strobe makes ``strobe_count``
+equal to ``d`` is accepted and a set with due ``d`` waits, the walk of that same
+sample already uses the new set. At the swap the active bank
 toggles, ``taps_valid`` is set, ``swap_count`` (16 bits, wrapping) increments,
 ``tap_late`` is armed and ``tap_tready`` may rise again.
 
@@ -659,8 +660,8 @@ slot 4 arrives, at the sixth ``clk`` edge after that sample's ``rx_`` transfer.
 A kept strobed sample opens symbol ``m`` at ``start = wp`` and records
 ``rx_tuser[1]`` as its reference flag. The symbol ends with its 2,552nd kept
 sample (position ``start + 2551``), which capture counts instead of waiting for
-the next strobe. A strobe before that abandons the open symbol, with no readout
-and no tag.
+the next strobe. A strobe before that sample, or on it, abandons the open
+symbol, with no readout and no tag.
 
 The readout of a complete symbol starts once the word that holds its last sample
 is written. It streams positions ``start + 504`` to ``start + 2551`` (modulo
@@ -672,7 +673,9 @@ replaces a pending one.
 When the readout's 2,048th beat is transferred, a tag
 ``{valid, reference, strobe}`` is pushed into the carrier processor's two-entry
 tag queue, with ``valid`` clear after an overrun and ``strobe = m``. A push into
-a full queue is dropped.
+a full queue is dropped. A group's first active carrier frees its tag's place
+for a readout that ends in a later cycle. A readout that ends in the same cycle,
+while two tags wait, loses its tag.
 
 The writer overtakes a stalled readout about 1,024 ``rx`` samples after the
 symbol completes, when the next symbol reaches position ``start + 504``. The
@@ -682,9 +685,10 @@ to the 2,048th, which still carries ``tlast``. A beat already presented keeps
 its data. The readout thus always has 2,048 beats, and the invalid tag puts the
 carrier processor on hold until the next phase reference symbol.
 
-The pending symbol is not checked for overrun. Its readout reads the ring as it
-stands at that time. If the readout before it was stalled for more than about
-6,100 ``rx`` samples, the writer has already filled the first words of its range
+A pending symbol is not checked for overrun while it waits. Once its readout
+runs, it is checked like any other, and the readout reads the ring as it stands
+at that time. If the readout before it was stalled for more than about 6,100
+``rx`` samples, the writer has already filled the first words of its range
 again, so its readout starts with samples of the next symbol, continues with its
 own and carries a valid tag.
 
@@ -728,7 +732,8 @@ cleared by a valid phase reference symbol. Both are clear after ``rst_n``.
      - ``T = sat511(Y * (-j)^P)``, with ``P`` in units of pi/2 from ETSI EN 300
        401, *Radio broadcasting systems; Digital Audio Broadcasting (DAB) to
        mobile, portable and fixed receivers*, clause 14.3.2 (mode I), for
-       ``k = bin`` (bins 1 to 768) or ``k = bin - 2048``. ``previous`` gets
+       ``k`` of the expected bin of position ``n`` (``n + 1`` below 768, else
+       ``n - 1536``), whatever bin is sent. ``previous`` gets
        ``{2P mod 8, Y >>> 1}``, and ``reference`` gets ``E = T`` if ``freeze``
        is clear. ``hold`` is cleared. If ``referenced`` was set at the
        symbol's start, ``D(T)`` streams (zero if ``freeze``) and the due entry
@@ -770,10 +775,11 @@ for any pattern of gaps in ``carrier_tvalid``.
 Every symbol reads what the symbols before it wrote, however short they were.
 A symbol's last word is written 8 cycles after its last carrier is transferred,
 and the next symbol reads word 0 one cycle after its first carrier. To keep that
-order, ``carrier_tready`` is low for the 7 cycles after every beat that carries
-``carrier_tlast``, on a dropped bin too. Without the gap, a symbol cut short by
-``tlast`` within its first nine carriers would leave its last word unwritten
-when the symbol right behind it reads that word.
+order, ``carrier_tready`` falls at the edge that transfers a beat with
+``carrier_tlast``, on a dropped bin too, and stays low for the next 7 edges.
+Without the gap, a symbol cut short by ``tlast`` within its first nine carriers
+would leave its last word unwritten when the symbol right behind it reads that
+word.
 
 One correction beat goes out per processed carrier, in position order, with
 ``estimate_tlast`` on the symbol's last carrier. With ``estimate_tready`` high,
@@ -992,6 +998,12 @@ in, must be within 5 percent of the period before routing.
      - 3.4 ns outside, 3.8 ns inside, pin to register or register to pin
    * - AHB-Lite ports
      - 10 ns outside of the 20 ns period
+   * - ``hresetn`` release
+     - the AHB-Lite budget, with recovery and removal checked at every
+       ``hclk`` flop and clock gate
+   * - ``rst_n``
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
+       (8.0 ns), ``set_false_path -hold``, because a synchronizer follows it
    * - SRAM read data to its register
      - up to 6.64 ns clock to output, 0.33 ns derate and 0.25 ns uncertainty
        leave 0.78 ns for wire and setup, plus the macro's early clock of at
@@ -1792,7 +1804,7 @@ followed at once by a tracked one (``test_short_symbol_then_tracking``). The
 self-checking testbench ``tb/melitaea_tb.sv`` is written from this
 specification and *Melitaea-ICS interface*, independently of the RTL, and
 checks all ports against the model. Each run also checks that
-``carrier_tready`` is low for the 7 cycles after every ``tlast`` beat on
+``carrier_tready`` is low at the 7 edges after every ``tlast`` beat on
 ``carrier_``. At its end, every run reads ``output_clip`` in STATUS and compares
 it with the samples that the model clamps in the run's case, so the flag must
 read 0 where the case has no clamp. Every case except the workload starts at
@@ -1819,7 +1831,9 @@ by name:
    * - ``+test=backpressure +seed=1``
      - random gaps in the ``tvalid`` and ``tready`` inputs
    * - ``+test=late_taps``
-     - one set after its due strobe, one of wrong length, then on time again
+     - one set after its due strobe, one of wrong length, then on time again.
+       Then nine strobes on consecutive samples, and a set that arrives eight
+       strobes after its due strobe and is discarded
    * - ``+test=freeze``
      - ``freeze`` set for one symbol and cleared, each ``step`` from 0 to 4
        and one above 4
@@ -1984,6 +1998,20 @@ showed ``ready`` failing the backpressure run with ``tx_free`` built without
 ``!tx_tvalid``, and ``loop`` failing every run with ``control_request``
 inverted.
 
+The check ``word``, also in ``tb/handshake_checks.sv``, holds each loop word
+still from its request's rise until the other side can no longer capture it,
+through a reset of either domain. In each reset run it also requires a reset
+in every cycle of a transfer that the run's sweep reaches. The ``hresetn``
+sweep of ``reset_hclk`` reaches only every other ``hclk`` cycle, and
+``reset_both`` reaches every one. The check fails the four reset runs on the
+design with both words' gates opened during reset.
+
+``tests/tap_late.sh`` (``make tap-late``) drives ``tap_bank`` alone at two and
+four lanes. It sends sets eight and ten strobes after their due strobe, sets
+one and two strobes early, and a last tap in the cycle of its due strobe and
+in the cycle after it. It fails on the loader that judged lateness within
+eight strobes.
+
 Risks
 =====
 
@@ -1998,8 +2026,8 @@ Risks
    cycles beyond the walk.
 #. Any unknown tap or partial sum after reset stays in the loop, because the
    output feeds the FIR's input.
-#. A pending symbol is not checked for overrun. If a readout is stalled for
-   about 6,100 ``rx`` samples, the pending symbol is read out with part of the
-   next one and a valid tag. Only a phase reference symbol does harm there,
-   because the hold after the stalled readout's overrun discards a data
-   symbol. The neighbour's contract excludes the case.
+#. A pending symbol is not checked for overrun while it waits. If a readout is
+   stalled for about 6,100 ``rx`` samples, the pending symbol is read out with
+   part of the next one and a valid tag. Only a phase reference symbol does
+   harm there, because the hold after the stalled readout's overrun discards a
+   data symbol. The neighbour's contract excludes the case.
