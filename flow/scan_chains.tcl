@@ -53,7 +53,10 @@ proc serpentine {flops dbu} {
 # Put each synchronizer's first stage right before the flop it feeds, so that its
 # output reaches only that flop and it never ends a chain
 proc keep_stages_together {ordered} {
-  foreach first [lsearch -all -inline -glob $ordered *first_stage*] {
+  foreach first $ordered {
+    if {![string match *first_stage* [$first getName]]} {
+      continue
+    }
     set load NULL
     set net [[$first findITerm Q] getNet]
     foreach iterm [$net getITerms] {
