@@ -133,7 +133,7 @@ proc clock_balance_legalize {} {
   foreach inst $::clock_balance_added {
     $inst setPlacementStatus LOCKED
   }
-  puts "clock balance: [llength $::clock_balance_added] added buffers legalized"
+  puts "clock balance: [llength $::clock_balance_added] added or grown buffers legalized"
 }
 
 # Bring a port cluster more than 0.1 ns after the target earlier: take out the delay
@@ -191,6 +191,13 @@ proc clock_balance_advance {region top pins target} {
     }
     puts [format "clock balance: %s from %s to %s, %+.3f to %+.3f ns" [$top getName] $master $next $offset $after]
     lappend changed {*}[clock_balance_nets $top]
+
+    # Legalize the larger buffer with the added ones. In run r29 a top buffer grown to
+    # sg13g2_buf_16 in place overlapped a locked neighbour and the ECO's placement check failed.
+    $top setPlacementStatus PLACED
+    if {$top ni $::clock_balance_added} {
+      lappend ::clock_balance_added $top
+    }
   }
   return $changed
 }
