@@ -34,20 +34,35 @@ foreach sdc $::env(RESET_SDC) {
 }
 sta::find_timing
 
-# Sort the hclk registers' reset pins by their driver
+# Follow a net up through buffers to the port or cell that drives it
+proc reset_source {net} {
+  while 1 {
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports] == 1} {
+      return "port [get_name $ports]"
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      return "none"
+    }
+    set cell [get_property [get_cells -of_objects $drivers] ref_name]
+    if {![string match sg13g2_buf_* $cell]} {
+      return "cell $cell"
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $drivers]]/A]]
+  }
+}
+
+# Sort the hclk registers' reset pins by their source
 # A register without a reset has its pin tied high. Every other one must hang on hresetn.
 set reset_pins {}
 set failed 0
 foreach pin [all_registers -clock hclk -async_pins] {
-  set net [get_nets -of_objects $pin]
-  set ports [get_ports -quiet -of_objects $net]
-  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $ports] == 1 && [get_name $ports] eq "hresetn"} {
+  set source [reset_source [get_nets -of_objects $pin]]
+  if {$source eq "port hresetn"} {
     lappend reset_pins [get_full_name $pin]
-  } elseif {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tiehi"} {
-    continue
-  } else {
-    puts "FAIL: [get_full_name $pin] is driven neither by hresetn nor by a tie cell"
+  } elseif {$source ne "cell sg13g2_tiehi"} {
+    puts "FAIL: [get_full_name $pin] is driven from $source, neither hresetn nor a tie cell"
     set failed 1
   }
 }
