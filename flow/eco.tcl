@@ -222,6 +222,23 @@ proc buffer_slow_nets {buffer_cell} {
   puts "eco: $buffered nets over their slew limit buffered at their driver"
 }
 
+# Drive the test_mode port's loads from a buffer at its pin
+proc buffer_test_mode_port {buffer_cell} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm test_mode]
+  set loads [llength [[$bterm getNet] getITerms]]
+  if {$loads < 2} {
+    puts "eco: test_mode drives $loads pin, left unbuffered"
+    return
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $buffer_cell -net test_mode -buffer_name test_mode_port_buffer \
+    -net_name test_mode_port_buffer_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  puts "eco: [$buffer getName] ($buffer_cell) put at the test_mode pin for $loads loads"
+}
+
 # Each pin of a net, with the master, location and orientation of its instance
 proc net_pins {net} {
   set pins {}
@@ -428,6 +445,14 @@ foreach net $diode_nets {
 upsize_overloaded_drivers [output_capacitance_limits \
   $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $::env(CAP_MARGIN)
 buffer_slow_nets sg13g2_buf_8
+
+# Buffer the test_mode port in the first round. Its net is constant in both modes, so no
+# repair sees it, and since the loop words' gates take test_mode alone it reaches three
+# gates and an inverter up to 1.2 mm from the pin. Run r30 read 0.64 ns of slew there with
+# the case analysis lifted, over the test-mode nets' 0.5 ns.
+if {$round == 1} {
+  buffer_test_mode_port sg13g2_buf_8
+}
 
 # Repair setup to 0.2 ns, because routing the changes took back 0.15 ns in
 # route4-lanes4
