@@ -124,18 +124,19 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # Repair the routed design on its own extracted parasitics and route the changes
 # Post-route ECO in rounds, each in a session of its own, until a round meets setup, hold,
-# slew and capacitance on its extraction, three rounds at most
+# slew and capacitance on its extraction, four rounds at most. Run r31's third round
+# left -0.004 ns and two slew violations, each round nearer.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_4_eco_*
 	@input=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb; \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 		output=$(CURDIR)/$(RESULTS)/5_4_eco_$$round; \
 		ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output.odb \
 		ECO_OUTPUT_SDC=$$output.sdc ECO_STATUS=$$output.status \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 		input=$$output.odb; \
 		if grep -qx met $$output.status; then break; fi; \
-		if [ $$round = 3 ]; then echo "eco: misses remain after three rounds"; fi; \
+		if [ $$round = 4 ]; then echo "eco: misses remain after four rounds"; fi; \
 	done; \
 	cp $${input%.odb}.sdc $(RESULTS)/5_route.sdc; \
 	EMPTY_NETS_INPUT=$$input EMPTY_NETS_OUTPUT=$(CURDIR)/$@ \
