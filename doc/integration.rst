@@ -8,12 +8,33 @@ abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
 block's signals route on Metal1 to Metal5 and its supply grid ends on
 TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Every figure in these notes comes from the final layout of run r26 in
-``runs/`` (release 1.6, the compact outline of the 125 MHz grade), read from the
-views that ``make views`` wrote for it, and from sign-off's output on that
+Every figure in these notes comes from the final layout of run r31 in
+``runs/`` (release 1.6.1, the compact outline of the 125 MHz grade), read from
+the views that ``make views`` wrote for it, and from sign-off's output on that
 layout. The figures will change with the next layout, and
 ``scripts/integration_figures.py`` prints the tables below from a new set of
 views (section Hand-off views).
+
+Changes in release 1.6.1
+========================
+
+Release 1.6.1 is release 1.6 with three mends, laid out again in the same
+outline. ID reads 0x4D430204 as before, and the abstract is byte for byte
+release 1.6's. For the integrator it changes the following:
+
+- ``hresetn``. The models carry a recovery and a removal arc to ``hclk`` where
+  release 1.6 had a setup arc, and the release must now be timed at the top
+  (section Clocks, resets and modes).
+- Late tap sets. A set whose ``tlast`` comes after the cycle in which its due
+  strobe is accepted is discarded however late it is. Release 1.6 kept a set 8
+  to 15 strobes late and swapped it in 16 strobes after its due strobe, with
+  ``tap_tready`` low meanwhile.
+- The loop words. A reset of either domain no longer reloads the CONTROL word
+  or the status snapshot, so the ``clk`` copy of CONTROL and the ``hclk``
+  copies of STATUS and SWAPS never take a word that was changing.
+- The Liberty timing and the clock latency, from a new layout (tables below).
+- Power. Sign-off reads 51.79 mW at the workload at 125 MHz, of which the
+  clock network 20.19 mW, where release 1.6 read 51.17 and 19.69 mW.
 
 Changes in release 1.6
 ======================
@@ -222,11 +243,11 @@ pins at that power.
      - Block drop
      - Left to the chip
    * - ``VDD``
-     - 0.08 % (0.99 mV)
-     - 2.92 % (35.0 mV)
+     - 0.134 % (1.61 mV)
+     - 2.866 % (34.4 mV)
    * - ``VSS``
-     - 0.05 % (0.55 mV)
-     - 2.95 % (35.4 mV)
+     - 0.046 % (0.554 mV)
+     - 2.954 % (35.4 mV)
 
 Clocks, resets and modes
 ========================
@@ -240,12 +261,12 @@ signals. Two ``sg13g2_buf_16`` root buffers are the only load on the pin. The
 insertion delay below runs from the clock pin to the earliest and the latest
 register, without a driver at the pin. Your driver into the clock pin sees the
 pin capacitance and adds its own delay. The project's clock report on the
-routed layout of r26 gives a mean ``clk`` insertion of 2.149 ns at the slow
-corner over 8,273 flops, the eight SRAM macros clocked 1.13 to 1.23 ns ahead
-of that mean, and the 221 port registers within 0.342 ns of it. That report
+routed layout of r31 gives a mean ``clk`` insertion of 2.249 ns at the slow
+corner over 8,287 flops, the eight SRAM macros clocked 1.22 to 1.30 ns ahead
+of that mean, and the 218 port registers within 0.396 ns of it. That report
 counts the clock pins of the gates whose enable a port drives; sign-off reads a
-port-register skew of 0.242 ns and a mean ``clk`` arrival of 2.134 ns on the
-same layout.
+port-register skew of 0.256 ns and a mean ``clk`` arrival of 2.231 ns on
+the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +278,14 @@ same layout.
      - Pin capacitance, slow (pF)
    * - ``clk``
      - 125 MHz (8.0 ns) in function, 25 MHz in scan shift
-     - 0.757 to 3.033
-     - 0.334 to 1.239
+     - 0.785 to 2.958
+     - 0.345 to 1.328
      - 0.036
    * - ``hclk``
      - 50 MHz (20 ns) in function, 25 MHz in scan shift
-     - 0.451 to 0.566
-     - 0.198 to 0.243
-     - 0.022
+     - 0.483 to 0.542
+     - 0.206 to 0.232
+     - 0.023
 
 The Liberty models carry the insertion delay as the clock tree path of each
 clock pin, and every arc of a port already contains it. Time the block with
@@ -340,54 +361,54 @@ the margins to the interface's registers, as the model writer keeps it.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``symbol_``
-     - 3.236
-     - 1.286
-     - 0.725
-     - 1.345
-     - 0.311
-     - 0.410
+     - 3.096
+     - 1.262
+     - 0.847
+     - 1.281
+     - 0.389
+     - 0.405
    * - ``carrier_``
-     - 2.876
-     - 0.038
-     - 1.233
-     - 1.254
-     - -0.120
-     - 0.574
+     - 2.993
+     - 0.201
+     - 1.266
+     - 1.306
+     - -0.102
+     - 0.600
    * - ``estimate_``
-     - 2.985
-     - 1.334
-     - 0.795
-     - 1.279
-     - 0.230
-     - 0.485
+     - 3.122
+     - 1.360
+     - 1.139
+     - 1.360
+     - 0.270
+     - 0.591
    * - ``tap_``
-     - 2.764
-     - -0.473
-     - 1.255
-     - 1.159
-     - -0.287
-     - 0.622
+     - 3.118
+     - -0.939
+     - 1.408
+     - 1.282
+     - -0.422
+     - 0.652
    * - ``rx_``
-     - 3.387
-     - -0.806
-     - 1.572
-     - 1.380
-     - -0.342
-     - 0.648
+     - 2.708
+     - -0.736
+     - 1.216
+     - 1.134
+     - -0.344
+     - 0.520
    * - ``tx_``
-     - 3.270
-     - -1.007
-     - 1.366
-     - 1.333
-     - -0.441
-     - 0.572
+     - 3.614
+     - -0.932
+     - 1.245
+     - 1.434
+     - -0.449
+     - 0.565
    * - ``ahb_``
-     - 1.117
-     - 1.486
-     - 0.195
-     - 0.469
-     - 0.536
-     - 0.087
+     - 1.171
+     - 1.477
+     - 0.123
+     - 0.486
+     - 0.551
+     - 0.063
 
 Contract with the neighbour
 ===========================
@@ -515,5 +536,5 @@ the clock to output of ``symbol_tdata[0]`` and the setup time of
 sign-off allows a rebuilt Liberty figure. The routed session is also held to
 sign-off's own slack of both ports with the SDC as sign-off reads it. On run
 r22 the model and the routed design were 0.49 ps apart at most, and the slacks
-equaled sign-off's. The check on r26 runs in ``make signoff``. The scan shift models are compared by their pins
+equaled sign-off's. The check on r31 runs in ``make signoff``. The scan shift models are compared by their pins
 only.

@@ -381,3 +381,33 @@ from the flow's report, macros included.
      - 0 (detailed routing)
      - not read
      - `compact-outline <compact-outline.rst>`_
+   * - r29 (mends)
+     - 4
+     - clean build of b5c4544 (loader, loop words, hresetn timing): detailed routing; the hclk scan chain ended on a first stage and ECO round 1 stopped at DPL-0033; not signed off
+     - -0.41 (GRT)
+     - -0.63 (GRT)
+     - not read
+     - 0 (GRT)
+     - 0 (detailed routing)
+     - not read
+     - `mends <route10-mends.rst>`_
+   * - r30 (mends)
+     - 4
+     - r29's synthesis and floorplan, again from placement at f3c9ff5 (scan fix), ECO at 9877c76 (grown buffer legalized), views at bf2f2d4
+     - +0.206 (ECO)
+     - 0 (ECO)
+     - +0.060 (ECO)
+     - 0 (GRT)
+     - 0 (detailed routing)
+     - see record
+     - `mends <route10-mends.rst>`_
+   * - r31 (mends)
+     - 4
+     - r30's build, ECO again at 5bab1c9 (test_mode port buffer), fourth round at 061c563, views at 4e2ee1f: make signoff SIGNOFF PASS with every project check (release 1.6.1)
+     - +0.197 sign-off
+     - 0 sign-off
+     - +0.060 sign-off
+     - 0 (GRT)
+     - 0 sign-off
+     - 903,433
+     - `mends <route10-mends.rst>`_, `sign-off <route10-r31-signoff.txt>`_
