@@ -78,15 +78,14 @@ class TapBank:
             return self.active.copy()
         return np.zeros((self.taps, 2), dtype=np.int64)
 
-    def push_due(self, due, strobe_count):
+    def push_due(self, due, reached):
         """Queue a due strobe as [due, reached].
 
-        A due strobe is pushed one or two strobes ahead of the count, or once the count has
-        passed it, so any other distance marks the entry reached at once.
+        reached tells whether the due strobe has been counted since the symbol completed,
+        however many strobes ago, as the symbol's mark does in the block.
         """
         if len(self.due) < DUE_DEPTH:
-            ahead = (due - strobe_count) % 16
-            self.due.append([due & 15, ahead not in (1, 2)])
+            self.due.append([due & 15, bool(reached)])
 
     def load(self, values, strobe_count):
         """Take a complete tap set (tlast seen); returns 'wait', 'late', 'length' or 'dropped'."""
@@ -136,6 +135,7 @@ class SamplePath:
     def reset(self):
         self.partial = np.zeros((self.bank.taps, 2), dtype=np.int64)
         self.strobe_count = 0
+        self.strobes = 0
         self.accepted = 0
         self.clamps = []
 
@@ -210,6 +210,7 @@ class SamplePath:
             # strobe and swap
             if strobes[index]:
                 self.strobe_count = (self.strobe_count + 1) & 15
+                self.strobes += 1
                 if self.bank.strobe(self.strobe_count):
                     tables = self.bank.tables
                     swaps.append(index)

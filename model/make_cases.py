@@ -36,6 +36,16 @@ BURST_STROBES = 9
 BURST_CLEAR = 900
 CLEAR_LATE_LENGTH = 0x06
 
+# Two more bursts, of 15 and 16 strobes, come while a data symbol is read out. Each cuts the
+# symbol after the one read out, WRAP_OFFSET samples after its strobe, so the due strobe of the
+# read symbol is counted 14 and 15 strobes before its correction stream goes out. In 4 bits the
+# due strobe then lies two and one strobes ahead of the count. WRAP_CLEAR samples after the
+# cut symbol's strobe, behind the polls of the burst's strobes and ahead of the late set,
+# tap_late and tap_length are cleared again.
+WRAP_STROBES = (15, 16)
+WRAP_OFFSET = 20
+WRAP_CLEAR = 200
+
 # Keep 1,000 samples of the last short symbol, because the hresetn sweep of the
 # testbench starts 600 samples after that symbol's strobe.
 SHORT_LAST = 1000
@@ -141,10 +151,19 @@ def strobe_burst(signal, ordinal, offset, count):
 
 
 def late(lanes):
-    signal = DabSignal(["reference"] + ["data"] * 7, seed=13, last=300)
+    signal = DabSignal(["reference"] + ["data"] * 10, seed=13, last=300)
     cut = strobe_burst(signal, BURST_ORDINAL, BURST_OFFSET, BURST_STROBES)
     writes = [(cut - BURST_OFFSET + BURST_CLEAR, STATUS, CLEAR_LATE_LENGTH)]
     late_sets = {1: 0, 3: BURST_STROBES - 1}
+
+    # The first of these bursts cuts the symbol two strobes after the first burst's end,
+    # and streams 5 and 6 are those of the symbols read out during the bursts
+    ordinal = BURST_ORDINAL + BURST_STROBES + 2
+    for stream, count in enumerate(WRAP_STROBES, start=5):
+        cut = strobe_burst(signal, ordinal, WRAP_OFFSET, count)
+        writes.append((cut - WRAP_OFFSET + WRAP_CLEAR, STATUS, CLEAR_LATE_LENGTH))
+        late_sets[stream] = count - 1
+        ordinal += count + 1
     return Repeater(signal, lanes, leak=EchoPath(), writes=writes, late=late_sets, short_sets={2}), writes
 
 

@@ -13,6 +13,7 @@ CARRIER_SAMPLES = 150
 TAP_START = 1500
 LATE_START = 300
 HOLD_START = 4
+CONTROL_OFFSET = 0x00
 
 
 class Repeater:
@@ -172,9 +173,9 @@ class Repeater:
 
     def _stream(self, index, readout, stream):
         block = self.block
-        block.bank.push_due(stream["due"], block.path.strobe_count)
         number = len(self.streams)
         origin = readout["ordinal"]
+        block.bank.push_due(stream["due"], block.path.strobes >= origin + 2)
         stream["origin"] = origin
         self.streams.append(stream)
         if origin + 2 > self.last_ordinal:
@@ -220,6 +221,8 @@ class Repeater:
             if len(near) and not any(arrival - 4 == s for s, _ in self.swaps):
                 raise RuntimeError(f"tap set {record['stream']} completes next to a strobe")
         for index, offset, value in self.writes:
+            if offset != CONTROL_OFFSET:
+                continue
             for ready, processed in self.group_times:
                 if ready - 10 <= index <= processed + CARRIER_SAMPLES + 600:
                     raise RuntimeError(f"CONTROL write at {index} meets the carriers of readout {ready}")

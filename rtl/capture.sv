@@ -15,6 +15,7 @@ module capture (
     output logic        symbol_tlast,
     output logic        tag_push,
     output logic [5:0]  tag,
+    output logic        tag_reached,
     output logic        readout_overrun_event
 );
 
@@ -608,14 +609,55 @@ module capture (
         end
     end
 
+    // Mark a complete symbol once its due strobe is counted
+    // Symbol m is due at strobe m + 2, and the count is m or m + 1 when the symbol completes.
+    // Each register that holds the symbol number from then on sets its mark whenever the count
+    // equals the due strobe, and hands the mark on with the number, so the tag tells the carrier
+    // processor that the due strobe has been counted, however many strobes ago.
+    logic open_counted;
+    logic waiting_counted;
+    logic pending_counted;
+    logic readout_counted;
+    logic waiting_reached;
+    logic pending_reached;
+    logic readout_reached;
+
+    assign open_counted = strobe_count == open_symbol + 4'd2;
+    assign waiting_counted = strobe_count == waiting_symbol + 4'd2;
+    assign pending_counted = strobe_count == pending_symbol + 4'd2;
+    assign readout_counted = strobe_count == readout_symbol + 4'd2;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            waiting_reached <= 1'b0;
+            pending_reached <= 1'b0;
+            readout_reached <= 1'b0;
+        end else begin
+            if (kept_now & symbol_complete & ~write_now)
+                waiting_reached <= open_counted;
+            else
+                waiting_reached <= waiting_reached | waiting_counted;
+            if (symbol_ready)
+                pending_reached <= waiting_valid ? (waiting_reached | waiting_counted) : open_counted;
+            else
+                pending_reached <= pending_reached | pending_counted;
+            if (readout_start)
+                readout_reached <= pending_reached | pending_counted;
+            else
+                readout_reached <= readout_reached | readout_counted;
+        end
+    end
+
     // Tag push
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             tag_push <= 1'b0;
             tag <= 6'd0;
+            tag_reached <= 1'b0;
         end else begin
             tag_push <= last_transfer;
             tag <= {~overrun, readout_reference, readout_symbol};
+            tag_reached <= readout_reached | readout_counted;
         end
     end
 

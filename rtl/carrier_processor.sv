@@ -15,10 +15,13 @@ module carrier_processor (
     output logic        estimate_tlast,
     input  logic        tag_push,
     input  logic [5:0]  tag,
+    input  logic        tag_reached,
+    input  logic [3:0]  strobe_count,
     input  logic [3:0]  control_step,
     input  logic        control_freeze,
     output logic        due_push,
     output logic [3:0]  due_strobe,
+    output logic        due_reached,
     output logic        carrier_order_event
 );
 
@@ -39,7 +42,14 @@ module carrier_processor (
         logic       write_estimate;
         logic       zero;
         logic [3:0] due;
+        logic       reached;
     } carrier_control;
+
+    // Set a carrier's reached mark once its due strobe is counted
+    function automatic carrier_control count_due(input carrier_control control, input logic [3:0] count);
+        count_due = control;
+        count_due.reached = control.reached | (count == control.due);
+    endfunction
 
     function automatic logic signed [9:0] saturate(input logic signed [11:0] value);
         if (value > 12'sd511)
@@ -272,6 +282,35 @@ module carrier_processor (
             tag_count <= tag_remaining + {1'b0, tag_store};
     end
 
+    // Carry the reached marks of the queued tags
+    // Each tag's mark is set whenever the count equals its due strobe, the tag's strobe plus 2.
+    logic tag_counted;
+    logic first_counted;
+    logic second_counted;
+    logic tag_first_reached;
+    logic tag_second_reached;
+
+    assign tag_counted = strobe_count == tag[3:0] + 4'd2;
+    assign first_counted = strobe_count == tag_first[3:0] + 4'd2;
+    assign second_counted = strobe_count == tag_second[3:0] + 4'd2;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            tag_first_reached <= 1'b0;
+            tag_second_reached <= 1'b0;
+        end else begin
+            if (tag_first_load)
+                tag_first_reached <= (tag_store & ~tag_remaining[0]) ? (tag_reached | tag_counted)
+                                                                      : (tag_second_reached | second_counted);
+            else
+                tag_first_reached <= tag_first_reached | first_counted;
+            if (tag_second_load)
+                tag_second_reached <= tag_reached | tag_counted;
+            else
+                tag_second_reached <= tag_second_reached | second_counted;
+        end
+    end
+
     // Classify the symbol at its first carrier
     logic       referenced;
     logic       hold;
@@ -281,6 +320,7 @@ module carrier_processor (
     logic       new_zero;
     logic [2:0] new_step;
     logic [3:0] new_due;
+    logic       new_reached;
     logic       symbol_clk;
     logic       symbol_stream;
     logic       symbol_reference;
@@ -289,6 +329,7 @@ module carrier_processor (
     logic       symbol_zero;
     logic [2:0] symbol_step;
     logic [3:0] symbol_due;
+    logic       symbol_reached;
 
     // Drop a group that finds the tag queue empty
     // Its strobe is unknown, so it must not push a due entry that a later set would be matched to.
@@ -298,6 +339,7 @@ module carrier_processor (
     assign new_zero = ~new_write | control_freeze;
     assign new_step = (control_step > 4'd4) ? 3'd4 : control_step[2:0];
     assign new_due = tag_head[3:0] + 4'd2;
+    assign new_reached = tag_waiting & (tag_first_reached | first_counted);
 
     clock_gate u_symbol_gate (
         .clk(clk),
@@ -326,6 +368,15 @@ module carrier_processor (
         end
     end
 
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            symbol_reached <= 1'b0;
+        else if (first_valid)
+            symbol_reached <= new_reached;
+        else
+            symbol_reached <= symbol_reached | (strobe_count == symbol_due);
+    end
+
     // Settings of this carrier
     logic       carrier_stream;
     logic       carrier_reference;
@@ -334,6 +385,7 @@ module carrier_processor (
     logic       carrier_zero;
     logic [2:0] carrier_step;
     logic [3:0] carrier_due;
+    logic       carrier_reached;
     logic       carrier_keep;
 
     assign carrier_stream = stage2_first ? new_stream : symbol_stream;
@@ -343,6 +395,7 @@ module carrier_processor (
     assign carrier_zero = stage2_first ? new_zero : symbol_zero;
     assign carrier_step = stage2_first ? new_step : symbol_step;
     assign carrier_due = stage2_first ? new_due : symbol_due;
+    assign carrier_reached = stage2_first ? new_reached : (symbol_reached | (strobe_count == symbol_due));
     assign carrier_keep = stage2_valid & (carrier_stream | carrier_write);
 
     // Update referenced and hold
@@ -396,6 +449,7 @@ module carrier_processor (
         control2.write_estimate = carrier_write & ~carrier_freeze;
         control2.zero = carrier_zero;
         control2.due = carrier_due;
+        control2.reached = carrier_reached;
     end
 
     clock_gate u_stage3_gate (
@@ -510,7 +564,7 @@ module carrier_processor (
             stage4_previous_phase <= 3'd0;
             stage4_estimate <= 20'd0;
         end else begin
-            stage4_control <= stage3_control;
+            stage4_control <= count_due(stage3_control, strobe_count);
             stage4_step <= stage3_step;
             stage4_real <= stage3_real;
             stage4_imag <= stage3_imag;
@@ -579,7 +633,7 @@ module carrier_processor (
             stage5_diagonal_difference <= '0;
             stage5_diagonal_difference_negated <= '0;
         end else begin
-            stage5_control <= stage4_control;
+            stage5_control <= count_due(stage4_control, strobe_count);
             stage5_step <= stage4_step;
             stage5_half <= {stage4_imag[9:1], stage4_real[9:1]};
             stage5_phase <= stage4_phase;
@@ -681,7 +735,7 @@ module carrier_processor (
             stage6_estimate_real <= '0;
             stage6_estimate_imag <= '0;
         end else begin
-            stage6_control <= stage5_control;
+            stage6_control <= count_due(stage5_control, strobe_count);
             stage6_step <= stage5_step;
             stage6_half <= stage5_half;
             stage6_rotation <= rotation;
@@ -745,7 +799,7 @@ module carrier_processor (
             stage7_align_real <= '0;
             stage7_align_imag <= '0;
         end else begin
-            stage7_control <= stage6_control;
+            stage7_control <= count_due(stage6_control, strobe_count);
             stage7_half <= stage6_half;
             stage7_rotation <= stage6_rotation;
             stage7_real <= stage6_real;
@@ -978,6 +1032,9 @@ module carrier_processor (
     logic [3:0]  queue_count;
     logic        queue_empty;
     logic [25:0] output_beat;
+    logic        beat_reached;
+    logic [QUEUE_DEPTH-1:0] queue_reached;
+    logic        output_reached;
     logic        output_load;
     logic        output_fill;
 
@@ -986,6 +1043,9 @@ module carrier_processor (
                    stage7_control.zero ? 20'd0 : {correction_imag, correction_real}};
     assign queue_empty = queue_count == 4'd0;
     assign output_beat = queue_empty ? beat : queue_data[queue_read];
+    assign beat_reached = stage7_control.reached | (strobe_count == stage7_control.due);
+    assign output_reached = (queue_empty ? beat_reached : queue_reached[queue_read])
+                            | (strobe_count == output_beat[23:20]);
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
         logic        entry_clk;
@@ -1006,6 +1066,20 @@ module carrier_processor (
         end
 
         assign queue_data[entry] = stored_beat;
+
+        // Set the entry's reached mark once its due strobe is counted
+        logic stored_reached;
+
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n)
+                stored_reached <= 1'b0;
+            else if (beat_push & (queue_write == 4'(entry)))
+                stored_reached <= beat_reached;
+            else
+                stored_reached <= stored_reached | (strobe_count == stored_beat[23:20]);
+        end
+
+        assign queue_reached[entry] = stored_reached;
     end
 
     // Queue pointers
@@ -1084,10 +1158,12 @@ module carrier_processor (
             estimate_tdata <= 20'd0;
             estimate_tlast <= 1'b0;
             due_strobe <= 4'd0;
+            due_reached <= 1'b0;
         end else begin
             estimate_tdata <= output_beat[19:0];
             estimate_tlast <= output_beat[25];
             due_strobe <= output_beat[23:20];
+            due_reached <= output_reached;
         end
     end
 

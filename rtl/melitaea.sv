@@ -94,9 +94,11 @@ module melitaea #(
     logic                tap_length_event;
     logic                due_push;
     logic [3:0]          due_strobe;
+    logic                due_reached;
 
     logic                tag_push;
     logic [5:0]          tag;
+    logic                tag_reached;
     logic                readout_overrun_event;
     logic                carrier_order_event;
     logic                clip_event;
@@ -199,6 +201,7 @@ module melitaea #(
         .tap_tlast(tap_tlast),
         .due_push(due_push),
         .due_strobe(due_strobe),
+        .due_reached(due_reached),
         .strobe_count(strobe_count),
         .swap_point(swap_point),
         .read_enable(read_enable),
@@ -225,6 +228,7 @@ module melitaea #(
         .symbol_tlast(symbol_tlast),
         .tag_push(tag_push),
         .tag(tag),
+        .tag_reached(tag_reached),
         .readout_overrun_event(readout_overrun_event)
     );
 
@@ -243,10 +247,13 @@ module melitaea #(
         .estimate_tlast(estimate_tlast),
         .tag_push(tag_push),
         .tag(tag),
+        .tag_reached(tag_reached),
         .control_step(control_step),
         .control_freeze(control_freeze),
+        .strobe_count(strobe_count),
         .due_push(due_push),
         .due_strobe(due_strobe),
+        .due_reached(due_reached),
         .carrier_order_event(carrier_order_event)
     );
 

@@ -14,6 +14,7 @@ module tap_bank #(
 
     input  logic                due_push,
     input  logic [3:0]          due_strobe,
+    input  logic                due_reached,
     input  logic [3:0]          strobe_count,
     input  logic                swap_point,
 
@@ -55,7 +56,7 @@ module tap_bank #(
     logic        queue_push;
     logic        queue_empty;
     logic [3:0]  head_due;
-    logic [QUEUE_DEPTH-1:0] due_reached;
+    logic [QUEUE_DEPTH-1:0] entry_reached;
     logic        set_late;
 
     logic        waiting;
@@ -173,24 +174,21 @@ module tap_bank #(
         assign due_entry[entry] = stored_due;
 
         // Mark the entry once its strobe is counted
-        // A due strobe is pushed one or two strobes ahead of the count or after the count has
-        // reached it, so any other distance at the push is a strobe already counted.
-        logic [3:0] push_ahead;
-        logic       reached;
-
-        assign push_ahead = due_strobe - strobe_count;
+        // The push carries the mark that the symbol has held since its completion, so an entry
+        // whose due strobe was counted before the push starts reached, however long ago.
+        logic reached;
 
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
                 reached <= 1'b0;
             end else if (queue_push && queue_tail == 2'(entry)) begin
-                reached <= push_ahead != 4'd1 && push_ahead != 4'd2;
+                reached <= due_reached || strobe_count == due_strobe;
             end else if (strobe_count == stored_due) begin
                 reached <= 1'b1;
             end
         end
 
-        assign due_reached[entry] = reached;
+        assign entry_reached[entry] = reached;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -218,7 +216,7 @@ module tap_bank #(
     // judged in the cycle after its last tap's transfer, and strobe_count rises two cycles
     // after the strobe sample's transfer, so a last tap transferred in the cycle of its due
     // strobe is judged first, waits, and swaps in at that strobe.
-    assign set_late = queue_empty || due_reached[queue_head] || strobe_count == head_due;
+    assign set_late = queue_empty || entry_reached[queue_head] || strobe_count == head_due;
     assign length_error = set_end && !set_full;
 
     // Swap at the due strobe

@@ -16,6 +16,7 @@ module tap_late_tb;
     logic                tap_tlast = 1'b0;
     logic                due_push = 1'b0;
     logic [3:0]          due_strobe = '0;
+    logic                due_reached = 1'b0;
     logic [3:0]          strobe_count = '0;
     logic                swap_point = 1'b0;
     logic                read_enable = 1'b0;
@@ -52,6 +53,7 @@ module tap_late_tb;
         .tap_tlast(tap_tlast),
         .due_push(due_push),
         .due_strobe(due_strobe),
+        .due_reached(due_reached),
         .strobe_count(strobe_count),
         .swap_point(swap_point),
         .read_enable(read_enable),
@@ -112,11 +114,14 @@ module tap_late_tb;
         wait_cycles(SAMPLE_INTERVAL);
     endtask
 
-    task automatic push_due(logic [3:0] due);
+    // Push a due strobe with the mark that tells whether the count has passed it
+    task automatic push_due(logic [3:0] due, bit reached);
         due_push = 1'b1;
         due_strobe = due;
+        due_reached = reached;
         tick();
         due_push = 1'b0;
+        due_reached = 1'b0;
     endtask
 
     // Send taps first to last of a set, holding each until tap_tready takes it
@@ -192,6 +197,7 @@ module tap_late_tb;
     initial begin
         int due_ordinal;
         int first_swaps;
+        int passed;
 
         $display("tap bank late sets, LANES %0d", LANES);
         #1;
@@ -203,7 +209,7 @@ module tap_late_tb;
         // Arm tap_late with a first swap
         begin_case("first swap");
         strobe();
-        push_due(strobe_count + 4'd1);
+        push_due(strobe_count + 4'd1, 1'b0);
         send_set(1);
         strobe();
         expect_outcome(0, 1, 2);
@@ -212,7 +218,7 @@ module tap_late_tb;
         // Send a set eight strobes after its due strobe
         begin_case("late by eight strobes");
         strobe();
-        push_due(strobe_count + 4'd1);
+        push_due(strobe_count + 4'd1, 1'b0);
         due_ordinal = strobes + 1;
         for (int burst = 0; burst < 9; burst++)
             strobe();
@@ -233,7 +239,7 @@ module tap_late_tb;
 
         // Send a set one strobe ahead of its due strobe
         begin_case("one strobe early");
-        push_due(strobe_count + 4'd1);
+        push_due(strobe_count + 4'd1, 1'b0);
         due_ordinal = strobes + 1;
         send_set(3);
         wait_cycles(4);
@@ -245,7 +251,7 @@ module tap_late_tb;
 
         // Send a set two strobes ahead, as across the null symbol
         begin_case("two strobes early");
-        push_due(strobe_count + 4'd2);
+        push_due(strobe_count + 4'd2, 1'b0);
         due_ordinal = strobes + 2;
         send_set(4);
         strobe();
@@ -257,7 +263,7 @@ module tap_late_tb;
 
         // Transfer the last tap in the cycle of the due strobe
         begin_case("last tap with its due strobe");
-        push_due(strobe_count + 4'd1);
+        push_due(strobe_count + 4'd1, 1'b0);
         due_ordinal = strobes + 1;
         send_taps(5, 0, TAPS - 2);
         wait_cycles(8);
@@ -276,7 +282,7 @@ module tap_late_tb;
 
         // Transfer the last tap in the cycle after its due strobe
         begin_case("last tap after its due strobe");
-        push_due(strobe_count + 4'd1);
+        push_due(strobe_count + 4'd1, 1'b0);
         send_taps(6, 0, TAPS - 2);
         wait_cycles(8);
         strobe_requested = 1'b1;
@@ -293,15 +299,26 @@ module tap_late_tb;
         expect_outcome(1, 0, 0);
         check_active(5);
 
-        // Push a due strobe that the count passed ten strobes ago
-        begin_case("due strobe passed at the push");
-        push_due(strobe_count - 4'd10);
-        send_set(7);
-        wait_cycles(8);
-        for (int more = 0; more < 16; more++)
-            strobe();
-        expect_outcome(1, 0, 0);
-        check_active(5);
+        // Push due strobes that the count passed 10, 14 and 15 strobes ago. In 4 bits the
+        // last two lie two and one strobes ahead of the count, and only the mark tells them late.
+        for (int index = 0; index < 3; index++) begin
+            passed = index == 0 ? 10 : 13 + index;
+            begin_case($sformatf("due strobe passed %0d strobes before the push", passed));
+            push_due(strobe_count - 4'(passed), 1'b1);
+            first_swaps = swap_count;
+            ready_expected = 1'b1;
+            send_set(7 + index);
+            wait_cycles(8);
+            if (late_events != 1)
+                fail($sformatf("%0d tap_late events at the set's tlast, expected 1", late_events));
+            for (int more = 0; more < 16; more++)
+                strobe();
+            ready_expected = 1'b0;
+            if (swap_count != 16'(first_swaps))
+                fail($sformatf("swap_count %0d, expected %0d", swap_count, first_swaps));
+            expect_outcome(1, 0, 0);
+            check_active(5);
+        end
 
         if (errors == 0)
             $display("TAP LATE PASS, LANES %0d", LANES);

@@ -90,7 +90,7 @@ def test_sample_path_matches_walk(lanes, capsys):
     got = []
     for start, end, due, values in ((0, 701, 2, first), (701, 1100, 3, second), (1100, size, None, None)):
         if due is not None:
-            bank.push_due(due, path.strobe_count)
+            bank.push_due(due, False)
             assert bank.load(values, path.strobe_count) == "wait"
         _, _, c_i, c_q, _ = path.run(received[start:end, 0].tolist(), received[start:end, 1].tolist(),
                                      strobes[start:end].tolist())
@@ -416,36 +416,40 @@ def test_phase_reference_table():
 
 # tap bank
 
+# Tap sets of the late case as (origin strobe, swap strobe or 0), and its events
+LATE_EFFECTS = [(2, 4), (3, 0), (4, 0), (5, 0), (15, 17), (16, 0), (32, 0), (49, 51)]
+LATE_EVENTS = ["tap_late", "tap_length", "tap_late", "tap_late", "tap_late"]
+
 def test_due_strobes():
     taps = 72
     values = np.arange(2 * taps).reshape(taps, 2)
 
     # on time: waits for its due strobe, not the one before
     bank = TapBank(taps)
-    bank.push_due(4, 2)
+    bank.push_due(4, False)
     assert bank.load(values, 2) == "wait"
     assert not bank.strobe(3)
     assert bank.strobe(4) and bank.swap_count == 1 and bank.armed and bank.valid
 
     # late: a set that completes at or after its due strobe is discarded
-    bank.push_due(6, 5)
+    bank.push_due(6, False)
     assert bank.load(values, 6) == "late"
-    bank.push_due(7, 6)
+    bank.push_due(7, False)
     for count in (7, 8, 9):
         assert not bank.strobe(count)
     assert bank.load(values, 9) == "late"
-    bank.push_due(11, 10)
+    bank.push_due(11, False)
     assert bank.load(values, 10) == "wait"
 
     # before the first swap a late set raises nothing
     fresh = TapBank(taps)
-    fresh.push_due(3, 2)
+    fresh.push_due(3, False)
     assert fresh.load(values, 3) == "dropped"
     assert fresh.load(values, 3) == "dropped"
 
     # wrong length pops its own due entry
-    fresh.push_due(5, 4)
-    fresh.push_due(6, 4)
+    fresh.push_due(5, False)
+    fresh.push_due(6, False)
     assert fresh.load(values[:-1], 4) == "length"
     assert [due for due, _ in fresh.due] == [6]
     assert fresh.load(values, 4) == "wait"
@@ -453,7 +457,7 @@ def test_due_strobes():
     # queue of four drops the fifth
     queue = TapBank(taps)
     for due in range(5):
-        queue.push_due(due, 0)
+        queue.push_due(due, False)
     assert [due for due, _ in queue.due] == [0, 1, 2, 3]
 
 
@@ -465,7 +469,7 @@ def test_late_after_strobe_burst(lanes, capsys):
     def armed_bank():
         bank = TapBank(taps)
         bank.strobe(1)
-        bank.push_due(2, 1)
+        bank.push_due(2, False)
         assert bank.load(values, 1) == "wait"
         assert bank.strobe(2)
         return bank
@@ -473,7 +477,7 @@ def test_late_after_strobe_burst(lanes, capsys):
     # the set from symbol 2 arrives after nine strobes, eight after its due strobe 4
     bank = armed_bank()
     bank.strobe(3)
-    bank.push_due(4, 3)
+    bank.push_due(4, False)
     count = 3
     for _ in range(9):
         count = (count + 1) & 15
@@ -487,21 +491,21 @@ def test_late_after_strobe_burst(lanes, capsys):
     # every distance past the due strobe, up to 17 strobes
     for distance in range(18):
         bank = armed_bank()
-        bank.push_due(3, 2)
+        bank.push_due(3, False)
         for count in range(3, 3 + distance + 1):
             bank.strobe(count & 15)
         assert bank.load(values, (3 + distance) & 15) == "late", distance
 
-    # due strobes pushed after the count passed them
-    for passed in range(14):
+    # due strobes pushed after the count passed them, at every 4-bit distance
+    for passed in range(18):
         bank = armed_bank()
-        bank.push_due((2 - passed) & 15, 2)
+        bank.push_due((2 - passed) & 15, True)
         assert bank.load(values, 2) == "late", passed
 
     # one strobe early, and two early as across the null symbol
     for ahead in (1, 2):
         bank = armed_bank()
-        bank.push_due(2 + ahead, 2)
+        bank.push_due(2 + ahead, False)
         assert bank.load(values + 1, 2) == "wait"
         swapped = [bank.strobe(count) for count in range(3, 3 + ahead)]
         assert swapped == [False] * (ahead - 1) + [True]
@@ -510,11 +514,22 @@ def test_late_after_strobe_burst(lanes, capsys):
     repeater, writes = CASES["late"](lanes)
     repeater.run()
     effects = [(record["origin"], record["effect"]) for record in repeater.sets]
-    assert effects == [(2, 4), (3, 0), (4, 0), (5, 0), (15, 17)]
-    assert [kind for _, kind in repeater.events] == ["tap_late", "tap_length", "tap_late"]
+    assert effects == LATE_EFFECTS
+    assert [kind for _, kind in repeater.events] == LATE_EVENTS
     burst = repeater.signal.strobe_index[6:15]
     assert list(np.diff(burst)) == [1] * 8
     assert repeater.sets[3]["arrival"] > burst[-1] > writes[0][0] > repeater.group_times[4][1]
+
+    # the bursts of 15 and 16 strobes come during the readouts of the symbols at strobes 16
+    # and 32, whose due strobes then lie two and one strobes ahead of the count in 4 bits
+    strobes = repeater.signal.strobe_index
+    for record, first, count in ((repeater.sets[5], 17, 15), (repeater.sets[6], 33, 16)):
+        burst = strobes[first:first + count]
+        assert list(np.diff(burst)) == [1] * (count - 1)
+        readout = next(r for r in repeater.readouts if r["ordinal"] == record["origin"])
+        assert readout["ready"] < burst[0] and burst[-1] < readout["end"]
+        assert (record["origin"] + 2 - (first + count)) % 16 == 17 - count
+        assert record["outcome"] == "late"
     report(capsys, f"late sets, LANES={lanes}: discarded at every distance past the due strobe, "
                    f"late case {effects}")
 
@@ -525,9 +540,9 @@ def test_null_across_frame_boundary():
     bank = TapBank(taps)
     bank.armed = True
     values = np.zeros((taps, 2), dtype=np.int64)
-    bank.push_due((75 + 2) & 15, 76 & 15)
+    bank.push_due((75 + 2) & 15, False)
     assert bank.load(values, 76 & 15) == "wait"
-    bank.push_due((76 + 2) & 15, 76 & 15)
+    bank.push_due((76 + 2) & 15, False)
     assert bank.waiting is not None
     assert bank.strobe(77 & 15)
     assert bank.load(values, 77 & 15) == "wait"
@@ -539,8 +554,8 @@ def test_late_case(capsys):
     repeater, _ = CASES["late"](3)
     repeater.run()
     effects = [(record["origin"], record["effect"]) for record in repeater.sets]
-    assert effects == [(2, 4), (3, 0), (4, 0), (5, 0), (15, 17)]
-    assert [kind for _, kind in repeater.events] == ["tap_late", "tap_length", "tap_late"]
+    assert effects == LATE_EFFECTS
+    assert [kind for _, kind in repeater.events] == LATE_EVENTS
     report(capsys, f"late case: tap sets (origin, swap) {effects}")
 
 
