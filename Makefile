@@ -256,6 +256,7 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) --no-print-directory path-classes LANES=$(LANES) || failed="$$failed path-classes"; \
 	$(MAKE) --no-print-directory mutant-checks || failed="$$failed mutant-checks"; \
 	$(MAKE) --no-print-directory tap-late || failed="$$failed tap-late"; \
+	$(MAKE) --no-print-directory due-mark || failed="$$failed due-mark"; \
 	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -269,6 +270,11 @@ mutant-checks: $(CHECK_DESIGN)
 tap-late:
 	bash tests/tap_late.sh build/tap_late
 
+# Due marks through the carrier processor's holding points
+.PHONY: due-mark
+due-mark:
+	bash tests/due_mark.sh build/due_mark
+
 # Show that each of the project's own checks fails on a bad input made from the results
 selftest:
 	RESULTS=$(CHECK_RESULTS) SIGNOFF_DIR=$(SIGNOFF_OUT) NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
@@ -281,6 +287,6 @@ function: $(CHECK_DESIGN)
 ci-layout: place early check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory -j2 function ci-layout tap-late
+	$(MAKE) --no-print-directory -j2 function ci-layout tap-late due-mark
 
 FORCE:

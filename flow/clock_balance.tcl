@@ -169,6 +169,7 @@ proc clock_balance_advance {region top pins target} {
       }
       puts [format "clock balance: %s taken out in front of %s, %+.3f to %+.3f ns" [$delay getName] \
         [$top getName] $offset $after]
+      lappend ::clock_balance_joined $region
       if {[llength [$input_net getITerms]] == 1} {
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $input_net
@@ -209,7 +210,7 @@ proc clock_balance_advance {region top pins target} {
 # the gated ones. In the trial on run r19's routed database, tap_tready, below a level
 # buffer with one leaf and one flop, stayed 0.453 ns before the mean after its cluster
 # was balanced, and tag_push 0.327 ns. Return the nets that changed.
-proc clock_balance_port_flops {port_pins target} {
+proc clock_balance_port_flops {port_pins target {skip {}}} {
   set block [ord::get_db_block]
   set masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set changed {}
@@ -222,7 +223,7 @@ proc clock_balance_port_flops {port_pins target} {
       continue
     }
     set arrival [port_skew_arrival $pin]
-    if {$arrival eq ""} {
+    if {$arrival eq "" || $pin in $skip} {
       continue
     }
     set offset [expr {$arrival - $target}]
@@ -270,9 +271,128 @@ proc clock_balance_port_flops {port_pins target} {
   return $changed
 }
 
+# The clock pins of every register below the regions' last trunk stages, from which
+# sign-off measures the port registers
+proc clock_balance_all_registers {} {
+  set last_stage {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_([a-z]+)_trunk([0-9]+)$} [$inst getName] match region stage]} {
+      if {![dict exists $last_stage $region] || $stage > [lindex [dict get $last_stage $region] 0]} {
+        dict set last_stage $region [list $stage $inst]
+      }
+    }
+  }
+  set pins {}
+  dict for {region entry} $last_stage {
+    lappend pins {*}[clock_balance_registers [[[lindex $entry 1] findITerm X] getNet]]
+  }
+  return $pins
+}
+
+# The skew of the clk port registers, as the largest distance of their clock arrival from
+# the mean of all registers, with the register that sets it
+proc clock_balance_port_skew {} {
+  sta::find_timing
+  set mean [clock_balance_mean [clock_balance_all_registers]]
+  set worst 0.0
+  set worst_pin ""
+  dict for {clock pins} [port_skew_registers] {
+    if {$clock ne "clk"} {
+      continue
+    }
+    foreach pin [dict values $pins] {
+      set arrival [port_skew_arrival $pin]
+      if {$arrival ne "" && abs($arrival - $mean) > $worst} {
+        set worst [expr {abs($arrival - $mean)}]
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $worst_pin $mean]
+}
+
+# Take back the port flops' own cells where their flops now come late
+# The first round times each added cell without its wire, and a cluster step that joins
+# a pin to a routed net leaves that net timed at its driver, so a flop can land late once
+# the round is routed. In run r32 the carrier cluster lost its delay buffer in the first
+# round, estimate_tdata[15] then read 0.153 ns early and got a delay cell planned to
+# leave it +0.038 ns off, and sign-off read it 0.321 ns after the mean. From the second
+# round on, on the extraction of the round before, each flop more than 0.1 ns after the
+# mean gets the smaller cell, or none, that brings it nearest the mean. Return the nets
+# that changed.
+proc clock_balance_take_back {} {
+  set block [ord::get_db_block]
+  set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  sta::find_timing
+  set target [clock_balance_mean [clock_balance_all_registers]]
+  set changed {}
+  foreach cell [$block getInsts] {
+    if {![string match clock_port_flop_eco* [$cell getName]]} {
+      continue
+    }
+    set input_net [[$cell findITerm A] getNet]
+    set cell_net [[$cell findITerm X] getNet]
+    set loads [lmap iterm [$cell_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set iterm [lindex $loads 0]
+    set flop [$iterm getInst]
+    set pin [get_pins "[$flop getName]/[[$iterm getMTerm] getName]"]
+    set offset [expr {[port_skew_arrival $pin] - $target}]
+    if {$offset <= 0.1} {
+      continue
+    }
+
+    # Try each smaller cell, then none
+    set master [[$cell getMaster] getName]
+    set best [list $master $offset]
+    foreach option [lrange $smaller [expr {[lsearch $smaller $master] + 1}] end] {
+      $cell swapMaster [[ord::get_db] findMaster $option]
+      sta::find_timing
+      set after [expr {[port_skew_arrival $pin] - $target}]
+      if {abs($after) < abs([lindex $best 1])} {
+        set best [list $option $after]
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    $iterm disconnect
+    $iterm connect $input_net
+    sta::find_timing
+    set after [expr {[port_skew_arrival $pin] - $target}]
+    if {abs($after) < abs([lindex $best 1])} {
+      set best [list none $after]
+    }
+    $iterm disconnect
+    $iterm connect $cell_net
+    lassign $best choice after
+    if {abs($after) > abs($offset) - 0.03} {
+      puts [format "clock balance: %s kept in front of %s, %+.3f ns from the mean" [$cell getName] \
+        [$flop getName] $offset]
+      continue
+    }
+    if {$choice eq "none"} {
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_net
+      puts [format "clock balance: cell taken out in front of %s, %+.3f to %+.3f ns" [$flop getName] $offset $after]
+      lappend changed [$input_net getName]
+    } else {
+      $cell swapMaster [[ord::get_db] findMaster $choice]
+      puts [format "clock balance: %s from %s to %s in front of %s, %+.3f to %+.3f ns" [$cell getName] \
+        $master $choice [$flop getName] $offset $after]
+      lappend changed [$input_net getName] [$cell_net getName]
+    }
+  }
+  sta::find_timing
+  return $changed
+}
+
 proc balance_clock_regions {} {
   set block [ord::get_db_block]
   set ::clock_balance_added {}
+  set ::clock_balance_joined {}
   sta::find_timing
 
   # Find each region's last trunk stage and its port cluster's top buffer
@@ -340,6 +460,7 @@ proc balance_clock_regions {} {
   }
   sta::find_timing
   set port_mean [clock_balance_mean [concat {*}[dict values $region_pins]]]
+  set joined_pins {}
   dict for {region entry} $port_top {
     set top [lindex $entry 1]
     set pins [lmap pin [clock_balance_registers [[$top findITerm X] getNet]] {
@@ -356,8 +477,16 @@ proc balance_clock_regions {} {
     }
     lappend changed {*}[clock_balance_insert $region port $top $pins $port_mean sg13g2_buf_2]
     lappend changed {*}[clock_balance_advance $region $top $pins $port_mean]
+    if {$region in $::clock_balance_joined} {
+      lappend joined_pins {*}$pins
+    }
   }
-  lappend changed {*}[clock_balance_port_flops $port_pins $port_mean]
+
+  # Leave the flops of a cluster whose top buffer was joined to a routed net to the next
+  # round's take-back, since that net is now timed at its driver. In run r32 the carrier
+  # cluster read 0.1 to 0.3 ns early this way, and the cells that its flops got put them
+  # up to 0.34 ns late once routed.
+  lappend changed {*}[clock_balance_port_flops $port_pins $port_mean $joined_pins]
   clock_balance_legalize
   return [lsort -unique $changed]
 }

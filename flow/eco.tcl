@@ -379,12 +379,14 @@ foreach object $held_objects {
   $object setDoNotTouch 0
 }
 # The trunk variant's structure holds the port registers without moves, and its regions
-# are balanced once more on the extraction, in the first round only
+# are balanced once more on the extraction in the first round. Later rounds take back
+# the port flops' cells that came late.
 if {$::env(CLOCK_STRUCTURE) eq "trunk"} {
-  set moved_nets {}
+  source [file join [file dirname [info script]] clock_balance.tcl]
   if {$round == 1} {
-    source [file join [file dirname [info script]] clock_balance.tcl]
     set moved_nets [balance_clock_regions]
+  } else {
+    set moved_nets [clock_balance_take_back]
   }
 } else {
   set moved_nets [balance_port_registers 0.3]
@@ -561,12 +563,20 @@ log_cmd write_db $::env(ECO_OUTPUT)
 log_cmd write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
 
 # Judge the round on the written database
-# The build runs another round from this one while setup, hold, slew or capacitance
-# still misses. In route4-lanes4 a single round reached +0.110 ns on its estimates and
-# read -0.037 ns once routed.
+# The build runs another round from this one while setup, hold, slew, capacitance or,
+# in the trunk variant, the port-register skew still misses. In route4-lanes4 a single
+# round reached +0.110 ns on its estimates and read -0.037 ns once routed. The skew is
+# held 20 ps inside sign-off's goal of 0.3 ns.
 read_extracted $::env(ECO_OUTPUT) eco_${round}_after
 lassign [report_figures "after round $round"] setup hold slews caps
-if {$setup >= 0.005e-9 && $hold >= 0.005e-9 && $slews == 0 && $caps == 0} {
+set skew_met 1
+if {$::env(CLOCK_STRUCTURE) eq "trunk"} {
+  lassign [clock_balance_port_skew] skew skew_pin skew_mean
+  puts [format "eco: after round %s: clk port-register skew %.3f ns at %s, mean %.3f ns" \
+    $round $skew $skew_pin $skew_mean]
+  set skew_met [expr {$skew <= 0.28}]
+}
+if {$setup >= 0.005e-9 && $hold >= 0.005e-9 && $slews == 0 && $caps == 0 && $skew_met} {
   set status met
 } else {
   set status open
