@@ -320,6 +320,34 @@ module tap_late_tb;
             check_active(5);
         end
 
+        // Push a due strobe in the cycle that the count reaches it, and step the count again
+        // in the next cycle. The block holds the count for at least 28 cycles, so only this
+        // bench shows that the push marks the entry by itself.
+        begin_case("due strobe counted in the push cycle");
+        first_swaps = swap_count;
+        strobe_requested = 1'b1;
+        tick();
+        strobe_requested = 1'b1;
+        tick();
+        due_push = 1'b1;
+        due_strobe = strobe_count;
+        due_reached = 1'b0;
+        tick();
+        due_push = 1'b0;
+        wait_cycles(SAMPLE_INTERVAL);
+        ready_expected = 1'b1;
+        send_set(10);
+        wait_cycles(8);
+        if (late_events != 1)
+            fail($sformatf("%0d tap_late events at the set's tlast, expected 1", late_events));
+        for (int more = 0; more < 16; more++)
+            strobe();
+        ready_expected = 1'b0;
+        if (swap_count != 16'(first_swaps))
+            fail($sformatf("swap_count %0d, expected %0d", swap_count, first_swaps));
+        expect_outcome(1, 0, 0);
+        check_active(5);
+
         if (errors == 0)
             $display("TAP LATE PASS, LANES %0d", LANES);
         else
