@@ -54,8 +54,11 @@ def driver_of(net):
     return None
 
 
+# An antenna diode on a net is no load of its driver
 def loads_of(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
+    return [iterm for iterm in net.getITerms()
+            if iterm.isInputSignal() and not PHYSICAL_CELL.match(iterm.getInst().getMaster().getName())] \
+        + list(net.getBTerms())
 
 
 def clock_port(net):

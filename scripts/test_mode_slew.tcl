@@ -25,7 +25,7 @@ set corner $::env(TEST_MODE_CORNER)
 # The SDC holds test_mode constant, so no repair sees these nets and only the kit's
 # 2.5 ns input limit would bound their slew. They are held to 0.5 ns instead, a project
 # figure between that limit and the 0.15 ns clock-pin target. The fanout limit is the
-# kit's default_max_fanout.
+# kit's default_max_fanout. Antenna diodes are not counted, as sign-off counts none as fanout.
 set slew_limit 0.5
 if {[info exists ::env(TEST_MODE_SLEW_LIMIT)]} {
   set slew_limit $::env(TEST_MODE_SLEW_LIMIT)
@@ -130,7 +130,7 @@ foreach net $nets {
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[$iterm isOutputSignal]} {
       set driver $pin_name
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads [list $pin_name [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]]
     }
   }
