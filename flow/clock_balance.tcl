@@ -290,7 +290,8 @@ proc clock_balance_all_registers {} {
 }
 
 # The skew of the clk port registers, as the largest distance of their clock arrival from
-# the mean of all registers, with the register that sets it
+# the mean of all registers, with the register that sets it. Sign-off counts the flops
+# only, and not the clock gates whose enables come from a port.
 proc clock_balance_port_skew {} {
   sta::find_timing
   set mean [clock_balance_mean [clock_balance_all_registers]]
@@ -301,6 +302,10 @@ proc clock_balance_port_skew {} {
       continue
     }
     foreach pin [dict values $pins] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {![string match sg13g2_*df* [$master getName]]} {
+        continue
+      }
       set arrival [port_skew_arrival $pin]
       if {$arrival ne "" && abs($arrival - $mean) > $worst} {
         set worst [expr {abs($arrival - $mean)}]
