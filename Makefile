@@ -240,10 +240,13 @@ early: $(PLACED_ODB)
 		--early $(PLACED_ODB) --out build/signoff/early
 
 # Rebuild every stage to GDS, then run the command and the project's own checks. Each
-# check runs even when one before it fails, and make fails at the end on any miss.
+# check runs even when one before it fails, and make fails at the end on any miss. The
+# command exits 0 on SIGNOFF OPEN, so its verdict is read from report.json as well.
 signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	@failed=""; \
 	$(SIGNOFF) --record || failed="$$failed signoff"; \
+	verdict=$$($(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_OUT)/report.json) \
+		|| failed="$$failed signoff-verdict($$verdict)"; \
 	$(MAKE) --no-print-directory scan-sim LANES=$(LANES) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory clock-report LANES=$(LANES) || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory reset-timing LANES=$(LANES) || failed="$$failed reset-timing"; \
