@@ -161,7 +161,8 @@ concrete cases and found five more faults.
      - Each correction stream pushes its due strobe ``m+2``. A set swaps only
        at that strobe, and a set completing at or after it is discarded with
        ``tap_late``
-     - ``+test=late_taps``, ``test_due_strobes``, ``test_late_case``
+     - ``+test=late_taps``, ``test_due_strobes``, ``test_late_case``,
+       ``make tap-late``, ``make due-mark``
    * - S3
      - One wrong pi/4-DQPSK decision turns the replica of that carrier by a
        multiple of pi/2 for the rest of the frame. Its correction is large and

@@ -8,12 +8,27 @@ abuts, and AHB-Lite, clocks, resets and scan leave on the south edge. The
 block's signals route on Metal1 to Metal5 and its supply grid ends on
 TopMetal1, so TopMetal2 over the whole block is left to the chip.
 
-Every figure in these notes comes from the final layout of run r31 in
-``runs/`` (release 1.6.1, the compact outline of the 125 MHz grade), read from
+Every figure in these notes comes from the final layout of run r34 in
+``runs/`` (release 1.6.2, the compact outline of the 125 MHz grade), read from
 the views that ``make views`` wrote for it, and from sign-off's output on that
 layout. The figures will change with the next layout, and
 ``scripts/integration_figures.py`` prints the tables below from a new set of
 views (section Hand-off views).
+
+Changes in release 1.6.2
+========================
+
+Release 1.6.2 is release 1.6.1 with one mend, laid out again in the same
+outline. ID reads 0x4D430204 as before, and the abstract is byte for byte
+release 1.6's. For the integrator it changes the following:
+
+- Late tap sets. A set is now discarded with ``tap_late`` however many strobes
+  pass between its due strobe and its correction stream. Release 1.6.1 kept a
+  set whose stream went out 14 or 15 strobes after its due strobe and swapped
+  it in 16 strobes late, with ``tap_tready`` low meanwhile.
+- The Liberty timing and the clock latency, from a new layout (tables below).
+- Power. Sign-off reads 51.94 mW at the workload at 125 MHz, of which the
+  clock network 20.29 mW, where release 1.6.1 read 51.79 and 20.19 mW.
 
 Changes in release 1.6.1
 ========================
@@ -25,10 +40,10 @@ release 1.6's. For the integrator it changes the following:
 - ``hresetn``. The models carry a recovery and a removal arc to ``hclk`` where
   release 1.6 had a setup arc, and the release must now be timed at the top
   (section Clocks, resets and modes).
-- Late tap sets. A set whose ``tlast`` comes after the cycle in which its due
-  strobe is accepted is discarded however late it is. Release 1.6 kept a set 8
-  to 15 strobes late and swapped it in 16 strobes after its due strobe, with
-  ``tap_tready`` low meanwhile.
+- Late tap sets. Release 1.6 kept a set 8 to 15 strobes late and swapped it in
+  16 strobes after its due strobe, with ``tap_tready`` low meanwhile. Release
+  1.6.1 discarded it, but not one whose stream went out 14 or 15 strobes after
+  its due strobe (mended in release 1.6.2).
 - The loop words. A reset of either domain no longer reloads the CONTROL word
   or the status snapshot, so the ``clk`` copy of CONTROL and the ``hclk``
   copies of STATUS and SWAPS never take a word that was changing.
@@ -243,11 +258,11 @@ pins at that power.
      - Block drop
      - Left to the chip
    * - ``VDD``
-     - 0.134 % (1.61 mV)
-     - 2.866 % (34.4 mV)
+     - 0.130 % (1.56 mV)
+     - 2.870 % (34.4 mV)
    * - ``VSS``
-     - 0.046 % (0.554 mV)
-     - 2.954 % (35.4 mV)
+     - 0.116 % (1.39 mV)
+     - 2.884 % (34.6 mV)
 
 Clocks, resets and modes
 ========================
@@ -261,11 +276,11 @@ signals. Two ``sg13g2_buf_16`` root buffers are the only load on the pin. The
 insertion delay below runs from the clock pin to the earliest and the latest
 register, without a driver at the pin. Your driver into the clock pin sees the
 pin capacitance and adds its own delay. The project's clock report on the
-routed layout of r31 gives a mean ``clk`` insertion of 2.249 ns at the slow
-corner over 8,287 flops, the eight SRAM macros clocked 1.22 to 1.30 ns ahead
-of that mean, and the 218 port registers within 0.396 ns of it. That report
+routed layout of r34 gives a mean ``clk`` insertion of 2.160 ns at the slow
+corner over 8,299 flops, the eight SRAM macros clocked 1.17 to 1.23 ns ahead
+of that mean, and the 215 port registers within 0.368 ns of it. That report
 counts the clock pins of the gates whose enable a port drives; sign-off reads a
-port-register skew of 0.256 ns and a mean ``clk`` arrival of 2.231 ns on
+port-register skew of 0.228 ns and a mean ``clk`` arrival of 2.145 ns on
 the same layout.
 
 .. list-table::
@@ -278,14 +293,14 @@ the same layout.
      - Pin capacitance, slow (pF)
    * - ``clk``
      - 125 MHz (8.0 ns) in function, 25 MHz in scan shift
-     - 0.785 to 2.958
-     - 0.345 to 1.328
+     - 0.766 to 2.795
+     - 0.335 to 1.234
      - 0.036
    * - ``hclk``
      - 50 MHz (20 ns) in function, 25 MHz in scan shift
-     - 0.483 to 0.542
-     - 0.206 to 0.232
-     - 0.023
+     - 0.476 to 0.544
+     - 0.202 to 0.233
+     - 0.021
 
 The Liberty models carry the insertion delay as the clock tree path of each
 clock pin, and every arc of a port already contains it. Time the block with
@@ -361,54 +376,54 @@ the margins to the interface's registers, as the model writer keeps it.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``symbol_``
-     - 3.096
-     - 1.262
-     - 0.847
-     - 1.281
-     - 0.389
-     - 0.405
+     - 2.779
+     - 1.573
+     - 0.943
+     - 1.213
+     - 0.388
+     - 0.511
    * - ``carrier_``
-     - 2.993
-     - 0.201
-     - 1.266
-     - 1.306
-     - -0.102
-     - 0.600
+     - 2.963
+     - 0.134
+     - 1.079
+     - 1.295
+     - -0.122
+     - 0.595
    * - ``estimate_``
-     - 3.122
-     - 1.360
-     - 1.139
-     - 1.360
-     - 0.270
-     - 0.591
+     - 2.914
+     - 1.924
+     - 0.789
+     - 1.291
+     - 0.497
+     - 0.505
    * - ``tap_``
-     - 3.118
-     - -0.939
-     - 1.408
-     - 1.282
-     - -0.422
-     - 0.652
-   * - ``rx_``
-     - 2.708
-     - -0.736
-     - 1.216
-     - 1.134
-     - -0.344
-     - 0.520
-   * - ``tx_``
-     - 3.614
-     - -0.932
-     - 1.245
-     - 1.434
-     - -0.449
-     - 0.565
-   * - ``ahb_``
-     - 1.171
-     - 1.477
-     - 0.123
-     - 0.486
+     - 3.628
+     - -0.707
+     - 1.307
+     - 1.446
+     - -0.361
      - 0.551
-     - 0.063
+   * - ``rx_``
+     - 2.670
+     - -0.804
+     - 1.070
+     - 1.099
+     - -0.343
+     - 0.441
+   * - ``tx_``
+     - 3.199
+     - -0.913
+     - 1.238
+     - 1.266
+     - -0.421
+     - 0.542
+   * - ``ahb_``
+     - 1.132
+     - 1.398
+     - 0.097
+     - 0.471
+     - 0.523
+     - 0.057
 
 Contract with the neighbour
 ===========================
@@ -536,5 +551,5 @@ the clock to output of ``symbol_tdata[0]`` and the setup time of
 sign-off allows a rebuilt Liberty figure. The routed session is also held to
 sign-off's own slack of both ports with the SDC as sign-off reads it. On run
 r22 the model and the routed design were 0.49 ps apart at most, and the slacks
-equaled sign-off's. The check on r31 runs in ``make signoff``. The scan shift models are compared by their pins
+equaled sign-off's. The check on r34 runs in ``make signoff``. The scan shift models are compared by their pins
 only.

@@ -627,7 +627,14 @@ tap that carries ``tlast`` the loader decides:
 
 ``d`` is reached once its strobe has been accepted, however long ago. A strobe
 accepted in the same cycle as the last tap counts after it, so that set still
-swaps in at the strobe. When the sample whose strobe makes ``strobe_count``
+swaps in at the strobe. Because ``d`` is only 4 bits wide, each symbol carries a
+reached mark from its completion to its due entry. Every register that holds
+the symbol on the way (the capture's waiting, pending and readout registers and
+tag, the carrier processor's tag queue, symbol register, pipeline stages,
+estimate queue and output register) sets the mark whenever ``strobe_count``
+equals ``m + 2``, and passes it on. An entry pushed with its mark set is
+reached from the start, so a correction stream that goes out any number of
+strobes after its due strobe gives a discarded set. When the sample whose strobe makes ``strobe_count``
 equal to ``d`` is accepted and a set with due ``d`` waits, the walk of that same
 sample already uses the new set. At the swap the active bank
 toggles, ``taps_valid`` is set, ``swap_count`` (16 bits, wrapping) increments,
@@ -1833,7 +1840,11 @@ by name:
    * - ``+test=late_taps``
      - one set after its due strobe, one of wrong length, then on time again.
        Then nine strobes on consecutive samples, and a set that arrives eight
-       strobes after its due strobe and is discarded
+       strobes after its due strobe and is discarded. Then bursts of 15 and 16
+       strobes during the readouts of two data symbols, so that their
+       correction streams go out 14 and 15 strobes after the due strobe. Both
+       sets are discarded with ``tap_late`` (cleared ahead of each), and the
+       set after them swaps in on time
    * - ``+test=freeze``
      - ``freeze`` set for one symbol and cleared, each ``step`` from 0 to 4
        and one above 4
@@ -1930,14 +1941,14 @@ TopMetal2. This specification states limits only. The measured figures are
 recorded with each run in ``runs/``, and those that rest on the abstract SRAM
 timing models are marked as estimates.
 
-Sign-off's draw at its default seed catches 26 of the 30 mutants over all
-modules and 19 of the 20 in control logic. One further mutant of the main draw
-(``launch`` stuck at 1 in ``walk_control``) was proved to change no output and
-was replaced. Five mutants survive, numbered as in the draw. Three of them
-cannot be seen at any port, for the reasons in the table, and each reason is
-checked in simulation. The other two change what the ports do in cases that the
-testbench does not yet drive, and a bound check catches each of them until a
-test does.
+Sign-off's draw at its default seed catches 25 of the 30 mutants over all
+modules, one short of its bar of 26, and 19 of the 20 in control logic. One
+further mutant of the main draw (``launch`` stuck at 1 in ``walk_control``) was
+proved to change no output and was replaced. Six mutants survive, numbered as
+in the draw. Four of them cannot be seen at any port, for the reasons in the
+table, and each reason is checked in simulation. The other two change what the
+ports do in cases that the testbench does not yet drive, and a bound check
+catches each of them until a test does.
 
 .. list-table::
    :header-rows: 1
@@ -1946,6 +1957,15 @@ test does.
    * - Mutant
      - Effect
      - Answered by
+   * - bit 3 of ``strobe_count`` inverted in the tap bank's push-time
+       compare ``strobe_count == due_strobe`` (3)
+     - The compare differs only when the count reaches the due strobe in the
+       push cycle. The count then still holds that value in the next cycle,
+       where the entry's own compare marks it and the judge compares the count
+       with the head entry directly. The count holds for at least 28 cycles,
+       so no port shows it
+     - ``make tap-late``, case "due strobe counted in the push cycle", which
+       steps the count again in the next cycle and fails on the mutant
    * - read request on a write in the SRAM wrapper of tap bank 0, lanes 0
        and 1 (5)
      - The write-through data reach only the read register of the bank
@@ -1987,11 +2007,11 @@ The checks are in ``tb/mutant_checks.sv`` and, for ``ready`` and ``loop``,
 ``tb/handshake_checks.sv``. ``tests/mutant_checks.sh`` binds them into the
 design, builds the testbench with them and repeats all runs.
 Sign-off does not run it, because its bench may not reach inside the design.
-In its run for this revision (in run r30's ``make signoff``) all 12 runs
-passed, with 1,416,507 checked cycles for ``walk``, 625,440 tap loads for
-``taps``, 36,048,804 cycles for ``sram``, 268 resets for ``synchronizer``,
-4,148 cycles with an idle sink for ``ready``, 1,713,453 request edges for
-``loop`` and 18,848,643 clock edges for ``word``. Each check was also seen to fail on
+In its run for this revision (in run r34's ``make signoff``) all 12 runs
+passed, with 1,488,590 checked cycles for ``walk``, 987,000 tap loads for
+``taps``, 38,824,972 cycles for ``sram``, 268 resets for ``synchronizer``,
+4,148 cycles with an idle sink for ``ready``, 1,801,698 request edges for
+``loop`` and 19,819,341 clock edges for ``word``. Each check was also seen to fail on
 a broken copy of the design. Earlier revisions showed the first four: the walk
 enable one cycle early, writes reaching the active tap bank, a read request on
 every write, and ``hresetn`` pulses without an ``hclk`` edge. This revision
@@ -2008,10 +2028,25 @@ sweep of ``reset_hclk`` reaches only every other ``hclk`` cycle, and
 design with both words' gates opened during reset.
 
 ``tests/tap_late.sh`` (``make tap-late``) drives ``tap_bank`` alone at two and
-four lanes. It sends sets eight and ten strobes after their due strobe, sets
-one and two strobes early, and a last tap in the cycle of its due strobe and
-in the cycle after it. It fails on the loader that judged lateness within
-eight strobes.
+four lanes. It sends a set eight strobes after its due strobe, sets one and two
+strobes early, and a last tap in the cycle of its due strobe and in the cycle
+after it. It pushes due strobes that the count passed 10, 14 and 15 strobes
+before, with the reached mark set, and one in the cycle that the count reaches
+it, with the count stepping on in the next cycle. The block never steps the
+count that fast, so only this bench shows that the push itself marks the
+entry.
+
+``tests/due_mark.sh`` (``make due-mark``) drives ``carrier_processor`` alone. It
+holds a symbol's due strobe in each place where the mark can be set: a tag
+pushed with its mark, the first and second tag queue entries (also 14 and 15
+strobes past), each pipeline stage, the estimate queue while
+``estimate_tready`` is low, and the cycle that loads the output register. At
+every ``due_push`` it compares ``due_reached`` with its own record of whether
+the count has equalled the due strobe since the tag was pushed, and it checks
+the mark of every later correction. It also pushes symbols whose due strobe
+lies one, 14 and 15 strobes ahead in 4 bits without being reached, which must
+come out unmarked. Each holding point's mark, broken in a copy of the RTL one at
+a time, fails the bench.
 
 Risks
 =====

@@ -411,3 +411,33 @@ from the flow's report, macros included.
      - 0 sign-off
      - 903,433
      - `mends <route10-mends.rst>`_, `sign-off <route10-r31-signoff.txt>`_
+   * - r32 (due marks)
+     - 4
+     - clean build of a318dff (due marks): make signoff SIGNOFF FAIL on rebuilt (release 1.6.1's views), mutants (25 of 30) and the port-skew goal (0.321 ns); spare and test-mode checks counted antenna diodes
+     - +0.214 sign-off
+     - 0 sign-off
+     - +0.062 sign-off
+     - 0 (GRT)
+     - 0 sign-off
+     - 907,971
+     - `due marks <route11-due-mark.rst>`_
+   * - r33 (due marks)
+     - 4
+     - r32's build, ECO again at b2562c7 (port flops of a joined cluster left alone, take-back, skew judged): met in round 2; views committed at da6d952; SIGNOFF FAIL on rebuilt and mutants only
+     - +0.018 sign-off
+     - 0 sign-off
+     - +0.055 sign-off
+     - 0 (GRT)
+     - 0 sign-off
+     - 907,684
+     - `due marks <route11-due-mark.rst>`_
+   * - r34 (due marks)
+     - 4
+     - clean build of 5a50f0d in one make signoff, views matched: SIGNOFF OPEN with mutants open (25 of 30); every project check passed (release 1.6.2, not signed off)
+     - +0.018 sign-off
+     - 0 sign-off
+     - +0.055 sign-off
+     - 0 (GRT)
+     - 0 sign-off
+     - 907,684
+     - `due marks <route11-due-mark.rst>`_, `sign-off <route11-r34-signoff.txt>`_

@@ -54,16 +54,16 @@ melitaea-compact,bench_cycles,1.48177e+06
 melitaea-compact,bench_sample_interval_cycles,28
 melitaea-compact,bench_sample_latency_cycles,1
 melitaea-compact,bench_tap_effect_symbols,2
-melitaea-compact,cell_area_um2,903433
+melitaea-compact,cell_area_um2,907684
 melitaea-compact,core_area_um2,2.40737e+06
 melitaea-compact,die_area_um2,2.47993e+06
-melitaea-compact,excepted_endpoints,13940
+melitaea-compact,excepted_endpoints,13992
 melitaea-compact,exceptions,24
-melitaea-compact,hold_slack_ns,0.060224
+melitaea-compact,hold_slack_ns,0.055249
 melitaea-compact,max_delays_ns,8
 melitaea-compact,period_ns,8
-melitaea-compact,power_mw,51.7912
-melitaea-compact,setup_slack_ns,0.196739
-melitaea-compact,synth_cells,34527
-melitaea-compact,timed_endpoints,52545
-melitaea-compact,wire_length_um,2.5393e+06
+melitaea-compact,power_mw,51.94
+melitaea-compact,setup_slack_ns,0.017572
+melitaea-compact,synth_cells,35306
+melitaea-compact,timed_endpoints,52672
+melitaea-compact,wire_length_um,2.54222e+06

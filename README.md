@@ -5,44 +5,44 @@ chip. It subtracts a replica of the repeater's own transmit leakage from every
 received sample, using a transposed-form complex FIR of 96 taps spread over
 four MAC lanes, and keeps the taps up to date through a loop with the
 neighbouring transform block. The block is hardened flat on IHP SG13G2 with
-eight SRAM macros. This commit holds release 1.6.1, the compact outline of the
+eight SRAM macros. This commit holds release 1.6.2, the compact outline of the
 125 MHz grade in a die of 2,479,933 um2 with spare cells for metal-only fixes,
-laid out again in run r31 with three mends to release 1.6. The specification is
+laid out again in run r34 with one mend to release 1.6.1. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r31, release 1.6.1](runs/route10_r31.png)
+![Routed layout of run r34, release 1.6.2](runs/route11_r34.png)
 
 ## Status
 
-**Release 1.6.1 is signed off** in run r31: `make signoff` gave SIGNOFF PASS in
-`signoff/melitaea-compact.toml` (30 checks passed; frozen, levels, faults and record not applicable) and then passed every project check
-that it runs. The excerpt is
-[runs/route10-r31-signoff.txt](runs/route10-r31-signoff.txt), and the record
-of the mends and runs is [runs/route10-mends.rst](runs/route10-mends.rst).
-`signoff run --release` was not run on r31.
+**Release 1.6.2 is not signed off.** `make signoff NUM_CORES=8` in a clean
+checkout of 5a50f0d beside the lock (run r34) rebuilt every stage from
+synthesis to GDS, the ECO included, and gave SIGNOFF OPEN in
+`signoff/melitaea-compact.toml`. 29 checks passed, frozen, levels, faults and
+record were not applicable, and `mutants` is open: 25 of the 30 mutants over all
+modules were caught against sign-off's 26, and the miss stands in
+[signoff/pending](signoff/pending). Every project check that `make signoff`
+runs then passed: scan shift, clock report, reset timing, reset X, floorplan,
+views, spares, test-mode slew, path classes, mutant checks (12 runs), the tap
+bank and carrier processor benches and 32 self-test cases. make still ended
+with "signoff: every check passed", because the command exits 0 on OPEN, and
+`make signoff` now also fails on any verdict but PASS (254872a). The excerpt is
+[runs/route11-r34-signoff.txt](runs/route11-r34-signoff.txt). `signoff run
+--release` was not run on r34.
 
-Release 1.6.1 mends three faults of release 1.6:
+Release 1.6.2 mends one fault of release 1.6.1. A tap set whose correction
+stream went out 14 or 15 strobes after its due strobe waited and swapped in 16
+strobes late, with `tap_tready` low meanwhile. Each symbol now carries a
+reached mark from its completion to its due entry (specification, section Tap
+bank and swap), so a set whose `tlast` comes after the cycle of its due strobe
+is discarded however late it is. The `late_taps` run's late case, the tap
+bank's unit bench (`make tap-late`) and the carrier processor's unit bench
+(`make due-mark`) test it, and the first two fail on release 1.6.1. The runs
+and the tests before and after the mend are in
+[runs/route11-due-mark.rst](runs/route11-due-mark.rst), and release 1.6.1's
+mends in [runs/route10-mends.rst](runs/route10-mends.rst).
 
-- A tap set 8 to 15 strobes late waited and swapped in 16 strobes after its
-  due strobe, because the loader judged lateness in a 4-bit distance. Each
-  queued due strobe is now marked once the count reaches it, so a set whose
-  `tlast` comes after the cycle of its due strobe is discarded however late it
-  is.
-- A reset of either domain reloaded the CONTROL word or the status snapshot
-  while the other clock could capture it. The two words' clock gates now open
-  in test mode only.
-- The release of `hresetn` was not timed. It is now an `hclk` input with the
-  AHB-Lite budget (10 ns maximum, 0 ns minimum) in both modes, with recovery
-  and removal timed at every `hclk` register, and the Liberty views carry
-  recovery and removal arcs.
-
-Each fault has a test that fails on release 1.6 and passes on release 1.6.1:
-the `late_taps` run's new case and the tap bank's unit bench (`make
-tap-late`), the bound check `word` in the mutant checks, and the reset timing
-check (`make reset-timing`) with its self-test case.
-
-Release 1.6.1 has release 1.6's outline, pins, pin order, macros, spare groups
+Release 1.6.2 has release 1.6's outline, pins, pin order, macros, spare groups
 and abstract (the LEF is byte for byte release 1.6's). Its layout is new, so the
 Liberty timing, the clock latency and the power differ (see the integration
 notes). The plan of the outline is in the specification (section Compact
@@ -50,17 +50,26 @@ outline), its review in [doc/design_review.rst](doc/design_review.rst)
 (findings C1 to C7), and the outline's trials and builds in
 [runs/compact-outline.rst](runs/compact-outline.rst) (f1 to f8, r25 to r28).
 
-Two of the derivative's own targets and the bench time of earlier releases are
-missed, and stand in [signoff/pending](signoff/pending) with their figures and
-causes:
+Sign-off's mutant bar, two of the derivative's own targets and the bench time
+of earlier releases are missed, and stand in [signoff/pending](signoff/pending)
+with their figures and causes:
 
-- mean `clk` insertion 2.249 ns against 2.0 ns (clock report of r31; r26
-  read 2.149 ns), missed after three attempts, best figure 1.987 ns (r28);
-- 19 of the 20 worst setup paths part inside their region's branch; the other,
-  to the carrier processor's `slot[1]` register, parts at `clock_root_west`
-  (clock report of r31; r26 read 17 of 20), missed after three attempts, best
+- 25 of sign-off's 30 mutants over all modules caught against 26. The new
+  draw's mutant 3, in the tap bank's push-time compare, changes no port
+  because the count holds for at least 28 cycles, and the tap bank's unit
+  bench catches it;
+- mean `clk` insertion 2.160 ns against 2.0 ns (clock report of r34; r31 read
+  2.249 ns and r26 2.149 ns), missed after three attempts, best figure 1.987 ns
+  (r28). The carrier region is the latest, and the ECO's region balance only
+  slows the early regions;
+- 11 of the 20 worst setup paths part inside their region's branch (clock
+  report of r34; r31 read 19 of 20). Five, from lane 0's estimate register to
+  the sample path's correction registers, part at the `clk` pin, because the
+  walk and sample regions hang below different root buffers, and four with
+  2.6 ns of slack part at `clock_root_west`. Missed after three attempts, best
   figure every register path inside its branch (r27, r28);
-- bench time 62 to 105 s against 40 s.
+- bench time 60 to 105 s against 40 s (82 s in r34's sign-off, which ran beside
+  a CI trial).
 
 The second and third attempts, runs r27 and r28, sized the clock tree's
 cluster levels for 0.10 ns of slew and put the correction gate on lane 0's
@@ -70,50 +79,45 @@ ns). The regions came sooner but the port clusters' latest registers did not:
 their trees are already `sg13g2_buf_16` at the top, and the ECO has no step
 that brings a late register sooner without joining a pin to a routed net,
 which its timing sees without the wire. Neither was signed off, and this
-commit's clock scripts are r26's with the fixes below.
+commit's clock scripts are r26's with the fixes recorded in
+[runs/route10-mends.rst](runs/route10-mends.rst) and
+[runs/route11-due-mark.rst](runs/route11-due-mark.rst).
 
-- **r29 to r31.** r29 built the mended design from synthesis. It showed two
-  faults of the flow scripts: the `hclk` scan chain ended on a synchronizer's
-  first stage, because the stitch never found the first stages, and the ECO's
-  placement check stopped at a clock buffer grown in place. r30 was built again
-  from placement with both fixed and passed sign-off's command, but the reset
-  timing check (a fault of the check) and the test-mode slew (0.638 ns at the
-  `test_mode` port's new loads) failed. r31 ran the ECO again from r30's routed
-  database with a buffer at the `test_mode` pin. Its fourth round met, and the
-  ECO now allows four. The rounds were run from the third round's database as
-  the recipe runs them, and a rebuild from a clean checkout was not made.
-
-| Figure | Target | Release 1.6 (r26) | Release 1.6.1 (r31) |
+| Figure | Target | Release 1.6.1 (r31) | Release 1.6.2 (r34) |
 |---|---|---|---|
 | Die area (sign-off) | at most 2,480,000 um2 | 2,479,933 um2 | 2,479,933 um2 (2,231.52 x 1,111.32 um) |
-| Setup, slow corner (sign-off) | slack at least 0 | +0.173 ns | +0.197 ns |
-| Hold, every corner and mode (sign-off) | slack at least 0 | +0.031 ns | +0.060 ns |
-| `hresetn` removal, every corner and mode (`make reset-timing`) | slack at least 0 | not timed | +0.154 ns (fast), +0.481 ns (slow) |
-| Reset release to the gates' test enables (`make path-classes`) | at least +0.5 ns | +4.968 ns | +5.012 ns |
-| Port-register skew, slow corner (sign-off) | at most 0.3 ns | 0.242 ns | 0.256 ns |
-| 20 worst setup paths (clock report) | part inside their region's branch | 17 of 20 | 19 of 20, **missed** |
-| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 2.149 ns | 2.249 ns, **missed** |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 102.7 ps | 95.4 ps |
-| Power at the workload, 125 MHz (sign-off) | at most 55 mW | 51.17 mW | 51.79 mW |
-| Clock network power (sign-off) | at most 25 mW | 19.69 mW | 20.19 mW |
-| Static IR drop (sign-off) | at most 3% | 0.08% (VDD), 0.05% (VSS) | 0.134% (VDD), 0.046% (VSS) |
-| Distance from any standard cell to a spare group (spare check) | at most 150 um | 127.6 um worst, 132 groups | 129.3 um worst, 57.1 um mean, 137 groups |
-| Test-mode nets, each corner (test-mode slew script) | fanout at most 8, slew at most 0.5 ns | 0.192 ns slow, 0.148 ns fast | 0.255 ns slow, 0.177 ns fast |
+| Setup, slow corner (sign-off) | slack at least 0 | +0.197 ns | +0.018 ns |
+| Hold, every corner and mode (sign-off) | slack at least 0 | +0.060 ns | +0.055 ns |
+| `hresetn` removal, every corner and mode (`make reset-timing`) | slack at least 0 | +0.154 ns (fast), +0.481 ns (slow) | +0.141 ns (fast), +0.447 ns (slow) |
+| Reset release to the gates' test enables (`make path-classes`) | at least +0.5 ns | +5.012 ns | +4.974 ns |
+| Port-register skew, slow corner (sign-off) | at most 0.3 ns | 0.256 ns | 0.228 ns |
+| 20 worst setup paths (clock report) | part inside their region's branch | 19 of 20, **missed** | 11 of 20, **missed** |
+| Mean `clk` insertion delay, slow corner (clock report) | at most 2.0 ns | 2.249 ns, **missed** | 2.160 ns, **missed** |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 95.4 ps | 102.5 ps |
+| Power at the workload, 125 MHz (sign-off) | at most 55 mW | 51.79 mW | 51.94 mW |
+| Clock network power (sign-off) | at most 25 mW | 20.19 mW | 20.29 mW |
+| Static IR drop (sign-off) | at most 3% | 0.134% (VDD), 0.046% (VSS) | 0.130% (VDD), 0.116% (VSS) |
+| Distance from any standard cell to a spare group (spare check) | at most 150 um | 129.3 um worst, 57.1 um mean, 137 groups | 127.7 um worst, 57.6 um mean, 132 groups |
+| Test-mode nets, each corner (test-mode slew script) | fanout at most 8, slew at most 0.5 ns | 0.255 ns slow, 0.177 ns fast | 0.291 ns slow, 0.211 ns fast |
 | Global-route overflow before detailed routing | 0 | 0 | 0 |
 | DRC, LVS, antennas (sign-off) | clean | clean | clean |
+| Mutants caught over all modules (sign-off) | at least 26 of 30 | 26 of 30 | 25 of 30, **missed** |
 | Sample latency, interval, tap effect (bench) | at most 4, at most 28, exactly 2 | 1, 28, 2 | 1, 28, 2 |
-| Bench time, all runs (sign-off's bench check) | at most 40 s (specification) | 91 to 105 s | 62 s, **missed** |
+| Bench time, all runs (sign-off's bench check) | at most 40 s (specification) | 62 s, **missed** | 82 s, **missed** |
 
-The release 1.6.1 figures come from run r31: sign-off's `report.json` of its
+The release 1.6.2 figures come from run r34: sign-off's `report.json` of its
 `make signoff` where sign-off is named, and the project's clock report, reset
 timing, spare check, test-mode slew script and path classes on the final
-database. The release 1.6 figures are those of r26
-([runs/compact-outline.rst](runs/compact-outline.rst)). The project's clock
-report reads the port registers 0.396 ns from the mean in r31, because it also
+database of the same run. The release 1.6.1 figures are those of r31
+([runs/route10-mends.rst](runs/route10-mends.rst)). The project's clock
+report reads the port registers 0.368 ns from the mean in r34, because it also
 counts the clock pins of gates with port-driven enables.
 
-**Building the releases.** Release 1.6.1 is built by `make signoff` at this
-commit. Release 1.6 (signed off) is built by `make signoff` at ecd98c0, release 1.5 at ea53888, release 1.4 at 66d81da, which is 4c9d130 with the CI fix, release
+**Building the releases.** Release 1.6.2 is built by `make signoff` at
+5a50f0d (run r34). The commits after it change the documents, the run records
+and the verdict step of `make signoff`, and no stage of the flow. Release 1.6.1 is built
+at d2b1a07; its sign-off in r31 came from a database assembled from runs at
+four commits, and no clean build of it was made. Release 1.6 (signed off) is built by `make signoff` at ecd98c0, release 1.5 at ea53888, release 1.4 at 66d81da, which is 4c9d130 with the CI fix, release
 1.3 by `make signoff ECO=none` at 66d81da, and release 1.2 by `make signoff` at
 8d5635e. Against today's lock those commits before release 1.6 fail sign-off's
 lock check, because they lack the compact outline's locked limits (and, before
@@ -195,21 +199,32 @@ Known weaknesses, found in this work and not yet fixed:
   `clk` cycles; `reset_both` reaches every `hclk` cycle. The reached cycles are
   listed in the bind and hold only at a `clk` period of 8.0 ns without
   `+seed`.
-- The late-set case catches release 1.6's loader at the ports through
-  `tap_late` and `tap_tready`. Its wrong swap would come after the case ends.
-  Only the tap bank's unit bench drives a last tap in the cycle of its due
+- Only the tap bank's unit bench drives a last tap in the cycle of its due
   strobe, and that bench takes the top level's timing (the count and the swap
   point rise in the second cycle after the strobe's transfer) from the RTL of
   `sample_path` and `walk_control`.
-- The due strobes are 4-bit. A correction stream whose first beat leaves 14
-  or 15 strobes after its due strobe reads as one or two strobes ahead, and its
-  set would wait for the count to come round. That needs a carrier group held
-  back for 14 symbols.
+- The locked testbench offers a carrier group as soon as its readout ends, so
+  the late case passes a due strobe only while its symbol is read out. The
+  marks that the carrier processor holds (tag queue, pipeline, estimate queue,
+  output register) are tested by its unit bench alone (`make due-mark`), which
+  drives the tags, the count and the carriers itself.
+- The carrier processor's symbol register carries the mark only to the
+  corrections after a stream's first, and those push no due entry, so that
+  part of the mark changes no outcome. Only the unit bench's check of every
+  later correction shows it.
+- Sign-off's mutant bar over all modules is missed by one: 25 of 30 caught
+  against 26 (listed in [signoff/pending](signoff/pending)). The new survivor,
+  mutant 3, inverts a bit of the tap bank's push-time compare and changes no
+  port, because the count holds for at least 28 cycles. The tap bank's unit
+  bench catches it.
+- The ECO judges the port-register skew on its own extraction and from its
+  own mean of the register clock pins. On r32's final database it read 0.337
+  ns where sign-off read 0.321 ns, so a round counts as met at 0.28 ns.
 - The reset timing check needs a routed database, so CI does not run it.
 - The view SPEF at each corner scales only capacitance, as sign-off's corners
   do, and the Liberty models carry no derate (see the integration notes).
 - `runs/signoff.csv` is written by `signoff run --record` and holds a row for
-  each configuration: `melitaea-compact` (release 1.6.1, from r31), `melitaea-125` (release
+  each configuration: `melitaea-compact` (release 1.6.2, from r34), `melitaea-125` (release
   1.5, from r23), `melitaea-clip` (release 1.4) and `melitaea` (release 1.3).
 
 The open items and their figures are listed in
@@ -233,7 +248,7 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt` | the clock trees and global routing |
-| `make route` | detailed routing, fill and the post-route ECO (`flow/eco.tcl`), in up to four rounds that stop at the first to meet setup, hold, slew and capacitance |
+| `make route` | detailed routing, fill and the post-route ECO (`flow/eco.tcl`), in up to four rounds that stop at the first to meet setup, hold, slew, capacitance and a port-register skew of 0.28 ns |
 | `make final`, `make gds` | the final report and the GDS (build folder `lanes4-compact`) |
 | `make scan-sim`, `make clock-report` | the scan shift simulation and the clock report (insertion delay, port-register skew, clock-pin slew) on the final database |
 | `make views` | builds the hand-off views from the final database: abstract LEF, Liberty of each mode at the slow and fast corners, netlists with and without supply pins, SPEF at both corners and each mode's SDC |
@@ -241,22 +256,24 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make views-check` | reads the views back against the netlist, the pin-order file and sign-off's port timing |
 | `make mutant-checks` | repeats the testbench runs with bound checks for the mutants that the testbench cannot show at the ports |
 | `make reset-timing` | requires a recovery and a removal check from `hresetn`, with slack, at every `hclk` register that takes it, in both modes at the slow and fast corners of the final database |
-| `make tap-late` | runs the tap bank's unit bench (`tests/tap_late.sh`) at two and four lanes: late, early and same-cycle tap sets |
+| `make tap-late` | runs the tap bank's unit bench (`tests/tap_late.sh`) at two and four lanes: late, early and same-cycle tap sets, and due strobes pushed after the count passed them |
+| `make due-mark` | runs the carrier processor's unit bench (`tests/due_mark.sh`): the reached mark at each place where a symbol waits for its due entry |
 | `make check-spares` | holds the final database's spare groups to their mix, ties, open outputs, clocks and chains, and every cell to within 150 um of a group |
 | `make test-mode-slew` | measures the fanout and slew of the test-mode nets at the slow and fast corners, with their case analysis lifted |
 | `make path-classes` | prints the worst setup slack of each path class from sign-off's slow-corner timing and holds the reset release to the test enables to +0.5 ns |
 | `make selftest` | builds a bad input for each of the project's own checks from the results and expects each check to fail on it |
-| `make signoff` | rebuilds every stage to GDS and builds the views, then runs `signoff run --record` in `signoff/melitaea-compact.toml` and the project's own checks on the final database (scan shift simulation, clock report, reset timing, reset X check, floorplan check, view check, spare check, test-mode slew, path classes, mutant checks, tap bank bench, self-tests) |
+| `make signoff` | rebuilds every stage to GDS and builds the views, then runs `signoff run --record` in `signoff/melitaea-compact.toml` and the project's own checks on the final database (scan shift simulation, clock report, reset timing, reset X check, floorplan check, view check, spare check, test-mode slew, path classes, mutant checks, tap bank bench, carrier processor bench, self-tests) |
 | `CLOCK=trunk`, `CLOCK=tree` | on any flow target, picks the clock structure: the trunk of the grade (build folder `lanes4-compact`, the default) or the tree builder's tree of release 1.2 (`lanes4`, not rerun at this commit) |
 | `FLOW_CORES`, `ECO_CORES` | the thread counts of the flow's stages (6 through fill cells, 12 for the ECO and finish), pinned because the multithreaded stages repeat exactly at a fixed count; `NUM_CORES` sets sign-off and the project's checks |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
 `signoff run signoff/melitaea-compact.toml --only lock,design,bench,mutants,coverage`
-and the tap bank's unit bench beside the flow through placement, then
+and the tap bank's and carrier processor's unit benches beside the flow through placement, then
 `signoff run --early` on the placed database and the floorplan check at the
-compact outline. A local trial of f3c9ff5 ran `.ci/run` in a clean clone with
-an empty home folder under `env -i` (with the machine's Python first on the
-path), at `NUM_CORES` of 3 beside two flow runs, and passed in 1,085 s; there
-the lock check is not applicable, since the clone has no locked copy beside
-it.
+compact outline. Sign-off's mutant bar reads open there, through its row in
+`signoff/pending`, so `make ci` passes with it. A local trial of 5a50f0d ran
+`.ci/run` in a clean clone with an empty home folder under `env -i` (with the
+machine's Python first on the path), at `NUM_CORES` of 3 beside run r34's ECO
+and sign-off, and passed in 1,232 s; there the lock check is not applicable,
+since the clone has no locked copy beside it.
