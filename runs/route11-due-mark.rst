@@ -118,7 +118,7 @@ Run r34
 
 r34 is a clean clone of 5a50f0d beside the lock, with an empty build folder,
 built by ``make signoff NUM_CORES=8`` in one piece: synthesis at 03:34, the
-views at 04:43 and sign-off's verdict at 05:33 (UTC, on a machine shared with
+views at 04:43 and sign-off's verdict at 05:33 (UTC, on a machine that also ran
 r33's checks and a CI trial). The synthesis, floorplan, placement, clock tree,
 routed and fill-cell databases were byte for byte r32's (the global-route
 database differed in its bytes), and the final database byte for byte r33's,
