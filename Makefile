@@ -260,6 +260,7 @@ signoff: $(CHECK_GDS) $(CHECK_DESIGN)
 	$(MAKE) --no-print-directory mutant-checks || failed="$$failed mutant-checks"; \
 	$(MAKE) --no-print-directory tap-late || failed="$$failed tap-late"; \
 	$(MAKE) --no-print-directory due-mark || failed="$$failed due-mark"; \
+	$(MAKE) --no-print-directory carrier-slots || failed="$$failed carrier-slots"; \
 	$(MAKE) --no-print-directory selftest LANES=$(LANES) || failed="$$failed selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -276,7 +277,12 @@ tap-late:
 # Due marks through the carrier processor's holding points
 .PHONY: due-mark
 due-mark:
-	bash tests/due_mark.sh build/due_mark
+	bash tests/carrier_bench.sh due_mark build/due_mark
+
+# carrier_tready against the estimate path's 10 slots
+.PHONY: carrier-slots
+carrier-slots:
+	bash tests/carrier_bench.sh carrier_slots build/carrier_slots
 
 # Show that each of the project's own checks fails on a bad input made from the results
 selftest:
@@ -290,6 +296,6 @@ function: $(CHECK_DESIGN)
 ci-layout: place early check-floorplan
 
 ci:
-	$(MAKE) --no-print-directory -j2 function ci-layout tap-late due-mark
+	$(MAKE) --no-print-directory -j2 function ci-layout tap-late due-mark carrier-slots mutant-checks
 
 FORCE:

@@ -288,6 +288,100 @@ module loop_word_check #(
 endmodule
 
 
+// Carrier slots
+// carrier_tready falls outside the 7 edges after a tlast beat only while the estimate path holds
+// 10 carriers: its queue of 9 and the output register. The check keeps an upper bound on the
+// slots held, taken from the ports alone. A slot is taken at every edge with carrier_tready
+// high. It is freed at the next edge unless that edge transfers an active bin, and otherwise at
+// the edge after the correction is taken. Carriers of a group that streams no corrections are
+// freed two edges after they are accepted, which the bound does not know, so it can only be
+// high there. Once no active bin has been accepted and estimate_tvalid has been low for 16
+// edges, the path is empty and the bound is exact again: one slot for a carrier_tready edge.
+// carrier_tready must then be high after every edge that leaves fewer than 10 slots held
+// outside the settling edges. Test mode opens every clock gate, which is not a functional mode,
+// so the check holds its reset while test_mode is high.
+module carrier_slot_check (
+    input logic        clk,
+    input logic        reset_n,
+    input logic        test_mode,
+    input logic        carrier_tvalid,
+    input logic        carrier_tready,
+    input logic [10:0] carrier_tuser,
+    input logic        carrier_tlast,
+    input logic        estimate_tvalid,
+    input logic        estimate_tready
+);
+
+    localparam int SLOTS = 10;
+    localparam int SETTLE = 7;
+    localparam int QUIET = 16;
+
+    logic enabled;
+    logic active_bin;
+    logic active_transfer;
+    logic ready_before;
+    logic active_before;
+    logic taken_before;
+    logic expect_ready;
+    int   held;
+    int   held_next;
+    int   settle;
+    int   settle_next;
+    int   quiet;
+    int   quiet_next;
+    int   checked = 0;
+    int   nine_held = 0;
+
+    assign enabled = reset_n && !test_mode;
+    assign active_bin = ((carrier_tuser != 11'd0) && (carrier_tuser <= 11'd768)) || (carrier_tuser >= 11'd1280);
+    assign active_transfer = carrier_tvalid && carrier_tready && active_bin;
+
+    always_comb begin
+        held_next = held + int'(carrier_tready) - int'(ready_before && !active_before) - int'(taken_before);
+        settle_next = (carrier_tvalid && carrier_tready && carrier_tlast) ? SETTLE : settle - int'(settle != 0);
+        quiet_next = (active_transfer || estimate_tvalid) ? 0 : (quiet < QUIET ? quiet + 1 : QUIET);
+        if (quiet_next == QUIET)
+            held_next = int'(carrier_tready);
+    end
+
+    always_ff @(posedge clk or negedge enabled) begin
+        if (!enabled) begin
+            ready_before <= 1'b0;
+            active_before <= 1'b0;
+            taken_before <= 1'b0;
+            expect_ready <= 1'b0;
+            held <= 0;
+            settle <= 0;
+            quiet <= 0;
+        end else begin
+            ready_before <= carrier_tready;
+            active_before <= active_transfer;
+            taken_before <= estimate_tvalid && estimate_tready;
+            expect_ready <= held_next < SLOTS && settle_next == 0;
+            held <= held_next;
+            settle <= settle_next;
+            quiet <= quiet_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (enabled && expect_ready) begin
+            checked++;
+            if (held == SLOTS - 1)
+                nine_held++;
+            if (!carrier_tready)
+                $error("MUTANT CHECK slots: carrier_tready low with %0d of %0d slots held at most", held, SLOTS);
+        end
+        if (enabled && held_next < 0)
+            $error("MUTANT CHECK slots: more slots freed than taken");
+    end
+
+    final $display("MUTANT CHECK slots: %0d edges with fewer than %0d slots held checked, %0d of them with %0d held",
+                   checked, SLOTS, nine_held, SLOTS - 1);
+
+endmodule
+
+
 bind sample_path rx_ready_check u_rx_ready_check (
     .clk(clk),
     .reset_n(reset_n),
@@ -358,4 +452,16 @@ bind registers loop_word_check #(
     .request(status_request),
     .acknowledge(status_acknowledge_sync),
     .word(status_word)
+);
+
+bind melitaea carrier_slot_check u_carrier_slot_check (
+    .clk(clk),
+    .reset_n(reset_n),
+    .test_mode(test_mode),
+    .carrier_tvalid(carrier_tvalid),
+    .carrier_tready(carrier_tready),
+    .carrier_tuser(carrier_tuser),
+    .carrier_tlast(carrier_tlast),
+    .estimate_tvalid(estimate_tvalid),
+    .estimate_tready(estimate_tready)
 );

@@ -62,7 +62,7 @@ export -f run_one
 xargs -P "$JOBS" -I{} bash -c 'run_one "$@"' _ {} "$OUT" < "$OUT/runs.txt" | tee "$OUT/summary.txt"
 
 # Report what the checks saw
-for check in walk taps sram synchronizer ready loop word; do
+for check in walk taps sram synchronizer ready loop word slots; do
     count=$(grep -h "^MUTANT CHECK $check" "$OUT"/*.log | grep -o ": [0-9]* " | awk '{n += $2} END {print n + 0}')
     echo "mutant checks: $check checked $count times over all runs"
     if [ "$count" -eq 0 ]; then

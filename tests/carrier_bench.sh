@@ -1,18 +1,23 @@
 #!/usr/bin/env bash
-# Carrier processor due mark checks
+# Carrier processor unit benches: tests/<bench>_tb.sv against rtl/carrier_processor.sv
+# Usage: tests/carrier_bench.sh <bench> [out], with <bench> due_mark or carrier_slots
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+BENCH="${1:?give the bench: due_mark or carrier_slots}"
+LABEL="${BENCH//_/ }"
+TOKEN="${LABEL^^}"
 
 FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
 CARRIER_PROCESSOR="${CARRIER_PROCESSOR:-rtl/carrier_processor.sv}"
-OUT="${1:-build/due_mark}"
+OUT="${2:-build/$BENCH}"
 mkdir -p "$OUT"
 
 # Check the tools and sources
 for tool in iverilog vvp; do
     if ! command -v "$tool" > /dev/null; then
-        echo "due mark: FAIL, $tool is not on PATH"
+        echo "$LABEL: FAIL, $tool is not on PATH"
         exit 1
     fi
 done
@@ -23,11 +28,11 @@ SOURCES=(
     rtl/sram_512x64.sv
     rtl/phase_reference.sv
     "$CARRIER_PROCESSOR"
-    tests/due_mark_tb.sv
+    "tests/${BENCH}_tb.sv"
 )
 for file in "${SOURCES[@]}"; do
     if [ ! -f "$file" ]; then
-        echo "due mark: FAIL, $file is missing"
+        echo "$LABEL: FAIL, $file is missing"
         exit 1
     fi
 done
@@ -42,26 +47,26 @@ endmodule
 EOF
 
 # Build the bench
-echo "due mark: carrier processor from $CARRIER_PROCESSOR, results in $OUT"
-if ! iverilog -g2012 -DFUNCTIONAL -s due_mark_tb -o "$OUT/due_mark.vvp" \
+echo "$LABEL: carrier processor from $CARRIER_PROCESSOR, results in $OUT"
+if ! iverilog -g2012 -DFUNCTIONAL -s "${BENCH}_tb" -o "$OUT/$BENCH.vvp" \
     "$OUT/cells.sv" "${SOURCES[@]}" > "$OUT/build.log" 2>&1; then
     tail -20 "$OUT/build.log"
-    echo "due mark: FAIL, the bench did not build"
+    echo "$LABEL: FAIL, the bench did not build"
     exit 1
 fi
 
 # Run it and show the cases as they pass
 set +e
-vvp -n "$OUT/due_mark.vvp" 2>&1 | tee "$OUT/due_mark.log" \
-    | grep --line-buffered -E "^(case|ERROR)" | sed -u "s/^/due mark: /"
+vvp -n "$OUT/$BENCH.vvp" 2>&1 | tee "$OUT/$BENCH.log" \
+    | grep --line-buffered -E "^(case|ERROR)" | sed -u "s/^/$LABEL: /"
 status=${PIPESTATUS[0]}
 set -e
 
-if [ "$status" -eq 0 ] && grep -q "^DUE MARK PASS$" "$OUT/due_mark.log" \
-    && ! grep -q -E "^ERROR|DUE MARK FAIL" "$OUT/due_mark.log"; then
-    echo "due mark: PASS"
+if [ "$status" -eq 0 ] && grep -q "^$TOKEN PASS$" "$OUT/$BENCH.log" \
+    && ! grep -q -E "^ERROR|$TOKEN FAIL" "$OUT/$BENCH.log"; then
+    echo "$LABEL: PASS"
 else
-    grep -E "^DUE MARK" "$OUT/due_mark.log" | sed "s/^/due mark: /" || true
-    echo "due mark: FAIL (exit status $status, see $OUT/due_mark.log)"
+    grep -E "^$TOKEN" "$OUT/$BENCH.log" | sed "s/^/$LABEL: /" || true
+    echo "$LABEL: FAIL (exit status $status, see $OUT/$BENCH.log)"
     exit 1
 fi
