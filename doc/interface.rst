@@ -160,7 +160,15 @@ active carrier, or when the 1,536th comes without ``tlast``. A group ends at
 ``tlast`` on an active bin or at its 1,536th active carrier, whichever comes
 first. ``carrier_tvalid`` may have gaps of any pattern. ``carrier_tready``
 drops while the ``estimate_`` path could not absorb the carriers already
-accepted. It also falls at the edge that transfers a beat with
+accepted. The path holds 10 corrections. With it empty and ``estimate_tready``
+high, carriers offered in every cycle are taken in every cycle. With
+``estimate_tready`` low, the block takes active carriers until 10 of them wait
+for their corrections to be taken, and takes dropped bins among them. A
+correction taken at an edge lets the next carrier in at the second edge after
+it. From an empty path, a group that streams no corrections is taken in every
+cycle whatever ``estimate_tready`` does. The
+*Melitaea-ICS specification*, section Carrier processor, gives the exact rule.
+``carrier_tready`` also falls at the edge that transfers a beat with
 ``carrier_tlast`` and stays low for the next 7 edges, so that a short group
 finishes its memory writes before the next group reads them.
 

@@ -792,7 +792,21 @@ One correction beat goes out per processed carrier, in position order, with
 ``estimate_tlast`` on the symbol's last carrier. With ``estimate_tready`` high,
 each beat is offered no more than 8 cycles after its carrier was accepted.
 ``carrier_tready`` also drops while the estimate path could not absorb the
-carriers in flight.
+carriers in flight. The path holds 10 corrections: the estimate queue of 9 and
+the output register. Each edge at which ``carrier_tready`` is high takes one of
+10 slots for the carrier that it may transfer. The slot is freed at the next
+edge when that edge transfers no active carrier, two edges after the transfer
+for a carrier of a group that streams no corrections, and otherwise at the edge
+after its correction is taken. ``carrier_tready`` is high after an edge that
+leaves fewer than 10 slots held and low after one that leaves 10, and it is low
+at the 7 edges after a ``tlast`` beat whatever the slots.
+Since each correction is offered within 8 cycles, carriers offered in every
+cycle from an empty path are taken in every cycle while ``estimate_tready`` is
+high, and those of a group that streams no corrections whatever
+``estimate_tready`` does. With ``estimate_tready`` low and the path empty, the
+block takes 10 active carriers of a streaming group, with any number of dropped
+bins among them, and then holds ``carrier_tready`` low. A correction taken at
+an edge lets the next carrier in at the second edge after it.
 
 The stream is a correction, not an estimate of the whole path. For symbol ``m``
 the neighbour returns the taps that were in use during symbol ``m`` plus the
@@ -2003,21 +2017,39 @@ catches each of them until a test does.
      - check ``loop``: in both loops the request rises only while the
        synchronized acknowledge is low and falls only while it is high
 
-The checks are in ``tb/mutant_checks.sv`` and, for ``ready`` and ``loop``,
-``tb/handshake_checks.sv``. ``tests/mutant_checks.sh`` binds them into the
-design, builds the testbench with them and repeats all runs.
+The checks are in ``tb/mutant_checks.sv`` and, for ``ready``, ``loop`` and
+``slots``, ``tb/handshake_checks.sv``. ``tests/mutant_checks.sh`` binds them
+into the design, builds the testbench with them and repeats all runs
+(``make mutant-checks``, run by ``make ci`` and ``make signoff``).
 Sign-off does not run it, because its bench may not reach inside the design.
-In its run for this revision (in run r34's ``make signoff``) all 12 runs
+In its run at this revision (record *Carrier slots* in ``runs/``) all 12 runs
 passed, with 1,488,590 checked cycles for ``walk``, 987,000 tap loads for
 ``taps``, 38,824,972 cycles for ``sram``, 268 resets for ``synchronizer``,
 4,148 cycles with an idle sink for ``ready``, 1,801,698 request edges for
-``loop`` and 19,819,341 clock edges for ``word``. Each check was also seen to fail on
-a broken copy of the design. Earlier revisions showed the first four: the walk
+``loop``, 19,819,341 clock edges for ``word`` and 8,983,224 edges for
+``slots``, 56,964 of them with 9 slots held. Run r34's ``make signoff`` gave
+the same counts for the first seven. Each check was also seen to fail on a
+broken copy of the design. Earlier revisions showed the first four: the walk
 enable one cycle early, writes reaching the active tap bank, a read request on
-every write, and ``hresetn`` pulses without an ``hclk`` edge. This revision
+every write, and ``hresetn`` pulses without an ``hclk`` edge. Release 1.6.2
 showed ``ready`` failing the backpressure run with ``tx_free`` built without
 ``!tx_tvalid``, and ``loop`` failing every run with ``control_request``
-inverted.
+inverted. This revision shows ``slots`` failing 11 of the 12 runs with the
+carrier processor's slot count ``reserved`` reset to 1 instead of 0; the
+``throughput`` run streams no corrections and passes.
+
+The check ``slots`` holds ``carrier_tready`` to the rule of section Carrier
+processor at the ports of ``melitaea``. It is not an answer to a mutant of
+sign-off's draw: the fault above changes what the ports do, and the locked
+testbench does not time ``carrier_tready`` beyond its 32-cycle limit. From the
+ports alone the check keeps an upper bound on the slots held. The bound counts
+every active carrier as streaming, so it is exact in a streaming group and only
+high in a group that streams none, and it is set exact again once no active
+carrier has been taken and ``estimate_tvalid`` has been low for 16 edges. The
+check requires ``carrier_tready`` high after every edge that leaves fewer than
+10 slots held, outside the 7 edges after a ``tlast`` beat, and that no more
+slots are freed than taken. It holds its reset while ``test_mode`` is high,
+because test mode opens every clock gate and is not a functional mode.
 
 The check ``word``, also in ``tb/handshake_checks.sv``, holds each loop word
 still from its request's rise until the other side can no longer capture it,
@@ -2036,8 +2068,8 @@ it, with the count stepping on in the next cycle. The block never steps the
 count that fast, so only this bench shows that the push itself marks the
 entry.
 
-``tests/due_mark.sh`` (``make due-mark``) drives ``carrier_processor`` alone. It
-holds a symbol's due strobe in each place where the mark can be set: a tag
+``tests/carrier_bench.sh due_mark`` (``make due-mark``) drives
+``carrier_processor`` alone. It holds a symbol's due strobe in each place where the mark can be set: a tag
 pushed with its mark, the first and second tag queue entries (also 14 and 15
 strobes past), each pipeline stage, the estimate queue while
 ``estimate_tready`` is low, and the cycle that loads the output register. At
@@ -2047,6 +2079,24 @@ the mark of every later correction. It also pushes symbols whose due strobe
 lies one, 14 and 15 strobes ahead in 4 bits without being reached, which must
 come out unmarked. Each holding point's mark, broken in a copy of the RTL one at
 a time, fails the bench.
+
+``tests/carrier_bench.sh carrier_slots`` (``make carrier-slots``) drives
+``carrier_processor`` alone, whose ``carrier_`` and ``estimate_`` ports are
+those of ``melitaea``, against the slot rule of section Carrier processor. A
+phase reference group and a group with no tag waiting, every bin offered in
+every cycle with ``estimate_tready`` low, must be taken without a stall, and so
+must a streaming group's active carriers with ``estimate_tready`` high. With
+``estimate_tready`` low from a streaming group's first carrier, exactly 10
+carriers must be taken in 60 edges, and after one correction is taken, one
+more carrier at the second edge after it and none at the other five. With
+``estimate_tready`` low from bin 764 and the path empty, bins 764 to 1,284
+(10 active carriers and the 511 dropped bins) must be taken in consecutive
+edges and bin 1,285 held. The bench also requires ``carrier_tready`` low at the
+7 edges after every ``tlast`` beat and counts the corrections of every stream.
+It passes on the RTL and fails three of its cases on the copy with
+``reserved`` reset to 1: 170 edges without a transfer in the streaming group
+at full rate, 9 carriers taken with ``estimate_tready`` low, and bin 1,284
+held.
 
 Risks
 =====

@@ -441,3 +441,17 @@ from the flow's report, macros included.
      - 0 sign-off
      - 907,684
      - `due marks <route11-due-mark.rst>`_, `sign-off <route11-r34-signoff.txt>`_
+
+Test records
+============
+
+Test runs that changed no RTL and made no flow run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What was run
+   * - `carrier slots <carrier-slots.rst>`_
+     - ``make carrier-slots`` and ``make mutant-checks`` on the RTL and on a
+       copy with the slot count reset to 1, at f4da3a8

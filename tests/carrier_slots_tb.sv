@@ -161,6 +161,22 @@ module carrier_slots_tb;
         return (index < 768) ? 11'(index + 1) : 11'(index + 512);
     endfunction
 
+    // Offer a whole group in every cycle and require each bin taken at the edge it is offered
+    task automatic offer_group(bit every_bin);
+        int offered;
+        int waits;
+        int total;
+        total = every_bin ? BINS : CARRIERS;
+        waits = 0;
+        for (int index = 0; index < total; index++) begin
+            offer(group_bin(index, every_bin), index == total - 1, offered);
+            waits += offered - 1;
+        end
+        $display("case %s: %0d edges without a transfer", case_name, waits);
+        if (waits != 0)
+            fail($sformatf("%0d edges with carrier_tready low while bins were offered in every cycle", waits));
+    endtask
+
     // Wait until the estimate path is empty and the corrections of the case are counted
     task automatic drain(int expected_corrections, int start_corrections);
         estimate_tready = 1'b1;
@@ -180,7 +196,6 @@ module carrier_slots_tb;
 
     initial begin
         int offered;
-        int waits;
         int count;
         int start_active;
         int start_corrections;
@@ -199,28 +214,14 @@ module carrier_slots_tb;
         estimate_tready = 1'b0;
         start_corrections = corrections;
         push_tag(6'b110000);
-        waits = 0;
-        for (int index = 0; index < BINS; index++) begin
-            offer(group_bin(index, 1'b1), index == BINS - 1, offered);
-            waits += offered - 1;
-        end
-        $display("case %s: %0d edges without a transfer", case_name, waits);
-        if (waits != 0)
-            fail($sformatf("%0d edges without a transfer in a group that streams no corrections", waits));
+        offer_group(1'b1);
         drain(0, start_corrections);
 
         // 1. Carriers in every cycle with estimate_tready high
         begin_case("1, active carriers offered in every cycle with estimate_tready high");
         start_corrections = corrections;
         push_tag(6'b100001);
-        waits = 0;
-        for (int index = 0; index < CARRIERS; index++) begin
-            offer(group_bin(index, 1'b0), index == CARRIERS - 1, offered);
-            waits += offered - 1;
-        end
-        $display("case %s: %0d edges without a transfer", case_name, waits);
-        if (waits != 0)
-            fail($sformatf("%0d edges with carrier_tready low while carriers were offered in every cycle", waits));
+        offer_group(1'b0);
         drain(CARRIERS, start_corrections);
 
         // 2. estimate_tready low from the first carrier, then one correction taken
@@ -289,7 +290,6 @@ module carrier_slots_tb;
         drain(763, start_corrections);
         estimate_tready = 1'b0;
         start_active = active_taken;
-        waits = 0;
         hold_index = -1;
         for (int index = 764; index < BINS; index++) begin
             carrier_tvalid = 1'b1;
@@ -321,14 +321,7 @@ module carrier_slots_tb;
         begin_case("4, a group with no tag waiting, estimate_tready low");
         start_corrections = corrections;
         estimate_tready = 1'b0;
-        waits = 0;
-        for (int index = 0; index < BINS; index++) begin
-            offer(group_bin(index, 1'b1), index == BINS - 1, offered);
-            waits += offered - 1;
-        end
-        $display("case %s: %0d edges without a transfer", case_name, waits);
-        if (waits != 0)
-            fail($sformatf("%0d edges without a transfer in a group that streams no corrections", waits));
+        offer_group(1'b1);
         drain(0, start_corrections);
 
         // Check the whole run

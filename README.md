@@ -30,6 +30,17 @@ with "signoff: every check passed", because the command exits 0 on OPEN, and
 [runs/route11-r34-signoff.txt](runs/route11-r34-signoff.txt). `signoff run
 --release` was not run on r34.
 
+After r34 the tests gained the slot rule of `carrier_tready` (specification,
+section Carrier processor): the estimate path holds 10 corrections, carriers
+offered in every cycle are taken in every cycle while it has room, and with
+`estimate_tready` low exactly 10 active carriers are taken. The carrier
+processor's slot bench (`make carrier-slots`) and the bound check `slots` at
+the ports of `melitaea` (`make mutant-checks`) test it, both now in CI. Both
+pass on the RTL and fail on a copy with the slot count reset to 1, which
+passed CI before; the runs are in [runs/carrier-slots.rst](runs/carrier-slots.rst).
+The RTL, layout and views did not change, and `make signoff` was not run again
+after r34.
+
 Release 1.6.2 mends one fault of release 1.6.1. A tap set whose correction
 stream went out 14 or 15 strobes after its due strobe waited and swapped in 16
 strobes late, with `tap_tready` low meanwhile. Each symbol now carries a
@@ -217,6 +228,11 @@ Known weaknesses, found in this work and not yet fixed:
   mutant 3, inverts a bit of the tap bank's push-time compare and changes no
   port, because the count holds for at least 28 cycles. The tap bank's unit
   bench catches it.
+- The bound check `slots` counts every active carrier as streaming, so in a
+  group that streams no corrections (a phase reference symbol, or a group
+  with no tag waiting) its bound is only high and it checks little. The slot
+  bench drives such groups and requires every bin taken in every cycle. The
+  check is held in reset while `test_mode` is high.
 - The ECO judges the port-register skew on its own extraction and from its
   own mean of the register clock pins. On r32's final database it read 0.337
   ns where sign-off read 0.321 ns, so a round counts as met at 0.28 ns.
@@ -254,22 +270,23 @@ the IHP SG13G2 PDK under `$PDK_ROOT`, and Python 3 with the packages in
 | `make views` | builds the hand-off views from the final database: abstract LEF, Liberty of each mode at the slow and fast corners, netlists with and without supply pins, SPEF at both corners and each mode's SDC |
 | `make views-commit` | copies the rebuilt LEF and the two functional Liberty files into `views/`, where sign-off holds them equal to the rebuilt ones |
 | `make views-check` | reads the views back against the netlist, the pin-order file and sign-off's port timing |
-| `make mutant-checks` | repeats the testbench runs with bound checks for the mutants that the testbench cannot show at the ports |
+| `make mutant-checks` | repeats the testbench runs with bound checks: those for the mutants that the testbench cannot show at the ports, and `slots`, which holds `carrier_tready` to the estimate path's 10 slots at the ports of `melitaea` |
 | `make reset-timing` | requires a recovery and a removal check from `hresetn`, with slack, at every `hclk` register that takes it, in both modes at the slow and fast corners of the final database |
 | `make tap-late` | runs the tap bank's unit bench (`tests/tap_late.sh`) at two and four lanes: late, early and same-cycle tap sets, and due strobes pushed after the count passed them |
-| `make due-mark` | runs the carrier processor's unit bench (`tests/due_mark.sh`): the reached mark at each place where a symbol waits for its due entry |
+| `make due-mark` | runs the carrier processor's due mark bench (`tests/carrier_bench.sh due_mark`): the reached mark at each place where a symbol waits for its due entry |
+| `make carrier-slots` | runs the carrier processor's slot bench (`tests/carrier_bench.sh carrier_slots`): carriers taken in every cycle, 10 carriers taken with `estimate_tready` low, and the edge at which a taken correction lets the next carrier in |
 | `make check-spares` | holds the final database's spare groups to their mix, ties, open outputs, clocks and chains, and every cell to within 150 um of a group |
 | `make test-mode-slew` | measures the fanout and slew of the test-mode nets at the slow and fast corners, with their case analysis lifted |
 | `make path-classes` | prints the worst setup slack of each path class from sign-off's slow-corner timing and holds the reset release to the test enables to +0.5 ns |
 | `make selftest` | builds a bad input for each of the project's own checks from the results and expects each check to fail on it |
-| `make signoff` | rebuilds every stage to GDS and builds the views, then runs `signoff run --record` in `signoff/melitaea-compact.toml` and the project's own checks on the final database (scan shift simulation, clock report, reset timing, reset X check, floorplan check, view check, spare check, test-mode slew, path classes, mutant checks, tap bank bench, carrier processor bench, self-tests) |
+| `make signoff` | rebuilds every stage to GDS and builds the views, then runs `signoff run --record` in `signoff/melitaea-compact.toml` and the project's own checks on the final database (scan shift simulation, clock report, reset timing, reset X check, floorplan check, view check, spare check, test-mode slew, path classes, mutant checks, tap bank bench, carrier processor benches, self-tests) |
 | `CLOCK=trunk`, `CLOCK=tree` | on any flow target, picks the clock structure: the trunk of the grade (build folder `lanes4-compact`, the default) or the tree builder's tree of release 1.2 (`lanes4`, not rerun at this commit) |
 | `FLOW_CORES`, `ECO_CORES` | the thread counts of the flow's stages (6 through fill cells, 12 for the ECO and finish), pinned because the multithreaded stages repeat exactly at a fixed count; `NUM_CORES` sets sign-off and the project's checks |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The test command that CI runs is `make ci`, which runs
-`signoff run signoff/melitaea-compact.toml --only lock,design,bench,mutants,coverage`
-and the tap bank's and carrier processor's unit benches beside the flow through placement, then
+`signoff run signoff/melitaea-compact.toml --only lock,design,bench,mutants,coverage`,
+the mutant checks, and the tap bank's and carrier processor's unit benches beside the flow through placement, then
 `signoff run --early` on the placed database and the floorplan check at the
 compact outline. Sign-off's mutant bar reads open there, through its row in
 `signoff/pending`, so `make ci` passes with it. A local trial of 5a50f0d ran
