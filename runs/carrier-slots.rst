@@ -69,3 +69,14 @@ CI
 
 ``make ci`` now runs ``make carrier-slots`` and ``make mutant-checks`` beside
 the earlier targets.
+A local trial of f4da3a8 ran ``.ci/run`` in a clean clone with an empty home
+folder under ``env -i``, at the default ``NUM_CORES`` of 7 with the machine
+otherwise idle, and passed in 977 s (16 min 17 s). ``make carrier-slots``
+passed, and ``make mutant-checks`` passed 12 of 12 runs with the counts above.
+Sign-off's function subset read the mutant bar open through its pending row,
+as before. The lock check is not applicable in a clone without the locked copy
+beside it.
+
+At d1b5b14 the slot bench's three whole-group cases share one task. The bench
+was run again on the RTL (PASS) and on the copy (FAIL, 5 errors in the three
+cases above).

@@ -289,8 +289,10 @@ The test command that CI runs is `make ci`, which runs
 the mutant checks, and the tap bank's and carrier processor's unit benches beside the flow through placement, then
 `signoff run --early` on the placed database and the floorplan check at the
 compact outline. Sign-off's mutant bar reads open there, through its row in
-`signoff/pending`, so `make ci` passes with it. A local trial of 5a50f0d ran
+`signoff/pending`, so `make ci` passes with it. A local trial of f4da3a8 ran
 `.ci/run` in a clean clone with an empty home folder under `env -i` (with the
-machine's Python first on the path), at `NUM_CORES` of 3 beside run r34's ECO
-and sign-off, and passed in 1,232 s; there the lock check is not applicable,
-since the clone has no locked copy beside it.
+machine's Python first on the path), at the default `NUM_CORES` of 7 with the
+machine otherwise idle, and passed in 977 s; there the lock check is not
+applicable, since the clone has no locked copy beside it. The later commits
+change documents and the slot bench's own structure, which was run again
+(`make carrier-slots` PASS, and FAIL on the copy with the slot count reset to 1).
