@@ -58,11 +58,9 @@ Tests
 
 The mutant-checks run took 3 minutes at ``NUM_CORES`` of 6. The other
 checks of ``make mutant-checks`` gave the counts of run r34's ``make
-signoff``. A first version of the ``slots`` check failed the ``registers``
-run on the RTL in its test-mode section, where every clock gate is open and
-the estimate queue's count steps in every cycle. Test mode is not a
-functional mode, so the check now holds its reset while ``test_mode`` is
-high.
+signoff``. The ``slots`` check holds its reset while ``test_mode`` is high:
+in the ``registers`` run's test-mode section every clock gate is open and the
+estimate queue's count steps in every cycle, which is not a functional mode.
 
 CI
 ==
@@ -77,6 +75,5 @@ Sign-off's function subset read the mutant bar open through its pending row,
 as before. The lock check is not applicable in a clone without the locked copy
 beside it.
 
-At d1b5b14 the slot bench's three whole-group cases share one task. The bench
-was run again on the RTL (PASS) and on the copy (FAIL, 5 errors in the three
-cases above).
+The slot bench was run again at d1b5b14 on the RTL (PASS) and on the copy
+(FAIL, 5 errors in the three cases above).

@@ -36,8 +36,8 @@ offered in every cycle are taken in every cycle while it has room, and with
 `estimate_tready` low exactly 10 active carriers are taken. The carrier
 processor's slot bench (`make carrier-slots`) and the bound check `slots` at
 the ports of `melitaea` (`make mutant-checks`) test it, both now in CI. Both
-pass on the RTL and fail on a copy with the slot count reset to 1, which
-passed CI before; the runs are in [runs/carrier-slots.rst](runs/carrier-slots.rst).
+pass on the RTL and fail on a copy with the slot count reset to 1; the runs
+are in [runs/carrier-slots.rst](runs/carrier-slots.rst).
 The RTL, layout and views did not change, and `make signoff` was not run again
 after r34.
 
@@ -293,6 +293,6 @@ compact outline. Sign-off's mutant bar reads open there, through its row in
 `.ci/run` in a clean clone with an empty home folder under `env -i` (with the
 machine's Python first on the path), at the default `NUM_CORES` of 7 with the
 machine otherwise idle, and passed in 977 s; there the lock check is not
-applicable, since the clone has no locked copy beside it. The later commits
-change documents and the slot bench's own structure, which was run again
-(`make carrier-slots` PASS, and FAIL on the copy with the slot count reset to 1).
+applicable, since the clone has no locked copy beside it. Of the later commits,
+only d1b5b14 changes a test, the slot bench, which was run again (`make
+carrier-slots` PASS, and FAIL on the copy with the slot count reset to 1).
